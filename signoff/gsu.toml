@@ -1,0 +1,10 @@
+include = "signoff/gsu.limits.toml"
+design = "designs/gsu.json"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
