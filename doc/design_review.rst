@@ -1,0 +1,102 @@
+Sucrose-GSU design review
+=========================
+
+Before design work the plan of the unit was checked against the
+requirements by working concrete cases through it. Rows 1 to 10 are the
+faults that this review showed. Rows 11 to 13 were found afterwards by
+reading the plan. Every case fails on the plan as first written and is
+fixed in the Sucrose-GSU specification and the Sucrose-GSU interface
+specification.
+
+The last column tells you whether the covering run has been made. No
+covering run has been made yet, so every row reads "planned". Bench runs
+are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 8 25 24 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - A beat held the router until all its rows had left. With groups {0,8,1,9}, {2,10,3,11}, {4,12,5,13}, {6,14,7,15} repeated, each slice gets one row every two cycles, but every beat takes two cycles, so the unit runs at two rows per cycle.
+     - serious
+     - Three holding entries in front of each router output register (four slots). A beat retires in one cycle when each of its rows finds a slot.
+     - ``gsu_tb`` ``workload_spread`` and ``workload_pairs`` (``FIGURE rows_per_kcycle``), tests/rate at ``QUEUE_DEPTH`` 6 and 12
+     - planned
+   * - 2
+     - The top's registers were balanced to the slice clock pins. A router output register is then clocked near 250 ps and the column-0 queue near 550 ps, and at FF the 1,136 lane bits into column 0 miss hold by about 120 ps. The delay cells would be repeated in all eight slices.
+     - serious
+     - The top's registers are balanced to the slice registers at about 550 ps, under the 600 ps cap.
+     - the insertion and skew script over every flop and SRAM, and flat hold at FF across the boundary
+     - planned
+   * - 3
+     - One address register served the read and the write. Update n to record 4 and update n+1 to record 6 of the same bank: n+1 loads its read address before n writes, so n's sum lands in record 6 and record 4 keeps its old value.
+     - moderate
+     - Separate read and write address registers, each with its bank bit, selected by cycle parity.
+     - murphi/pipeline.m, ``gsu_slice_tb`` ``same_record``
+     - planned
+   * - 4
+     - Beats in the ingress slipped past a flush. A flush of AVG query A followed at once by the open of SUM query B replaced A's tag, aggregate and dropped count while A was still sweeping, so A's groups skipped the divider and A's trailer carried B's tag.
+     - moderate
+     - The decoder accepts no beat during a close until the trailer has left. The merge, divider and trailer use the settings latched at the close.
+     - ``gsu_tb`` ``query_rules``, murphi/link.m
+     - planned
+   * - 5
+     - Two value beats could not bring a sum above 2^127 to the divider. 10^6 rows of 2 x 10^32 in one group sum to 2 x 10^38, whose low 128 bits read as negative, although the average at four more digits (2 x 10^36) is valid.
+     - moderate
+     - The header carries S[143:128], and the divider takes a dividend of up to 158 bits.
+     - ``gsu_tb`` ``overflow``, scripts/model_check.py
+     - planned
+   * - 6
+     - COUNT saturation shared the sticky overflow bit. 2^32 rows of 1 saturate COUNT, and the exact SUM 4,294,967,296 is then reported as overflow. A COUNT query of 230 rows whose sum passes 2^144 is reported as overflow too.
+     - moderate
+     - A second sticky bit for COUNT saturation, and each aggregate reads only its own flags.
+     - ``gsu_tb`` ``overflow`` for the 144-bit path, tests/count_saturation for a record preloaded near 2^32 - 1 with all three aggregates
+     - planned
+   * - 7
+     - An open without a flush mixed two queries in the records. Open tag 5 (SUM), one row of 100 to group 7, open tag 6 (AVG), two rows of 1 to group 7, flush: the unit emits AVG 34.0000 under tag 6 and never emits query 5.
+     - moderate
+     - An open while a query is open closes that query first, as a flush does.
+     - ``gsu_tb`` ``query_rules``
+     - planned
+   * - 8
+     - The top's M8 mesh could not land on the slices' M6 straps. Both layers are horizontal, and row 1 placed MX puts its straps at 5.199 um modulo 5.4 against 0.513 um in row 0, so no M8 pitch meets both rows. Top M6 straps in the channels would block about 85 of the 627 lane crossings.
+     - moderate
+     - The top's vertical M9 straps cross the slice M6 straps with a via stack at every crossing. No top M6 runs in a vertical channel, and M5 straps feed the channel cells.
+     - the top's grid and IR-drop run with bump sources, and the routed channels with no detour on lane nets
+     - planned
+   * - 9
+     - The platform's macro models OR each write into the old word, so the zero written by the sweep leaves the old bits and a project simulation keeps stale sums after a flush.
+     - moderate
+     - The project's own simulations use a plain-write model of each macro. Sign-off corrects the platform's model by itself.
+     - ``gsu_slice_tb`` ``flush`` (two queries on the same records), tests/xprop, the scan shift simulation
+     - planned
+   * - 10
+     - The pin totals were undercounted as 832 west and 624 east.
+     - minor
+     - Corrected to 836 and 627. Both stay under half of the free M6 tracks over a bank column.
+     - the pin-side check in CI
+     - planned
+   * - 11
+     - AVG reported overflow for a valid average whose sum exceeds 38 digits (the group of row 5), because one header flag covered both a sum beyond 38 digits and a 144-bit overflow.
+     - moderate
+     - Separate header flags, [12] for accumulator overflow and [13] for a sum beyond 38 digits. AVG is invalid only on [12], [14] or [15].
+     - ``gsu_tb`` ``overflow``, scripts/model_check.py
+     - planned
+   * - 12
+     - Port delays were counted from the clock pin, which ignores the tree insertion of the unit and of its neighbours. With about 550 ps at the port registers, an ingress path gains about 550 ps that it does not have and signs off clean while failing, and an egress output must reach the pin 438.9 ps after the pin edge, before its register is clocked, so it cannot close.
+     - serious
+     - The ingress and egress delays are counted from the mean clock arrival at the port registers. The flow's constraints do this at every corner.
+     - sign-off timing at the slow and fast corners (port budgets and skew at port registers), the insertion and skew script
+     - planned
+   * - 13
+     - A query that accepted no row could vanish. Open tag 1 with all its rows dropped, then open tag 2: no close happens, query 1 gets no trailer, and its dropped count belongs to no trailer.
+     - moderate
+     - An open closes any open query with a trailer, even with no accepted row. The dropped count restarts at every close, and rows with no query open count toward the next trailer.
+     - ``gsu_tb`` ``query_rules``, murphi/link.m
+     - planned
