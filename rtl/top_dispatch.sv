@@ -1,0 +1,142 @@
+// Router queue of one slice
+
+module top_dispatch
+  import gsu_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           reset_n,
+  input  logic                           scan_en,
+
+  // beat in the router register
+  input  logic                           accept,
+  input  logic [LANES-1:0]               need,
+  input  logic [LANES-1:0][LANES-1:0]    select,
+  input  logic [LANES-1:0][ROW_BITS-1:0] lane_data,
+  output logic [LANES-1:0]               free,
+
+  // slice lane
+  input  logic                           credit_in,
+  output logic                           row_valid,
+  output logic [ROW_BITS-1:0]            row_data
+);
+
+  localparam int HOLD_ENTRIES = 3;
+  localparam int CREDIT_BITS = $clog2(QUEUE_DEPTH + 1);
+
+  wire  [HOLD_ENTRIES-1:0][ROW_BITS-1:0] hold_data;
+  logic [1:0]                            hold_head;
+  logic [1:0]                            hold_tail;
+  logic [1:0]                            hold_count;
+  logic [CREDIT_BITS-1:0]                credits;
+
+  logic                                  hold_empty;
+  logic                                  credit_ready;
+  logic                                  bypass;
+  logic                                  send_hold;
+  logic                                  send_lane;
+  logic                                  row_load;
+  logic [1:0]                            rows;
+  logic [1:0]                            pushed;
+  logic [HOLD_ENTRIES-1:0][1:0]          hold_offset;
+  logic [HOLD_ENTRIES-1:0][1:0]          hold_rank;
+  logic [HOLD_ENTRIES-1:0]               hold_write;
+  logic [HOLD_ENTRIES-1:0][LANES-1:0]    hold_select;
+  logic [HOLD_ENTRIES-1:0][ROW_BITS-1:0] hold_next;
+  logic [ROW_BITS-1:0]                   lane_first;
+  logic [ROW_BITS-1:0]                   row_next;
+  logic [HOLD_ENTRIES-1:0]               hold_clock;
+  logic                                  row_clock;
+
+  // Free slots from registered state only
+  // A credit that arrives in this cycle is not counted here, which keeps the
+  // slice pins out of the beat decision. It is still spent below in the same cycle.
+  assign hold_empty = hold_count == 2'd0;
+  assign bypass = hold_empty & (credits != '0);
+  assign free[0] = hold_count != 2'd3;
+  assign free[1] = !hold_count[1];
+  assign free[2] = hold_empty;
+  assign free[3] = bypass;
+
+  // Send one row per cycle while a credit is available
+  assign credit_ready = (credits != '0) | credit_in;
+  assign send_hold = !hold_empty & credit_ready;
+  assign send_lane = bypass & accept & need[0];
+  assign row_load = send_hold | send_lane;
+
+  // Count the rows that go into the holding entries
+  assign rows = {1'b0, need[0] & !bypass} + {1'b0, need[1]} + {1'b0, need[2]} + {1'b0, need[3]};
+  assign pushed = accept ? rows : 2'd0;
+
+  // Map each holding entry to a rank of the beat
+  always_comb begin
+    for (int h = 0; h < HOLD_ENTRIES; h++) begin
+      hold_offset[h] = 2'((3'(h) + 3'd3 - {1'b0, hold_tail}) % 3'd3);
+      hold_rank[h] = hold_offset[h] + {1'b0, bypass};
+      hold_write[h] = accept & need[hold_rank[h]];
+      hold_select[h] = select[hold_rank[h]];
+    end
+  end
+
+  // Select lanes
+  always_comb begin
+    lane_first = '0;
+    for (int k = 0; k < LANES; k++) begin
+      lane_first = lane_first | (lane_data[k] & {ROW_BITS{select[0][k]}});
+    end
+    for (int h = 0; h < HOLD_ENTRIES; h++) begin
+      hold_next[h] = '0;
+      for (int k = 0; k < LANES; k++) begin
+        hold_next[h] = hold_next[h] | (lane_data[k] & {ROW_BITS{hold_select[h][k]}});
+      end
+    end
+  end
+
+  assign row_next = hold_empty ? lane_first : hold_data[hold_head];
+
+  // Pointers, counts and credits
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hold_head <= 2'd0;
+      hold_tail <= 2'd0;
+      hold_count <= 2'd0;
+      credits <= CREDIT_BITS'(QUEUE_DEPTH);
+      row_valid <= 1'b0;
+    end else begin
+      hold_head <= (hold_head + {1'b0, send_hold}) % 2'd3;
+      hold_tail <= 2'((3'(hold_tail) + 3'(pushed)) % 3'd3);
+      hold_count <= hold_count - {1'b0, send_hold} + pushed;
+      credits <= credits + CREDIT_BITS'(credit_in) - CREDIT_BITS'(row_load);
+      row_valid <= row_load;
+    end
+  end
+
+  // Gated holding entries and output register
+  for (genvar h = 0; h < HOLD_ENTRIES; h++) begin : gen_hold
+    logic [ROW_BITS-1:0] stored;
+
+    assign hold_data[h] = stored;
+
+    clock_gate u_hold_gate (
+      .clk        (clk),
+      .enable     (hold_write[h]),
+      .test_enable(scan_en),
+      .gated_clock(hold_clock[h])
+    );
+
+    always_ff @(posedge hold_clock[h]) begin
+      stored <= hold_next[h];
+    end
+  end
+
+  clock_gate u_row_gate (
+    .clk        (clk),
+    .enable     (row_load),
+    .test_enable(scan_en),
+    .gated_clock(row_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
+    row_data <= row_next;
+  end
+
+endmodule
