@@ -1,0 +1,23 @@
+# Project simulations of the RTL
+
+.PHONY: sim sim-latency sim-rate sim-xprop
+
+# Run every project simulation, and report each one even when an earlier one fails
+sim:
+	status=0; \
+	python3 tests/latency/run_latency.py || status=1; \
+	python3 tests/rate/run_rate.py || status=1; \
+	python3 tests/xprop/run_xprop.py || status=1; \
+	exit $$status
+
+# Time the row and credit lanes of every slice
+sim-latency:
+	python3 tests/latency/run_latency.py
+
+# Measure the sustained rate at queue depths 6 and 12
+sim-rate:
+	python3 tests/rate/run_rate.py
+
+# Check for unknown control outputs after a minimum-length reset
+sim-xprop:
+	python3 tests/xprop/run_xprop.py
