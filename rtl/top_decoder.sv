@@ -42,8 +42,10 @@ module top_decoder
   logic [LANES-1:0]                       row_accepted;
   logic [LANES-1:0]                       row_dropped;
   logic [2:0]                             dropped_rows;
+  logic [2:0]                             dropped_pending;
+  logic                                   dropped_saturated;
+  logic                                   closing;
   logic [COUNT_BITS:0]                    dropped_sum;
-  logic [COUNT_BITS-1:0]                  dropped_next;
 
   logic                                   configuration;
   logic                                   config_flush;
@@ -72,14 +74,16 @@ module top_decoder
     end
   end
 
-  // Count dropped rows, saturating
+  // Count dropped rows
+  // The rows dropped by a beat are added one cycle later, and a carry out of the
+  // count sets a sticky flag instead of clamping it, which keeps the tag compare,
+  // the beat decision and the clamp off the 32-bit add.
   always_comb begin
     dropped_rows = 3'd0;
     for (int k = 0; k < LANES; k++) begin
       dropped_rows = dropped_rows + {2'd0, row_dropped[k]};
     end
-    dropped_sum = {1'b0, dropped} + {{(COUNT_BITS-2){1'b0}}, dropped_rows};
-    dropped_next = dropped_sum[COUNT_BITS] ? {COUNT_BITS{1'b1}} : dropped_sum[COUNT_BITS-1:0];
+    dropped_sum = {1'b0, dropped} + {{(COUNT_BITS-2){1'b0}}, dropped_pending};
   end
 
   // Decode a configuration beat
@@ -103,14 +107,16 @@ module top_decoder
         slice_mask[s][k] = row_accepted[k] & (lane[k][VALUE_BITS+2:VALUE_BITS] == s[2:0]);
       end
     end
+    // A row of rank r can only come from lane r or above, so only those select bits
+    // are formed and the others stay constant.
     for (int s = 0; s < SLICES; s++) begin
       rank[s] = 3'd0;
       select_next[s] = '0;
       for (int k = 0; k < LANES; k++) begin
-        if (slice_mask[s][k]) begin
-          select_next[s][rank[s][1:0]][k] = 1'b1;
-          rank[s] = rank[s] + 3'd1;
+        for (int r = 0; r <= k; r++) begin
+          select_next[s][r][k] = slice_mask[s][k] & (rank[s] == 3'(r));
         end
+        rank[s] = rank[s] + {2'd0, slice_mask[s][k]};
       end
       for (int r = 0; r < LANES; r++) begin
         need_next[s][r] = rank[s] > r[2:0];
@@ -170,6 +176,9 @@ module top_decoder
       open_tag <= '0;
       open_aggregate <= AGGREGATE_SUM;
       dropped <= '0;
+      dropped_pending <= 3'd0;
+      dropped_saturated <= 1'b0;
+      closing <= 1'b0;
       waiting <= 1'b0;
       trailer_seen <= 1'b0;
       close_tag <= '0;
@@ -182,14 +191,25 @@ module top_decoder
         waiting <= 1'b0;
       end
 
+      // Latch the dropped count one cycle after the close
+      // The close cycle still adds the rows of the beat before it. No beat is taken
+      // while the decoder waits for the trailer, so the count is final by then, and the
+      // trailer reads it only after every slice has swept its records.
+      dropped_pending <= take ? dropped_rows : 3'd0;
+      closing <= take & close;
+      if (closing) begin
+        close_dropped <= dropped_saturated ? {COUNT_BITS{1'b1}} : dropped;
+        dropped <= '0;
+        dropped_saturated <= 1'b0;
+      end else begin
+        dropped <= dropped_sum[COUNT_BITS-1:0];
+        dropped_saturated <= dropped_saturated | dropped_sum[COUNT_BITS];
+      end
+
       if (take & close) begin
         close_tag <= query_open ? open_tag : config_tag;
         close_aggregate <= query_open ? open_aggregate : AGGREGATE_SUM;
-        close_dropped <= dropped;
-        dropped <= '0;
         waiting <= 1'b1;
-      end else if (take) begin
-        dropped <= dropped_next;
       end
 
       if (take & configuration) begin

@@ -28,17 +28,23 @@ module top_dispatch
   logic [1:0]                            hold_tail;
   logic [1:0]                            hold_count;
   logic [CREDIT_BITS-1:0]                credits;
+  logic                                  credit_available;
 
   logic                                  hold_empty;
-  logic                                  credit_ready;
   logic                                  bypass;
   logic                                  send_hold;
   logic                                  send_lane;
   logic                                  row_load;
   logic [1:0]                            rows;
-  logic [1:0]                            pushed;
+  logic [1:0]                            head_next;
+  logic [1:0]                            count_kept;
+  logic [1:0]                            count_taken;
+  logic [1:0]                            tail_taken;
+  logic [CREDIT_BITS-1:0]                credits_kept;
+  logic [CREDIT_BITS-1:0]                credits_spent;
   logic [HOLD_ENTRIES-1:0][1:0]          hold_offset;
   logic [HOLD_ENTRIES-1:0][1:0]          hold_rank;
+  logic [HOLD_ENTRIES-1:0]               hold_wanted;
   logic [HOLD_ENTRIES-1:0]               hold_write;
   logic [HOLD_ENTRIES-1:0][LANES-1:0]    hold_select;
   logic [HOLD_ENTRIES-1:0][ROW_BITS-1:0] hold_next;
@@ -51,28 +57,37 @@ module top_dispatch
   // A credit that arrives in this cycle is not counted here, which keeps the
   // slice pins out of the beat decision. It is still spent below in the same cycle.
   assign hold_empty = hold_count == 2'd0;
-  assign bypass = hold_empty & (credits != '0);
+  assign bypass = hold_empty & credit_available;
   assign free[0] = hold_count != 2'd3;
   assign free[1] = !hold_count[1];
   assign free[2] = hold_empty;
   assign free[3] = bypass;
 
   // Send one row per cycle while a credit is available
-  assign credit_ready = (credits != '0) | credit_in;
-  assign send_hold = !hold_empty & credit_ready;
+  assign send_hold = !hold_empty & (credit_available | credit_in);
   assign send_lane = bypass & accept & need[0];
   assign row_load = send_hold | send_lane;
 
   // Count the rows that go into the holding entries
-  assign rows = {1'b0, need[0] & !bypass} + {1'b0, need[1]} + {1'b0, need[2]} + {1'b0, need[3]};
-  assign pushed = accept ? rows : 2'd0;
+  assign rows = 2'({1'b0, need[0] & !bypass} + {1'b0, need[1]} + {1'b0, need[2]} + {1'b0, need[3]});
+
+  // Form the next state with and without the beat
+  // The beat decision is the last input to every register below, so each next
+  // value is prepared from registered state and selected by accept at the end.
+  assign head_next = (hold_head == 2'd2) ? 2'd0 : hold_head + 2'd1;
+  assign count_kept = hold_count - {1'b0, send_hold};
+  assign count_taken = count_kept + rows;
+  assign tail_taken = 2'((3'(hold_tail) + 3'(rows)) % 3'd3);
+  assign credits_kept = credits + CREDIT_BITS'(credit_in);
+  assign credits_spent = credits_kept - CREDIT_BITS'(1);
 
   // Map each holding entry to a rank of the beat
   always_comb begin
     for (int h = 0; h < HOLD_ENTRIES; h++) begin
       hold_offset[h] = 2'((3'(h) + 3'd3 - {1'b0, hold_tail}) % 3'd3);
       hold_rank[h] = hold_offset[h] + {1'b0, bypass};
-      hold_write[h] = accept & need[hold_rank[h]];
+      hold_wanted[h] = need[hold_rank[h]];
+      hold_write[h] = accept & hold_wanted[h];
       hold_select[h] = select[hold_rank[h]];
     end
   end
@@ -100,12 +115,25 @@ module top_dispatch
       hold_tail <= 2'd0;
       hold_count <= 2'd0;
       credits <= CREDIT_BITS'(QUEUE_DEPTH);
+      credit_available <= 1'b1;
       row_valid <= 1'b0;
     end else begin
-      hold_head <= (hold_head + {1'b0, send_hold}) % 2'd3;
-      hold_tail <= 2'((3'(hold_tail) + 3'(pushed)) % 3'd3);
-      hold_count <= hold_count - {1'b0, send_hold} + pushed;
-      credits <= credits + CREDIT_BITS'(credit_in) - CREDIT_BITS'(row_load);
+      if (send_hold) begin
+        hold_head <= head_next;
+      end
+      if (accept) begin
+        hold_tail <= tail_taken;
+        hold_count <= count_taken;
+      end else begin
+        hold_count <= count_kept;
+      end
+      if (row_load) begin
+        credits <= credits_spent;
+        credit_available <= credits_spent != '0;
+      end else begin
+        credits <= credits_kept;
+        credit_available <= credits_kept != '0;
+      end
       row_valid <= row_load;
     end
   end

@@ -21,7 +21,8 @@ module top_divider
   localparam int DIVISOR_BITS = COUNT_BITS + 1;
   localparam int TRIAL_BITS = DIVISOR_BITS + 2;
   localparam logic [COUNT_BITS:0] ROUNDED_SCALE = 33'd20000;
-  localparam logic [DIVIDEND_BITS-1:0] DIGITS_LIMIT = DIVIDEND_BITS'(128'h4b3b4ca85a86c47a098a224000000000);
+  localparam int LIMIT_BITS = 16 * CHUNK_BITS;
+  localparam logic [LIMIT_BITS-1:0] DIGITS_LIMIT = LIMIT_BITS'(128'h4b3b4ca85a86c47a098a224000000000);
 
   // Scaling passes over the dividend, one chunk per cycle
   localparam logic [2:0] PASS_TEN_FIRST = 3'd0;
@@ -58,7 +59,11 @@ module top_divider
   logic [TRIAL_BITS:0]       less_three;
   logic [1:0]                digit;
   logic [DIVISOR_BITS-1:0]   remainder_next;
-  logic [VALUE_BITS-1:0]     signed_quotient;
+  logic [CHUNK_BITS-1:0]     limit_chunk;
+  logic [CHUNK_BITS:0]       limit_difference;
+  logic                      limit_borrow;
+  logic [CHUNK_BITS-1:0]     magnitude_chunk;
+  logic [CHUNK_BITS:0]       signed_chunk;
 
   assign busy = phase != IDLE;
   assign quotient = dividend[VALUE_BITS-1:0];
@@ -108,8 +113,13 @@ module top_divider
     end
   end
 
-  // Restore the sign
-  assign signed_quotient = negative ? (~dividend[VALUE_BITS-1:0] + 1'b1) : dividend[VALUE_BITS-1:0];
+  // Finish one chunk of the quotient
+  // The last pass compares the magnitude with 10^38 by a borrow chain and negates
+  // it for a negative sum, 16 bits per cycle, so no wide carry is needed.
+  assign limit_chunk = DIGITS_LIMIT[CHUNK_BITS*step[3:0] +: CHUNK_BITS];
+  assign limit_difference = {1'b0, chunk} - {1'b0, limit_chunk} - {{CHUNK_BITS{1'b0}}, limit_borrow};
+  assign magnitude_chunk = negative ? ~chunk : chunk;
+  assign signed_chunk = {1'b0, magnitude_chunk} + {{CHUNK_BITS{1'b0}}, chunk_carry};
 
   // Sequence
   always_ff @(posedge clk) begin
@@ -140,12 +150,16 @@ module top_divider
         DIVIDE: begin
           step <= step + 7'd1;
           if (step == 7'(DIVIDE_STEPS - 1)) begin
+            step <= '0;
             phase <= FINISH;
           end
         end
         FINISH: begin
-          quotient_overflow <= dividend >= DIGITS_LIMIT;
-          phase <= IDLE;
+          step <= step + 7'd1;
+          if (pass_end) begin
+            quotient_overflow <= !limit_difference[CHUNK_BITS];
+            phase <= IDLE;
+          end
         end
         default: begin
           phase <= IDLE;
@@ -163,16 +177,22 @@ module top_divider
           dividend <= {{(DIVIDEND_BITS-SUM_BITS){sum[SUM_BITS-1]}}, sum} ^ {DIVIDEND_BITS{sum[SUM_BITS-1]}};
           chunk_below <= '0;
           chunk_carry <= 1'b0;
-          addend <= {1'b0, count} + (sum[SUM_BITS-1] ? ROUNDED_SCALE : '0);
+          addend <= {1'b0, count};
           remainder <= '0;
           divisor <= {count, 1'b0};
-          divisor_triple <= {2'd0, count, 1'b0} + {1'b0, count, 2'b00};
         end
       end
       FORM: begin
         dividend <= {chunk_sum[CHUNK_BITS-1:0], dividend[DIVIDEND_BITS-1:CHUNK_BITS]};
         chunk_below <= pass_end ? '0 : chunk;
         chunk_carry <= pass_end ? 1'b0 : chunk_sum[CHUNK_BITS];
+
+        // Prepare the addend and the divisor triple from registers in the first cycle,
+        // to keep the adds off the merge's output path
+        if (pass == PASS_TEN_FIRST && step == 7'd0) begin
+          addend <= addend + (negative ? ROUNDED_SCALE : '0);
+          divisor_triple <= {2'd0, divisor} + {1'b0, divisor, 1'b0};
+        end
         if (pass == PASS_ADD) begin
           addend <= {{CHUNK_BITS{1'b0}}, addend[COUNT_BITS:CHUNK_BITS]};
         end
@@ -180,9 +200,13 @@ module top_divider
       DIVIDE: begin
         remainder <= remainder_next;
         dividend <= {dividend[DIVIDEND_BITS-3:0], digit};
+        limit_borrow <= 1'b0;
+        chunk_carry <= negative;
       end
       FINISH: begin
-        dividend[VALUE_BITS-1:0] <= signed_quotient;
+        dividend <= {signed_chunk[CHUNK_BITS-1:0], dividend[DIVIDEND_BITS-1:CHUNK_BITS]};
+        limit_borrow <= limit_difference[CHUNK_BITS];
+        chunk_carry <= signed_chunk[CHUNK_BITS];
       end
       default: begin
       end

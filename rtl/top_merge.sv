@@ -53,8 +53,6 @@ module top_merge
   logic [RESULT_BITS-1:0]            header;
   logic [RESULT_BITS-1:0]            sum_low;
 
-  logic [SLICES-1:0][2:0]            buffer_count;
-  logic [SLICES-1:0]                 head_last;
   logic [SLICES-1:0][RESULT_BITS-1:0] head_data;
   logic [SLICES-1:0]                 pop;
   logic [SLICES-1:0]                 last_pop;
@@ -69,26 +67,18 @@ module top_merge
   // One buffer per slice
   for (genvar s = 0; s < SLICES; s++) begin : gen_buffer
     top_result_buffer u_buffer (
-      .clk      (clk),
-      .reset_n  (reset_n),
-      .scan_en  (scan_en),
-      .in_valid (result_valid[s]),
-      .in_last  (result_last[s]),
-      .in_data  (result_data[s]),
-      .credit   (result_credit[s]),
-      .pop      (pop[s]),
-      .count    (buffer_count[s]),
-      .head_last(head_last[s]),
-      .head_data(head_data[s])
+      .clk        (clk),
+      .reset_n    (reset_n),
+      .scan_en    (scan_en),
+      .in_valid   (result_valid[s]),
+      .in_last    (result_last[s]),
+      .in_data    (result_data[s]),
+      .credit     (result_credit[s]),
+      .pop        (pop[s]),
+      .group_ready(ready_group[s]),
+      .last_ready (last_pop[s]),
+      .head_data  (head_data[s])
     );
-  end
-
-  // Find whole groups and last beats
-  always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
-      ready_group[s] = (buffer_count[s] >= 3'd3) & !head_last[s];
-      last_pop[s] = (buffer_count[s] != 3'd0) & head_last[s];
-    end
   end
 
   // Pick slices in turn, starting after the last one served

@@ -15,20 +15,30 @@ module top_result_buffer
 
   // merge side
   input  logic                   pop,
-  output logic [2:0]             count,
-  output logic                   head_last,
+  output logic                   group_ready,
+  output logic                   last_ready,
   output logic [RESULT_BITS-1:0] head_data
 );
 
   wire  [RESULT_DEPTH-1:0][RESULT_BITS:0] entry;
   logic [1:0]                             write_pointer;
   logic [1:0]                             read_pointer;
+  logic [2:0]                             count;
+  logic [1:0]                             read_next;
+  logic [2:0]                             count_next;
+  logic                                   head_last_next;
   logic [RESULT_DEPTH-1:0]                entry_write;
   logic [RESULT_DEPTH-1:0]                entry_clock;
 
   // Head of the buffer
-  assign head_last = entry[read_pointer][RESULT_BITS];
   assign head_data = entry[read_pointer][RESULT_BITS-1:0];
+
+  // Find the head after this cycle
+  // The merge reads whole-group and last-beat flags from registers, so they are
+  // formed here from the next pointers rather than from the current head.
+  assign read_next = read_pointer + {1'b0, pop};
+  assign count_next = count + {2'd0, in_valid} - {2'd0, pop};
+  assign head_last_next = (in_valid && write_pointer == read_next) ? in_last : entry[read_next][RESULT_BITS];
 
   // Pointers, count and credit return
   // The slice sends only against a credit, so a write never finds the buffer full.
@@ -38,11 +48,15 @@ module top_result_buffer
       read_pointer <= 2'd0;
       count <= 3'd0;
       credit <= 1'b0;
+      group_ready <= 1'b0;
+      last_ready <= 1'b0;
     end else begin
       write_pointer <= write_pointer + {1'b0, in_valid};
-      read_pointer <= read_pointer + {1'b0, pop};
-      count <= count + {2'd0, in_valid} - {2'd0, pop};
+      read_pointer <= read_next;
+      count <= count_next;
       credit <= pop;
+      group_ready <= (count_next >= 3'd3) & !head_last_next;
+      last_ready <= (count_next != 3'd0) & head_last_next;
     end
   end
 
