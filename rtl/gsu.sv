@@ -176,7 +176,8 @@ module gsu
 
   // Egress register slice
   top_register_slice #(
-    .WIDTH(RESULT_BITS + 1)
+    .WIDTH(RESULT_BITS + 1),
+    .CLEAR_ON_RESET(1'b1)
   ) u_egress (
     .clk      (clk),
     .reset_n  (top_reset_n),

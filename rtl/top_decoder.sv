@@ -57,7 +57,9 @@ module top_decoder
   logic                                   route_clock;
 
   logic [SLICES-1:0][LANES-1:0]           slice_mask;
-  logic [SLICES-1:0][2:0]                 rank;
+  logic [SLICES-1:0][LANES:0][2:0]        rank_before;
+  logic [SLICES-1:0][LANES-1:0]           need_rank;
+  logic [SLICES-1:0][LANES-1:0][LANES-1:0] select_rank;
   logic [SLICES-1:0][LANES-1:0]           need_next;
   logic [SLICES-1:0][LANES-1:0][LANES-1:0] select_next;
   logic [LANES-1:0][ROW_BITS-1:0]         data_next;
@@ -66,12 +68,10 @@ module top_decoder
   assign lane = beat_data;
 
   // Check tags
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      row_present[k] = beat_user[k+1] & !beat_user[0];
-      row_accepted[k] = row_present[k] & query_open & (lane[k][LANE_BITS-1:TAG_LSB] == open_tag);
-      row_dropped[k] = row_present[k] & !row_accepted[k];
-    end
+  for (genvar k = 0; k < LANES; k++) begin : g_tag
+    assign row_present[k] = beat_user[k+1] & !beat_user[0];
+    assign row_accepted[k] = row_present[k] & query_open & (lane[k][LANE_BITS-1:TAG_LSB] == open_tag);
+    assign row_dropped[k] = row_present[k] & !row_accepted[k];
   end
 
   // Count dropped rows
@@ -101,47 +101,48 @@ module top_decoder
   assign route_load = take & (close | (|row_accepted));
 
   // Rank the rows of each slice in lane order
-  always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
-      for (int k = 0; k < LANES; k++) begin
-        slice_mask[s][k] = row_accepted[k] & (lane[k][VALUE_BITS+2:VALUE_BITS] == s[2:0]);
-      end
-    end
-    // A row of rank r can only come from lane r or above, so only those select bits
-    // are formed and the others stay constant.
-    for (int s = 0; s < SLICES; s++) begin
-      rank[s] = 3'd0;
-      select_next[s] = '0;
-      for (int k = 0; k < LANES; k++) begin
-        for (int r = 0; r <= k; r++) begin
-          select_next[s][r][k] = slice_mask[s][k] & (rank[s] == 3'(r));
+  // A row of rank r can only come from lane r or above, so only those select bits
+  // are formed and the others stay constant.
+  for (genvar s = 0; s < SLICES; s++) begin : g_rank
+    assign rank_before[s][0] = 3'd0;
+
+    for (genvar k = 0; k < LANES; k++) begin : g_lane
+      assign slice_mask[s][k] = row_accepted[k] & (lane[k][VALUE_BITS+2:VALUE_BITS] == 3'(s));
+      assign rank_before[s][k+1] = rank_before[s][k] + {2'd0, slice_mask[s][k]};
+
+      for (genvar r = 0; r < LANES; r++) begin : g_select
+        if (r <= k) begin : g_formed
+          assign select_rank[s][r][k] = slice_mask[s][k] & (rank_before[s][k] == 3'(r));
         end
-        rank[s] = rank[s] + {2'd0, slice_mask[s][k]};
-      end
-      for (int r = 0; r < LANES; r++) begin
-        need_next[s][r] = rank[s] > r[2:0];
+        else begin : g_constant
+          assign select_rank[s][r][k] = 1'b0;
+        end
       end
     end
-    if (close) begin
-      for (int s = 0; s < SLICES; s++) begin
-        need_next[s] = 4'b0001;
-        select_next[s] = '0;
-        select_next[s][0] = 4'b0001;
-      end
+
+    for (genvar r = 0; r < LANES; r++) begin : g_need
+      assign need_rank[s][r] = rank_before[s][LANES] > 3'(r);
     end
   end
 
+  // Send a flush command on lane 0 of every slice on a close
+  assign need_next = close ? {SLICES{4'b0001}} : need_rank;
+  assign select_next = close ? {SLICES{16'h0001}} : select_rank;
+
   // Form the slice rows, with the flush command on lane 0 of a close
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      data_next[k][VALUE_BITS-1:0] = lane[k][VALUE_BITS-1:0];
-      data_next[k][ROW_RECORD_LSB +: RECORD_BITS] = lane[k][VALUE_BITS+3 +: RECORD_BITS];
-      data_next[k][ROW_RESCALE_LSB +: 2] = lane[k][RESCALE_LSB +: 2];
-      data_next[k][ROW_FLUSH_BIT] = 1'b0;
+  for (genvar k = 0; k < LANES; k++) begin : g_row
+    logic [ROW_BITS-1:0] row;
+
+    assign row[VALUE_BITS-1:0] = lane[k][VALUE_BITS-1:0];
+    assign row[ROW_RECORD_LSB +: RECORD_BITS] = lane[k][VALUE_BITS+3 +: RECORD_BITS];
+    assign row[ROW_RESCALE_LSB +: 2] = lane[k][RESCALE_LSB +: 2];
+    assign row[ROW_FLUSH_BIT] = 1'b0;
+
+    if (k == 0) begin : g_flush
+      assign data_next[k] = close ? {1'b1, {(ROW_BITS-1){1'b0}}} : row;
     end
-    if (close) begin
-      data_next[0] = '0;
-      data_next[0][ROW_FLUSH_BIT] = 1'b1;
+    else begin : g_plain
+      assign data_next[k] = row;
     end
   end
 

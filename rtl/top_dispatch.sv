@@ -48,6 +48,8 @@ module top_dispatch
   logic [HOLD_ENTRIES-1:0]               hold_write;
   logic [HOLD_ENTRIES-1:0][LANES-1:0]    hold_select;
   logic [HOLD_ENTRIES-1:0][ROW_BITS-1:0] hold_next;
+  logic [LANES-1:0][ROW_BITS-1:0]        first_term;
+  logic [HOLD_ENTRIES-1:0][LANES-1:0][ROW_BITS-1:0] hold_term;
   logic [ROW_BITS-1:0]                   lane_first;
   logic [ROW_BITS-1:0]                   row_next;
   logic [HOLD_ENTRIES-1:0]               hold_clock;
@@ -93,17 +95,18 @@ module top_dispatch
   end
 
   // Select lanes
-  always_comb begin
-    lane_first = '0;
-    for (int k = 0; k < LANES; k++) begin
-      lane_first = lane_first | (lane_data[k] & {ROW_BITS{select[0][k]}});
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    assign first_term[k] = lane_data[k] & {ROW_BITS{select[0][k]}};
+
+    for (genvar h = 0; h < HOLD_ENTRIES; h++) begin : g_hold
+      assign hold_term[h][k] = lane_data[k] & {ROW_BITS{hold_select[h][k]}};
     end
-    for (int h = 0; h < HOLD_ENTRIES; h++) begin
-      hold_next[h] = '0;
-      for (int k = 0; k < LANES; k++) begin
-        hold_next[h] = hold_next[h] | (lane_data[k] & {ROW_BITS{hold_select[h][k]}});
-      end
-    end
+  end
+
+  assign lane_first = first_term[0] | first_term[1] | first_term[2] | first_term[3];
+
+  for (genvar h = 0; h < HOLD_ENTRIES; h++) begin : g_hold_next
+    assign hold_next[h] = hold_term[h][0] | hold_term[h][1] | hold_term[h][2] | hold_term[h][3];
   end
 
   assign row_next = hold_empty ? lane_first : hold_data[hold_head];

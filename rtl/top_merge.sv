@@ -185,7 +185,11 @@ module top_merge
             end
             if (final_beat) begin
               beat <= 2'd0;
-              state <= (close_aggregate == AGGREGATE_AVG) ? DIVIDE : SELECT;
+              if (close_aggregate == AGGREGATE_AVG) begin
+                state <= DIVIDE;
+              end else begin
+                state <= SELECT;
+              end
             end
           end
         end

@@ -1,7 +1,8 @@
 // Two-entry register slice
 
 module top_register_slice #(
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  parameter bit CLEAR_ON_RESET = 1'b0
 ) (
   input  logic             clk,
   input  logic             reset_n,
@@ -25,6 +26,7 @@ module top_register_slice #(
   logic             skid_load;
   logic             skid_valid_next;
   logic             main_clock;
+  logic             main_enable;
   logic             skid_clock;
 
   // Handshakes
@@ -50,9 +52,13 @@ module top_register_slice #(
   end
 
   // Gated data entries
+  // The egress clears its output entry in reset, so that tlast is known before the
+  // first beat while tdata and tlast still hold between beats.
+  assign main_enable = main_load | (CLEAR_ON_RESET & !reset_n);
+
   clock_gate u_main_gate (
     .clk        (clk),
-    .enable     (main_load),
+    .enable     (main_enable),
     .test_enable(scan_en),
     .gated_clock(main_clock)
   );
@@ -65,7 +71,11 @@ module top_register_slice #(
   );
 
   always_ff @(posedge main_clock) begin
-    out_data <= skid_valid ? skid_data : in_data;
+    if (CLEAR_ON_RESET && !reset_n) begin
+      out_data <= '0;
+    end else begin
+      out_data <= skid_valid ? skid_data : in_data;
+    end
   end
 
   always_ff @(posedge skid_clock) begin

@@ -20,7 +20,7 @@ module top_result_buffer
   output logic [RESULT_BITS-1:0] head_data
 );
 
-  wire  [RESULT_DEPTH-1:0][RESULT_BITS:0] entry;
+  wire  [RESULT_DEPTH*(RESULT_BITS+1)-1:0] entry;
   logic [1:0]                             write_pointer;
   logic [1:0]                             read_pointer;
   logic [2:0]                             count;
@@ -31,14 +31,14 @@ module top_result_buffer
   logic [RESULT_DEPTH-1:0]                entry_clock;
 
   // Head of the buffer
-  assign head_data = entry[read_pointer][RESULT_BITS-1:0];
+  assign head_data = entry[read_pointer*(RESULT_BITS+1) +: RESULT_BITS];
 
   // Find the head after this cycle
   // The merge reads whole-group and last-beat flags from registers, so they are
   // formed here from the next pointers rather than from the current head.
   assign read_next = read_pointer + {1'b0, pop};
   assign count_next = count + {2'd0, in_valid} - {2'd0, pop};
-  assign head_last_next = (in_valid && write_pointer == read_next) ? in_last : entry[read_next][RESULT_BITS];
+  assign head_last_next = (in_valid && write_pointer == read_next) ? in_last : entry[read_next*(RESULT_BITS+1)+RESULT_BITS];
 
   // Pointers, count and credit return
   // The slice sends only against a credit, so a write never finds the buffer full.
@@ -65,7 +65,7 @@ module top_result_buffer
     logic [RESULT_BITS:0] stored;
 
     assign entry_write[e] = in_valid & (write_pointer == 2'(e));
-    assign entry[e] = stored;
+    assign entry[e*(RESULT_BITS+1) +: RESULT_BITS+1] = stored;
 
     clock_gate u_entry_gate (
       .clk        (clk),

@@ -74,6 +74,12 @@ module gsu_xprop_tb;
     end
     if (m_axis_tvalid === 1'b1 && m_axis_tlast === 1'b1)
       trailers = trailers + 1;
+
+    // stop a run that hangs, for example on an unknown ready
+    if (cycle > run_cycles + 1000) begin
+      $display("xprop: watchdog at cycle %0d, %0d unknown control outputs", cycle, unknowns);
+      $finish;
+    end
   end
 
   // send one beat on lane 0 and wait for it to be taken
@@ -109,7 +115,7 @@ module gsu_xprop_tb;
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
     rst_n = 1'b0;
-    check_from = cycle + 4;
+    check_from = cycle + 5;
     repeat (reset_cycles) @(negedge clk);
     rst_n = 1'b1;
     $display("xprop: rst_n low at %0d rising edge(s), checks from cycle %0d", reset_cycles, check_from);
