@@ -1,0 +1,206 @@
+# gsu power grid
+
+source $::env(FLOW_DIR)/common.tcl
+
+read_physical_views
+read_db $build_dir/2_1_floorplan.odb
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$tech getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+# Connect the supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Measure the slice columns and rows
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend slices $inst
+  }
+}
+set lefts {}
+set rights {}
+set row0_top [$die yMin]
+set row1_bottom [$die yMax]
+foreach inst $slices {
+  set box [$inst getBBox]
+  lappend lefts [$box xMin]
+  lappend rights [$box xMax]
+  if {[$box yMin] == [$die yMin]} {
+    set row0_top [expr {max($row0_top, [$box yMax])}]
+  } else {
+    set row1_bottom [expr {min($row1_bottom, [$box yMin])}]
+  }
+}
+set lefts [lsort -integer -unique $lefts]
+set rights [lsort -integer -unique $rights]
+set strip_right [expr {[lindex $lefts 0] - round($::env(STRIP_GAP) * $dbu)}]
+
+# List the channels that lanes cross beside each row of slices
+set channels {}
+foreach left [concat [list $strip_right] [lrange $rights 0 end-1]] right $lefts {
+  lappend channels [list $left [$die yMin] $right $row0_top]
+  lappend channels [list $left $row1_bottom $right [$die yMax]]
+}
+
+# Choose the M8 offset clear of the slices' M6 pins
+# Each M6 to M9 via stack at a slice pin leaves an M8 pad, so an M8 strap of the other net
+# must not cross the pin in either slice orientation. The offset with the widest clearance wins.
+set m8_pitch $::env(PDN_M8_PITCH)
+set m8_width 1.6
+set bands {}
+foreach inst $slices {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || !([[$iterm getMTerm] getSigType] in {POWER GROUND})} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[[$geometry getTechLayer] getName] ne "M6"} continue
+        set bottom [[$inst getBBox] yMin]
+        set top [[$inst getBBox] yMax]
+        switch [$inst getOrient] {
+          R0 { lappend bands [list [$net getName] [expr {$bottom + [$geometry yMin]}] [expr {$bottom + [$geometry yMax]}]] }
+          MX { lappend bands [list [$net getName] [expr {$top - [$geometry yMax]}] [expr {$top - [$geometry yMin]}]] }
+          default { fail "[$inst getName] stands [$inst getOrient], not R0 or MX" }
+        }
+      }
+    }
+  }
+}
+set bands [lsort -unique $bands]
+set pitch_dbu [expr {round($m8_pitch * $dbu)}]
+set width_dbu [expr {round($m8_width * $dbu)}]
+set best_offset -1
+set best_clearance -1
+for {set offset 0} {$offset < $pitch_dbu / 2} {incr offset [expr {round(0.01 * $dbu)}]} {
+  set clearance $pitch_dbu
+  foreach band $bands {
+    lassign $band net low high
+    # The offset is the centre of the first VSS strap, and VDD straps lie half a pitch later
+    set start [expr {($net eq "VDD" ? $offset + $pitch_dbu / 2 : $offset) - $width_dbu / 2}]
+    set phase [expr {($low - $start) % $pitch_dbu}]
+    set above [expr {$phase - $width_dbu}]
+    set below [expr {$pitch_dbu - $phase - ($high - $low)}]
+    set clearance [expr {min($clearance, $above, $below)}]
+  }
+  if {$clearance > $best_clearance} {
+    set best_clearance $clearance
+    set best_offset $offset
+  }
+}
+set m8_offset [expr {double($best_offset) / $dbu}]
+puts [format "pdn: %d slice M6 pins, M8 offset %.3f um with %.3f um clearance" [llength $bands] $m8_offset [expr {double($best_clearance) / $dbu}]]
+if {$best_clearance < round(0.1 * $dbu)} {
+  fail "no M8 offset clears the slices' M6 pins"
+}
+
+# Build the rails, straps and mesh
+set m9_pitch $::env(PDN_M9_PITCH)
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] -pitch $m8_pitch -offset $m8_offset -starts_with GROUND -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$m9_pitch / 2 - 1.6}] -pitch $m9_pitch -offset $::env(PDN_M9_OFFSET) -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+pdngen
+
+# Clear M6 from the vertical channels
+# Lanes cross the vertical channels on M6, so the grid keeps no M6 strap or via pad there. The
+# channel M5 straps still reach the mesh in the centre channel.
+proc touches_m6 {box} {
+  if {![$box isVia]} {
+    return [expr {[[$box getTechLayer] getName] eq "M6"}]
+  }
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  return [expr {"M6" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]}]
+}
+set cleared 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![touches_m6 $box]} continue
+      foreach channel $channels {
+        lassign $channel x0 y0 x1 y1
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+          odb::dbSBox_destroy $box
+          incr cleared
+          break
+        }
+      }
+    }
+  }
+}
+puts "pdn: $cleared M6 shapes cleared from the vertical channels"
+
+# Join the slices' M6 supply pins to the M9 straps
+# A macro grid on the first pass would hold the core grid's M8 straps off the slices, so the
+# slices are joined on a second pass over the finished mesh.
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name mesh -existing
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells gsu_slice -orient {R0 MX} -grid_over_boundary
+add_pdn_connect -grid slice -layers {M6 M9} -cut_pitch 0.078
+pdngen
+
+# Check a via stack at every crossing of a slice pin and an M9 strap of its net
+set stacks {}
+set straps {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M6" && [[$via getTopLayer] getName] eq "M7"} {
+          dict set stacks $net,[expr {([$box xMin] + [$box xMax]) / 2}],[expr {([$box yMin] + [$box yMax]) / 2}] 1
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [list $net [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set straps [lsort -unique $straps]
+set crossings 0
+set missing {}
+foreach inst $slices {
+  set box [$inst getBBox]
+  foreach strap $straps {
+    lassign $strap net x0 x1
+    if {$x0 < [$box xMin] || $x1 > [$box xMax]} continue
+    foreach band $bands {
+      lassign $band band_net low high
+      if {$band_net ne $net || $low < [$box yMin] || $high > [$box yMax]} continue
+      incr crossings
+      set centre [list [expr {($x0 + $x1) / 2}] [expr {($low + $high) / 2}]]
+      if {![dict exists $stacks $net,[join $centre ,]]} {
+        lappend missing "$net at [lmap value $centre {expr {double($value) / $dbu}}]"
+      }
+    }
+  }
+}
+puts "pdn: $crossings slice pin crossings under M9, [llength $missing] without a via stack"
+if {[llength $missing] || !$crossings} {
+  fail "slice supply pins lack via stacks to the M9 straps: [lrange $missing 0 9]"
+}
+
+# Check that every supply pin reaches the grid
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+save_stage 2_2_pdn

@@ -1,0 +1,168 @@
+# Slice flow
+
+include mk/common.mk
+slice_goal := $(.DEFAULT_GOAL)
+
+SLICE_DIR ?= build/gsu_slice
+SLICE_RTL := $(shell $(PYTHON) scripts/design_files.py designs/gsu_slice.json || echo missing-rtl-files)
+SLICE_SDC := constraints/gsu_slice_func.sdc
+SLICE_STAMPS := $(SLICE_DIR)/stamps
+SLICE_LOGS := $(SLICE_DIR)/logs
+
+# Settings shared by every stage
+$(SLICE_DIR)/%: export DESIGN := gsu_slice
+$(SLICE_DIR)/%: export BUILD_DIR := $(abspath $(SLICE_DIR))
+$(SLICE_DIR)/%: export MACROS := fakeram_256x128 fakeram_256x64
+$(SLICE_DIR)/%: export VT_LIST := LVT RVT SLVT
+$(SLICE_DIR)/%: export SDC_FILE := $(abspath $(SLICE_SDC))
+SLICE_COMMON := DESIGN MACROS VT_LIST PLATFORM_DIR
+SLICE_COMMON_FILES := flow/common.tcl $(SLICE_SDC)
+
+# Synthesis
+$(SLICE_DIR)/%: export RTL_FILES := $(SLICE_RTL)
+$(SLICE_DIR)/%: export SYNTH_VT_LIST := LVT RVT
+$(SLICE_DIR)/%: export CLOCK_PERIOD := 888.889
+
+# Floorplan
+$(SLICE_DIR)/%: export CORE_UTILIZATION := 48
+$(SLICE_DIR)/%: export CELL_GROWTH := 1.15
+$(SLICE_DIR)/%: export CORE_MARGIN_X := 0.972
+$(SLICE_DIR)/%: export CORE_MARGIN_Y := 1.08
+$(SLICE_DIR)/%: export MACRO_HALO := 2.0
+$(SLICE_DIR)/%: export MACRO_GAP := 1.0
+$(SLICE_DIR)/%: export TAP_CELL := TAPCELL_ASAP7_75t_L
+$(SLICE_DIR)/%: export TAP_DISTANCE := 25
+
+# Power grid
+$(SLICE_DIR)/%: export PDN_M5_PITCH := 5.4
+$(SLICE_DIR)/%: export PDN_M6_PITCH := 5.4
+$(SLICE_DIR)/%: export PDN_SRAM_M5_PITCH := 2.7
+
+# Pins
+$(SLICE_DIR)/%: export LANE_PIN_LAYER := M6
+$(SLICE_DIR)/%: export CONTROL_PIN_LAYER := M5
+$(SLICE_DIR)/%: export PIN_LENGTH := 0.5
+$(SLICE_DIR)/%: export PIN_CORNER_KEEPOUT := 1.5
+$(SLICE_DIR)/%: export CONTROL_PIN_PITCH := 1.92
+
+# Scan
+$(SLICE_DIR)/%: export SCAN_INPUT := 2_3_pins
+$(SLICE_DIR)/%: export SCAN_OUTPUT := 2_4_scan
+$(SLICE_DIR)/%: export SCAN_CHAINS := 2
+$(SLICE_DIR)/%: export SCAN_BAND := 2.7
+$(SLICE_DIR)/%: export SCAN_OUT_BUFFER := BUFx4_ASAP7_75t_L
+$(SLICE_DIR)/%: export SCAN_ENABLE_FANOUT := 16
+$(SLICE_DIR)/%: export SCAN_ENABLE_LEAF_BUFFER := BUFx4_ASAP7_75t_L
+$(SLICE_DIR)/%: export SCAN_ENABLE_TRUNK_BUFFER := BUFx8_ASAP7_75t_L
+
+# Placement
+$(SLICE_DIR)/%: export SIGNAL_LAYERS := M2-M6
+$(SLICE_DIR)/%: export CLOCK_LAYERS := M4-M6
+$(SLICE_DIR)/%: export PLACE_DENSITY := 0.60
+$(SLICE_DIR)/%: export CELL_PAD := 0
+$(SLICE_DIR)/%: export SETUP_MARGIN := 0
+$(SLICE_DIR)/%: export MAX_UTILIZATION := 60
+
+# Clock tree and repair
+$(SLICE_DIR)/%: export CTS_BUFFERS := BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+$(SLICE_DIR)/%: export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+$(SLICE_DIR)/%: export HOLD_MARGIN := 6
+$(SLICE_DIR)/%: export CLOCK_WIRE_OHM_PER_UM := 19.3
+$(SLICE_DIR)/%: export CLOCK_WIRE_FF_PER_UM := 0.172
+$(SLICE_DIR)/%: export SRAM_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
+$(SLICE_DIR)/%: export SRAM_CLOCK_BUFFER_PS := 25
+$(SLICE_DIR)/%: export SRAM_CLOCK_REACH := 40
+$(SLICE_DIR)/%: export HOLD_BUFFER_PERCENT := 30
+
+# Global route
+$(SLICE_DIR)/%: export LAYER_ADJUSTMENT := 0.25
+
+# Stage stamps
+$(SLICE_STAMPS)/synth.stamp: FORCE
+	$(call stamp_recipe,flow/synth.tcl $(SLICE_COMMON_FILES) $(SLICE_RTL),$(SLICE_COMMON) RTL_FILES SYNTH_VT_LIST CLOCK_PERIOD)
+
+$(SLICE_STAMPS)/floorplan.stamp: $(SLICE_DIR)/synth.v FORCE
+	$(call stamp_recipe,flow/slice/floorplan.tcl $(SLICE_COMMON_FILES) $<,$(SLICE_COMMON) CORE_UTILIZATION CELL_GROWTH CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO MACRO_GAP TAP_CELL TAP_DISTANCE)
+
+$(SLICE_STAMPS)/pdn.stamp: $(SLICE_DIR)/2_1_floorplan.odb FORCE
+	$(call stamp_recipe,flow/slice/pdn.tcl $(SLICE_COMMON_FILES) $<,$(SLICE_COMMON) PDN_M5_PITCH PDN_M6_PITCH PDN_SRAM_M5_PITCH)
+
+$(SLICE_STAMPS)/pins.stamp: $(SLICE_DIR)/2_2_pdn.odb FORCE
+	$(call stamp_recipe,flow/slice/pins.tcl $(SLICE_COMMON_FILES) $<,$(SLICE_COMMON) LANE_PIN_LAYER CONTROL_PIN_LAYER PIN_LENGTH PIN_CORNER_KEEPOUT CONTROL_PIN_PITCH)
+
+$(SLICE_STAMPS)/scan.stamp: $(SLICE_DIR)/2_3_pins.odb FORCE
+	$(call stamp_recipe,flow/scan_swap.tcl $(SLICE_COMMON_FILES) $<,$(SLICE_COMMON) SCAN_INPUT SCAN_OUTPUT)
+
+$(SLICE_STAMPS)/place.stamp: $(SLICE_DIR)/2_4_scan.odb FORCE
+	$(call stamp_recipe,flow/slice/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl $(SLICE_COMMON_FILES) $<,$(SLICE_COMMON) SCAN_CHAINS SCAN_BAND SCAN_OUT_BUFFER SCAN_ENABLE_FANOUT SCAN_ENABLE_LEAF_BUFFER SCAN_ENABLE_TRUNK_BUFFER SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY CELL_PAD SETUP_MARGIN MAX_UTILIZATION)
+
+$(SLICE_STAMPS)/cts.stamp: $(SLICE_DIR)/3_place.odb FORCE
+	$(call stamp_recipe,flow/slice/cts.tcl $(SLICE_COMMON_FILES) $<,$(SLICE_COMMON) SIGNAL_LAYERS CLOCK_LAYERS CTS_BUFFERS CTS_ROOT_BUFFER CLOCK_WIRE_OHM_PER_UM CLOCK_WIRE_FF_PER_UM SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFER_PS SRAM_CLOCK_REACH MACRO_HALO SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT MAX_UTILIZATION)
+
+$(SLICE_STAMPS)/grt.stamp: $(SLICE_DIR)/4_cts.odb FORCE
+	$(call stamp_recipe,flow/slice/grt.tcl $(SLICE_COMMON_FILES) $<,$(SLICE_COMMON) SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT MAX_UTILIZATION)
+
+# Stages
+$(SLICE_DIR)/synth.v: $(SLICE_STAMPS)/synth.stamp
+	$(call run_logged,$(SLICE_LOGS)/1_synth.log,$(YOSYS) -c flow/synth.tcl)
+	@$(PYTHON) scripts/synth_summary.py $(SLICE_DIR)/reports/synth_stat.txt > $(SLICE_DIR)/reports/synth_summary.rpt
+	@cat $(SLICE_DIR)/reports/synth_summary.rpt
+
+$(SLICE_DIR)/2_1_floorplan.odb: $(SLICE_STAMPS)/floorplan.stamp
+	$(call run_logged,$(SLICE_LOGS)/2_1_floorplan.log,$(OPENROAD) flow/slice/floorplan.tcl)
+
+$(SLICE_DIR)/2_2_pdn.odb: $(SLICE_STAMPS)/pdn.stamp
+	$(call run_logged,$(SLICE_LOGS)/2_2_pdn.log,$(OPENROAD) flow/slice/pdn.tcl)
+
+$(SLICE_DIR)/2_3_pins.odb: $(SLICE_STAMPS)/pins.stamp
+	$(call run_logged,$(SLICE_LOGS)/2_3_pins.log,$(OPENROAD) flow/slice/pins.tcl)
+
+$(SLICE_DIR)/2_4_scan.odb: $(SLICE_STAMPS)/scan.stamp
+	$(call run_logged,$(SLICE_LOGS)/2_4_scan.log,$(OPENROAD) flow/scan_swap.tcl)
+
+$(SLICE_DIR)/3_place.odb: $(SLICE_STAMPS)/place.stamp
+	$(call run_logged,$(SLICE_LOGS)/3_place.log,$(OPENROAD) flow/slice/place.tcl)
+
+$(SLICE_DIR)/4_cts.odb: $(SLICE_STAMPS)/cts.stamp
+	$(call run_logged,$(SLICE_LOGS)/4_cts.log,$(OPENROAD) flow/slice/cts.tcl)
+
+$(SLICE_DIR)/5_grt.odb: $(SLICE_STAMPS)/grt.stamp
+	$(call run_logged,$(SLICE_LOGS)/5_grt.log,$(OPENROAD) flow/slice/grt.tcl)
+
+# Abstract from the latest stage built: a LEF and one Liberty per corner, each
+# corner in a session of its own
+SLICE_ABSTRACT_SOURCE ?= $(or $(basename $(notdir $(firstword $(wildcard $(SLICE_DIR)/5_grt.odb $(SLICE_DIR)/4_cts.odb)))),5_grt)
+SLICE_ABSTRACT := $(SLICE_DIR)/abstract
+SLICE_CORNERS := SS TT FF
+
+$(SLICE_ABSTRACT)/gsu_slice_%.lib: $(SLICE_DIR)/$(SLICE_ABSTRACT_SOURCE).odb flow/slice/abstract.tcl $(SLICE_COMMON_FILES)
+	$(call run_logged,$(SLICE_LOGS)/6_abstract_$*.log,env ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) ABSTRACT_CORNER=$* $(OPENROAD) flow/slice/abstract.tcl)
+
+$(SLICE_ABSTRACT)/gsu_slice.lef: $(SLICE_ABSTRACT)/gsu_slice_SS.lib
+
+# Layout picture
+SLICE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+$(SLICE_DIR)/slice_place.png: $(SLICE_DIR)/3_place.odb flow/slice/image.tcl scripts/slice_image.py
+	$(call run_logged,$(SLICE_LOGS)/slice_def.log,$(OPENROAD) flow/slice/image.tcl)
+	klayout -b -r scripts/slice_image.py -rd layout=$(SLICE_DIR)/3_place.def -rd lefs="$(SLICE_LEFS)" -rd png=$@
+
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-abstract slice-image
+slice-synth: $(SLICE_DIR)/synth.v
+slice-floorplan: $(SLICE_DIR)/2_4_scan.odb
+
+# Placement fails on an unconstrained endpoint (in the stage), a constraint
+# that matches nothing, or a floorplan or scan chain off the plan
+slice-place: $(SLICE_DIR)/3_place.odb
+	@! grep -hE "WARNING STA-[0-9]+\] [a-z ]+ '[^']*' not found" $(SLICE_LOGS)/3_place.log || { echo "failed: a constraint matches nothing"; exit 1; }
+	@set -o pipefail; openroad -python -no_splash scripts/check_floorplan.py --odb $< --settings mk/slice.mk 2>&1 \
+	  | grep -v ORD-0039 | tee $(SLICE_DIR)/reports/check_floorplan.rpt
+
+slice-cts: $(SLICE_DIR)/4_cts.odb
+slice-grt: $(SLICE_DIR)/5_grt.odb
+slice-abstract: $(SLICE_ABSTRACT)/gsu_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_ABSTRACT)/gsu_slice_$(corner).lib)
+slice-image: $(SLICE_DIR)/slice_place.png
+
+.DEFAULT_GOAL := $(slice_goal)

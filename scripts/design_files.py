@@ -1,0 +1,26 @@
+#!/usr/bin/env python3
+"""Design source list"""
+
+import glob
+import json
+import sys
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: design_files.py designs/NAME.json")
+    with open(sys.argv[1]) as handle:
+        design = json.load(handle)
+
+    # expand each pattern in order, failing on one that matches nothing
+    files = []
+    for pattern in design["files"]:
+        matches = sorted(glob.glob(pattern))
+        if not matches:
+            sys.exit(f"design_files: {pattern} matches no file")
+        files.extend(name for name in matches if name not in files)
+    print(" ".join(files))
+
+
+if __name__ == "__main__":
+    main()
