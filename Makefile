@@ -1,0 +1,46 @@
+# Sucrose-GSU build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+export TMPDIR := /tmp
+
+SIGNOFF ?= signoff
+
+include $(sort $(wildcard mk/*.mk))
+
+.PHONY: help bench bench-slice bench-top early ci signoff
+
+help:
+	@echo "make ci           checks run on every landing (see README)"
+	@echo "make bench        sign-off function checks of both levels (lock, design, bench)"
+	@echo "make model        Murphi models of the link and the record pipeline"
+	@echo "make slice-place  slice flow through placement"
+	@echo "make signoff      every level from RTL to GDS, then sign-off (hours)"
+
+# Sign-off function checks, each level in its own folder
+bench: bench-slice bench-top
+
+bench-slice:
+	$(SIGNOFF) run signoff/gsu_slice.toml --only lock,design,bench --out build/ci/gsu_slice-bench
+
+bench-top:
+	$(SIGNOFF) run signoff/gsu.toml --only lock,design,bench --out build/ci/gsu-bench
+
+# Landing checks: function checks and the slice flow to placement run side by side
+CI_DIR := build/ci
+
+ci:
+	$(MAKE) -j3 --output-sync=target ci-function ci-own ci-flow
+	@echo "ci: every landing check passed"
+
+ci-function:
+	$(SIGNOFF) run signoff/gsu_slice.toml --only lock,design,bench,mutants --out $(CI_DIR)/gsu_slice-function
+	$(SIGNOFF) run signoff/gsu.toml --only lock,design,bench,mutants --out $(CI_DIR)/gsu-function
+
+ci-own: model-test sim-xprop sim-latency
+
+ci-flow: slice-place
+	$(SIGNOFF) run signoff/gsu_slice.toml --early build/gsu_slice/3_place.odb --out $(CI_DIR)/gsu_slice-early
+	$(SIGNOFF) run signoff/gsu.toml --early build/gsu/synth.v --out $(CI_DIR)/gsu-early
+
+.PHONY: ci ci-function ci-own ci-flow

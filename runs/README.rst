@@ -1,0 +1,33 @@
+Runs
+====
+
+Every flow run that decided something has a row here and a record beside this
+file. Slack is in ps at the slow corner (SS, setup) and the fast corner (FF,
+hold) as the flow's own timer reports it, before sign-off extraction. Area is
+standard-cell area in um2 without fill. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 1
+     - gsu_slice
+     - b918951
+     - global route
+     - -10.7
+     - -144
+     - 6.1
+     - 0
+     - ``-``
+     - 2,106 (synthesis)
+     - `001_slice_first_pass.rst`
