@@ -2,7 +2,8 @@ Sucrose-GSU integration notes
 =============================
 
 Sucrose-GSU is one group-sum unit of the query accelerator, a hard
-block of about 552 x 276 um in ASAP7 that runs at 1.125 GHz. It sits
+block of about 550 x 279 um in ASAP7 that runs at 1.125 GHz (an
+estimate from synthesis until the top's floorplan has been run). It sits
 between the scan-and-filter engine, which feeds ``s_axis`` on its west
 edge, and the DMA engine, which takes ``m_axis`` on its north edge. The
 accelerator carries four such units, one per query pipeline. This note
@@ -14,16 +15,17 @@ specification.
 Hand-off views
 --------------
 
-The Makefile builds the views of the top level ``gsu`` from a clean
-checkout into build/handoff/. The slice ``gsu_slice`` is internal to the
-block and is not handed off on its own.
+The Makefile will build the views of the top level ``gsu`` from a
+clean checkout. Its hand-off target and folder are not fixed yet, and
+none of the views has been built. The slice ``gsu_slice`` is internal
+to the block and is not handed off on its own.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Contents
-     - File in build/handoff/
+     - Status
    * - GDS
      - full layout, with the eight slices merged
      - not yet built
@@ -73,17 +75,21 @@ Clock and reset
 in ``shift``. Inside the block the tree reaches every flop and SRAM of
 every slice within 600 ps of the ``clk`` pin, with skew under 100 ps,
 and the top's own registers are balanced to the same arrival of about
-550 ps (an estimate until the tree is built). You must clock the
-neighbouring engines from the same root with a matching insertion,
-because the port budgets count from the mean clock arrival at the
-block's port registers.
+550 ps. This is an estimate until the top's tree is built. Inside one
+slice the tree measures 284.8 ps mean and 42.9 ps skew at SS after
+global route. You must clock the neighbouring engines from the same root
+with a matching insertion, because the port budgets count from the mean
+clock arrival at the block's port registers.
 
 ``rst_n`` is active low and synchronous to ``clk``. The block has no
-reset synchronizer, so you must deliver a reset that is already timed
-to ``clk``. One rising edge with ``rst_n`` low is enough. ``scan_en``
-must be 0 in ``func`` and 1 through a scan shift. The reset sequence and
-what the ports show around it are in the Sucrose-GSU interface
-specification, section Reset.
+reset synchronizer, so you must deliver a reset that is already timed to
+``clk``. One rising edge with ``rst_n`` low is enough. ``s_axis_tready``
+falls one edge after ``rst_n`` is first sampled low and rises three
+edges after ``rst_n`` is first sampled high. ``m_axis_tvalid`` falls two
+edges after ``rst_n`` is first sampled low. ``scan_en`` must be 0 in
+``func`` and 1 through a scan shift. The reset sequence and what the
+ports show around it are in the Sucrose-GSU interface specification,
+section Reset.
 
 Port budgets
 ------------
@@ -130,3 +136,5 @@ together with insertion delay and skew to every slice register, the
 fixed lane latencies of every slice, scan shift through every chain, a
 four-state simulation after reset, utilization, channel widths and the
 SLVT share. None of these scripts has been run on a routed block yet.
+The slice has been taken through global route once (run 1). The top has
+not been placed.

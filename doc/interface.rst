@@ -184,12 +184,15 @@ closed are latched, and the merge, the divider and the trailer use the
 latched copy. The dropped count restarts at 0. The decoder accepts no
 further beat until the trailer has left the egress register slice.
 Beats already in the ingress register slice wait there, and
-``s_axis_tready`` is low once that slice is full.
+``s_axis_tready`` is low once that slice is full. If the trailer is
+transferred at edge T, the decoder takes the next beat from the ingress
+at edge T + 2 at the earliest.
 
 The dropped count counts every row lane flagged in ``s_axis_tuser[4:1]``
 that was not accepted, including rows that arrive while no query is
 open, which are counted toward the next trailer. It saturates at
-2^32 - 1.
+2^32 - 1. Once the count has reached that value, further rows leave
+it there.
 
 Results
 -------
@@ -293,55 +296,71 @@ On ``m_axis`` the unit keeps ``m_axis_tvalid`` high, with
 ``m_axis_tdata`` and ``m_axis_tlast`` unchanged, until the beat is
 taken. ``m_axis_tvalid`` does not wait for ``m_axis_tready``. While
 ``m_axis_tvalid`` is low, ``m_axis_tdata`` and ``m_axis_tlast`` hold the
-last beat's value. ``m_axis_tready`` can stay low for any time without
-loss.
+last beat's value. Reset clears both to 0, so they are 0 from reset
+until the first beat. ``m_axis_tready`` can stay low for any time
+without loss.
 
 Reset
 -----
 
 ``rst_n`` is sampled at the rising edge of ``clk``. It passes through
-two registers in the top and a third at the input of every slice, and
-the top's own state uses a copy aligned with the third. Let E be the
-first edge at which ``rst_n`` is sampled low and F the first edge after
-it at which ``rst_n`` is sampled high.
+two registers in the top and a third at the input of every slice. The
+top's own reset register is loaded with the AND of the first two
+stages, and the ingress loads ``s_axis_tready`` from the same AND. Let
+E be the first edge at which ``rst_n`` is sampled low and F the first
+edge after it at which ``rst_n`` is sampled high.
 
-.. list-table:: Reset pipeline
+.. list-table:: Reset timeline
    :header-rows: 1
 
    * - Edge
-     - What happens
+     - Inside the unit
+     - At the ports
    * - E
      - the first stage captures the reset
+     - a beat offered with ``s_axis_tready`` high is still accepted
    * - E + 1
-     - the second stage is asserted, and ``s_axis_tready`` is low in every cycle after this edge until the unit is ready again
+     - the second stage and the top's reset register are asserted
+     - the last edge at which a beat can be accepted, and ``s_axis_tready`` is low after it
    * - E + 2
-     - the third stage is asserted in every slice and in the top
+     - the top's state takes its reset values, and each slice's own reset register is asserted
+     - the last edge at which a result beat can be taken, and ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tdata`` are 0 after it
    * - E + 3
-     - every state register takes its reset value, and ``m_axis_tvalid`` is low from this edge on
+     - the slices' state takes its reset values
+     -
+   * - F + 2
+     - the top's reset register and every slice's reset register are released
+     -
    * - F + 3
-     - every part of the unit leaves reset on this edge, and the slices start the record sweep
-   * - F + N, N fixed, 3 to 8
-     - ``s_axis_tready`` is high in the cycle after this edge
+     - every part of the unit runs from this edge on, and the slices start the record sweep
+     - ``s_axis_tready`` is high after this edge
+   * - F + 4
+     -
+     - the first edge at which a beat can be accepted
 
-The minimum reset is ``rst_n`` low at one rising edge (F = E + 1),
-because each stage is a plain register and passes a one-cycle pulse on.
+``s_axis_tready`` rises three edges after F, which is the fourth rising
+edge after ``rst_n`` rises. ``m_axis_tvalid`` stays low from E + 2
+until the first result beat of a close after reset.
 
-A reset discards every row accepted before it and every result not yet
-taken, and the records are swept to zero. Beats accepted at E and
-E + 1, before the reset acts, are discarded with the rest. A reset in
-the middle of traffic ends the open query without a trailer. A reset in
-the middle of a close abandons it. The group beats already taken stand,
-but that close sends no trailer, so you must discard a close whose
-trailer did not arrive. ``m_axis_tvalid`` can fall in reset without a
-transfer.
+The minimum reset is ``rst_n`` low at one rising edge (F = E + 1).
+Every stage is a plain register and passes a one-cycle pulse on, and
+the top's reset register then holds for two edges (E + 2 and E + 3).
+A longer reset only moves F.
 
-In the first cycle after ``rst_n`` rises, ``s_axis_tready`` and
-``m_axis_tvalid`` are 0, no query is open and the dropped count is 0.
-``m_axis_tdata`` and ``m_axis_tlast`` have no defined value until the
-first result beat. A beat offered from that cycle on waits until
-``s_axis_tready`` rises and is then accepted. The rows of a query opened
-right after reset wait in the slice queues while the slices sweep, and
-are applied to the cleared records when the sweep ends.
+A reset discards every row accepted before it, including the beats
+accepted at E and E + 1, every result not yet taken, and the rows and
+credits on their way between the top and the slices. The records are
+swept to zero. A reset in the middle of traffic ends the open query
+without a trailer. A reset in the middle of a close abandons it. The
+group beats already taken stand, but that close sends no trailer, so
+you must discard a close whose trailer did not arrive.
+``m_axis_tvalid`` can fall at E + 2 without a transfer.
+
+After reset no query is open and the dropped count is 0. A beat offered
+before F + 4 waits until ``s_axis_tready`` rises and is then accepted.
+The rows of a query opened right after reset wait in the slice queues
+while the slices sweep, and are applied to the cleared records when the
+sweep ends.
 
 Slice ports
 -----------
@@ -479,8 +498,14 @@ counter for the slice starts at ``QUEUE_DEPTH``.
 
 The result lane comes from registers and carries at most one beat per
 cycle. The slice sends a beat only while its result credit count, which
-starts at ``RESULT_DEPTH``, is above zero. ``west_res_credit[0]`` pulses
-for one cycle for each freed merge buffer entry.
+starts at ``RESULT_DEPTH``, is above zero. A credit that arrives in a
+cycle is counted from the next one. ``west_res_credit[0]`` pulses for
+one cycle for each freed merge buffer entry.
+
+A flush command's queue entry is freed, with its credit, when the slice
+pops it to start the drain. The sweep then takes about 1,030 cycles
+when the merge keeps up, and the slice takes rows again once the sweep
+has passed record 511. Its last beat follows every group of the sweep.
 
 Every lane that passes through a slice has one register station, so
 each slice adds exactly one cycle. Data outputs (``east_row_data``,
@@ -507,14 +532,30 @@ rising edge after the near one. Column 3 has the longest, four cycles.
 Slice reset
 ~~~~~~~~~~~
 
-The slice registers ``rst_n`` once. When ``rst_n`` is sampled low at
-edge e, the slice's state takes its reset value at e + 1, and a row
-presented at e is lost with the rest. When ``rst_n`` is sampled high at
-edge f, the slice leaves reset at f + 1 and starts the record sweep. A
-row presented from e + 1 to f is ignored. A row presented at f + 1 or
-later is accepted and waits for the sweep to end. In reset the slice drives ``west_credit``, ``west_res_valid``,
-``east_row_valid`` and ``east_res_credit`` low, and it sends no last
-beat for the sweep after reset.
+The slice registers ``rst_n`` once. Let e be the first edge at which
+the slice samples ``rst_n`` low and f the first edge after it at which
+it samples ``rst_n`` high. Inside ``gsu`` these are E + 1 and F + 1.
+
+.. list-table:: Slice reset timeline
+   :header-rows: 1
+
+   * - Edge
+     - What happens
+   * - e
+     - the reset register is asserted, and a row presented at this edge is written and then lost with the rest
+   * - e + 1
+     - the slice's state takes its reset values, and rows presented from this edge to f are ignored
+   * - f
+     - the reset register is released
+   * - f + 1
+     - the slice runs and starts the record sweep, and a row presented at this edge is accepted and waits for the sweep to end
+
+A result beat, a credit or a station output loaded at e can still be
+seen in the cycle after e. From e + 1 until the slice runs again,
+``west_credit``, ``west_res_valid``, ``east_row_valid`` and
+``east_res_credit`` are low and ``west_res_last`` is 0. The sweep after
+reset emits nothing and sends no last beat. The result credit count
+returns to ``RESULT_DEPTH``.
 
 Record arithmetic
 -----------------
@@ -631,7 +672,7 @@ Concurrent requests
    * - ``m_axis_tready`` low
      - the unit holds the beat, everything behind it waits, and nothing is lost
    * - A credit arriving in the cycle the router wants to send
-     - the router counts it and can send on that edge
+     - a row already held in the router's slots is sent on that edge with it, but the credit does not count when the router decides whether a beat fits, and a row of the arriving beat that finds no credit in the count waits one cycle in a holding entry
    * - Rows arriving during the sweep after reset
      - they wait in the queue and apply to the cleared records after the sweep
    * - A row behind a flush command in a slice queue

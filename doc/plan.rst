@@ -57,6 +57,11 @@ into its four lanes. Configuration beats open and close queries. On a
 close the decoder sends a flush command to every slice and accepts no
 further beat until the trailer has left the unit.
 
+The decoder adds the rows dropped by a beat to its count one cycle
+after the beat. A carry out of the 32-bit count sets a sticky flag, and
+the trailer then reads 2^32 - 1. This keeps the 32-bit add off the path
+of the tag compare and the beat decision.
+
 Router
 ~~~~~~
 
@@ -67,6 +72,12 @@ A beat retires in one cycle when every row that it holds finds a free
 slot for its slice, and otherwise waits whole. The output register sends
 at most one row per cycle and only with a credit. A flush command uses a
 slot and a credit like a row.
+
+Free slots are counted from registered state only, so the slice's
+credit pins stay out of the beat decision. A credit that arrives in a
+cycle can still be spent in that cycle by a row that is already held.
+A row of the beat being retired goes straight to the output register
+only when the holding entries are empty and the count is above zero.
 
 Lanes and slices
 ~~~~~~~~~~~~~~~~
@@ -112,20 +123,34 @@ before n writes.
 Flush and results
 ~~~~~~~~~~~~~~~~~
 
-On a flush command the slice stops issuing, drains the pipeline and
-sweeps its 512 records in ascending order. It propagates the saved
-carries of each record, flags a sum beyond 38 digits, emits the record
-when COUNT is not zero and writes it back as zero. It then sends one
-last beat and returns to accumulating. The same sweep, without emission,
+A flush command frees its queue entry, and the slice returns its
+credit, when it is popped. The slice then stops issuing, drains the
+pipeline and sweeps its 512 records in ascending order, one every
+second cycle. For each record it propagates the saved carries, flags a
+sum beyond 38 digits, emits the record when COUNT is not zero and
+writes the whole record to zero.
+
+Emitted groups wait in an output buffer of two groups in front of the
+slice's result register. A sweep record is issued only when every group
+that may still arrive from the pipeline has a reserved slot in that
+buffer, so a stalled merge stops the sweep without loss. One more slot
+after record 511 closes the sweep. Its last beat follows every group,
+and the slice takes rows from its queue again once that slot has
+issued. A sweep takes about 1,030 cycles plus the drain when the merge
+keeps up. The same sweep, without emission and without a last beat,
 clears the records after reset.
 
 The merge keeps a four-entry result buffer per slice, returns a result
 credit for every beat it pops and takes slices round robin, one whole
 group at a time. SUM and COUNT groups go to the egress directly. AVG
-groups pass through the divider, which forms the quotient iteratively
-from the whole 144-bit sum, and the merge stalls while the divider is
-busy. The egress is a two-entry register slice on ``m_axis``. After the
-last beat of every slice and every group, the merge sends the trailer.
+groups pass through the divider, which forms the quotient from the
+whole 144-bit sum in radix 4. It is busy for about 140 cycles per group
+(50 to form the scaled dividend 16 bits at a time, 80 quotient steps
+and 10 to apply the sign and compare with 10^38), and the merge stalls
+meanwhile. A close of AVG over all 4,096 groups therefore takes about
+600,000 cycles. The egress is a two-entry register slice on
+``m_axis``. After the last beat of every slice and every group, the
+merge sends the trailer.
 
 Throughput
 ----------
@@ -148,14 +173,14 @@ of ``clk`` counted from the send.
      - C + 1
    * - Pop: the row leaves the queue on the first issue edge after its write, and the credit register pulses
      - C + 2, or C + 3 when the issue parity is wrong
-   * - Return and count: the credit reaches the router's counter, and a send on that edge can use it
+   * - Return and count: the credit reaches the router's counter, and a held row can be sent on that edge with it
      - 2C + 3, or 2C + 4
 
 The loop is therefore L = 2C + 3 cycles, plus at most one cycle of
-issue parity, so L is at most 10 for column 3. A slice takes one row
-every two cycles, so it needs ceil(L / 2) = C + 2 credits, at most 5, to
-run at full rate. With a queue depth D, the sustained rate of one slice
-is min(1/2, D / L) rows per cycle.
+issue parity. For column 3 it is 9 cycles, or 10 with the parity. A
+slice takes one row every two cycles, so it needs ceil(L / 2) = C + 2
+credits, at most 5, to run at full rate. With a queue depth D, the
+sustained rate of one slice is min(1/2, D / L) rows per cycle.
 
 .. list-table:: Sustained rate of column 3 (L = 10)
    :header-rows: 1
@@ -210,29 +235,44 @@ sustained rate.
      - 2
      - 4 rows per cycle
 
-In the second pattern a pair for one slice leaves on the edge it arrives
-and the next one when credits are in hand, so at most two slots are in
-use. If a pair had to wait for credits returning at one every two
-cycles, one row would still be waiting when the next pair arrives four
-cycles later. That uses three slots, one under the four available, and
-the rate holds. Without a holding entry a beat of this pattern takes two
-cycles and the unit gives two rows per cycle.
+In the second pattern the first row of a pair leaves on the edge it
+arrives and the second from a holding entry one cycle later, so at most
+two slots are in use. If a pair had to wait for credits returning at
+one every two cycles, one row would still be waiting when the next pair
+arrives four cycles later. That uses three slots, one under the four
+available, and the rate holds. Without a holding entry a beat of this
+pattern takes two cycles and the unit gives two rows per cycle.
 
-The top-level bench measures the rate in both patterns. Its workload
-runs print ``FIGURE rows_per_kcycle N`` over their steady-state window,
-and the goal is at least 3,960 rows per 1,000 cycles, the full rate of
-4,000 less the edges of the window.
+.. list-table:: Measured rate (rows per 1,000 cycles, goal at least 3,960)
+   :header-rows: 1
+
+   * - Run
+     - Four slices per beat
+     - Pairs
+   * - ``gsu_tb`` ``workload_spread`` and ``workload_pairs``, ``QUEUE_DEPTH`` 8
+     - 4,000
+     - 4,000
+   * - tests/rate, ``QUEUE_DEPTH`` 6
+     - 4,000
+     - 4,000
+   * - tests/rate, ``QUEUE_DEPTH`` 12
+     - 4,000
+     - 4,000
+
+Each workload run prints ``FIGURE rows_per_kcycle N`` over its
+steady-state window. The goal of 3,960 is the full rate of 4,000 less
+the edges of the window.
 
 Floorplan
 ---------
 
-The die is about 552 x 276 um. A top strip about 40 um wide runs the
-full height of the west edge. It holds the ingress register slice at
-its west side, the router output registers at its east side next to the
-two column-0 slices, and the merge and egress at its north end. The
-slices stand east of the strip in two rows of four. Row 0 is placed R0
-and row 1 MX, so that the clock, reset and scan pins of every slice
-(on the north edge in slice coordinates) face the centre channel.
+The top strip runs the full height of the west edge. It holds the
+ingress register slice at its west side, the router output registers
+at its east side next to the two column-0 slices, and the merge and
+egress at its north end. The slices stand east of the strip in two rows
+of four. Row 0 is placed R0 and row 1 MX, so that the clock, reset and
+scan pins of every slice (on the north edge in slice coordinates) face
+the centre channel.
 
 .. list-table:: Channels
    :header-rows: 1
@@ -250,19 +290,23 @@ and row 1 MX, so that the clock, reset and scan pins of every slice
      - 12 um
      - clock, reset and scan buffers and tie cells
 
-Inside a slice, bank 0 (``sram_256x128`` above ``sram_256x64``) stands
-at the west edge flipped MY and bank 1 at the east edge unflipped. The
-macros have their signal pins on M4 along one long edge, so both banks
-face the datapath between them. The queue lies near the west edge and
-the register stations in the middle of the logic region. The lanes
-cross the SRAM columns on M6, which the macros leave free. Pins of east
-lane j sit at the same height as the pins of west lane j, so that every
-channel crossing is a straight M6 wire.
+Slice floorplan
+~~~~~~~~~~~~~~~
 
-Slice size
-~~~~~~~~~~
+Bank 0 stands at the west core edge flipped MY and bank 1 at the east
+core edge unflipped (R0). In each bank the ``sram_256x128`` stands
+above the ``sram_256x64``, and every macro has a 2 um halo. The macros
+have their signal pins on M4 along one long edge, so both banks face
+the datapath between them. The lanes cross the SRAM columns on M6,
+which the macros leave free.
 
-.. list-table:: Slice area
+The flow sizes the core from the synthesized netlist. The height is the
+bank stack with its halos, rounded up to whole rows. The width gives
+48% utilization, counted as standard cells at their scan twins' size,
+taps and macros over the core, with the cells multiplied by 1.15 for
+the clock tree and repair.
+
+.. list-table:: Slice area (run 1)
    :header-rows: 1
 
    * - Item
@@ -274,34 +318,39 @@ Slice size
    * - ``fakeram_256x64``, two
      - 2 x 16.72 x 42
      - 1,404
-   * - Standard cells (estimate)
-     - 21,000 cells at about 0.134 um^2
-     - 2,820
-   * - Clock tree, repair buffers and taps (estimate)
+   * - Standard cells at synthesis, flops at their scan twins' size
+     - 14,906 cells, 3,959 flops
+     - 2,399
+   * - Clock tree and repair
      - 15% of the cells
-     - 423
+     - 360
+   * - Taps
+     - 1,463 cells
+     - 43
    * - Total
      -
-     - 7,456
+     - 7,015
 
-Utilization is counted as standard cells with taps, without fill or
-decap, plus macros, over the core. At 48% the core needs 15,534 um^2.
-A bank column is 16.72 um wide and 84 + 42 = 126 um tall, so the slice
-is set to about 118 x 132 um (15,576 um^2, 47.9%, an estimate until the
-first synthesis). That leaves 3 um above and below the banks and about
-84.6 um of logic between the two bank columns. The final core is
-rounded to whole rows (0.27 um) and sites (0.054 um).
+At 48% the core needs 14,614 um^2. The bank stack with its halos takes
+487 rows (131.490 um), so the core is 111.618 x 131.490 um
+(14,677 um^2, 47.8%) and the die 113.562 x 133.650 um with its margins.
+Run 1 measured 46.5% after placement and 48.0% after global route.
 
 Die size
 ~~~~~~~~
 
-The width is the strip (40 um), the gap to column 0 (10 um), four
-slices (4 x 118 um) and three vertical channels (3 x 10 um), which is
-552 um. The height is two slices (2 x 132 um) and the centre channel
-(12 um), which is 276 um.
+The top's floorplan derives the die from the slice and its own cells.
+The height is two slices and the centre channel, 2 x 133.650 + 12 um,
+rounded up to whole rows, which is 279.45 um. The strip is at least
+40 um wide and grows to hold the top's cells at 60% with the same 1.15
+growth. The columns stand on a pitch of the slice width plus 10 um,
+rounded to 0.432 um so that every column sits on the same tracks, and
+5 um east of column 3 hold the tie cells of its east inputs. From the
+top's synthesis this gives a strip of about 49 um and a die of about
+550 x 279 um, an estimate until the top's floorplan has been run.
 
-Pin counts
-~~~~~~~~~~
+Pin plan
+~~~~~~~~
 
 A row lane is 141 wires (140 data and one valid) and a result lane 66
 (64 data, last and valid). With one credit wire each way per lane, the
@@ -323,27 +372,64 @@ west edge of a slice carries four lanes and the east edge three.
      - clock, reset, scan enable, two scan inputs, two scan outputs
      - 7
 
-The slice's own signals are 147 in and 69 out. The M6 pitch in the
-ASAP7 technology LEF is 0.064 um, so the 126 um of a bank column hold
-1,968 M6 tracks. After the slice's M6 power straps about 1,700 remain
-(an estimate until the grid is drawn). The west edge uses 836 of them
-(49%) and the east edge 627 (37%).
+The slice's own signals are 147 in and 69 out. The lane pins are on M6.
+In run 1, 1,737 M6 tracks along each edge are clear of the M6 power
+straps and the corners, which is more than the two tracks per pin that
+836 pins need. The pins are spread evenly over those tracks.
+
+The lanes are interleaved bit by bit. Signal k of lane j takes slot
+4k + j, on both edges, in the order row data, row valid, credit, result
+data, result valid, result last and result credit. East lane j is
+therefore at exactly the heights of west lane j, every channel crossing
+is a straight M6 wire, and a lane that passes through a station moves
+by one slot. For the M6 tracks of neighbouring slices to line up, R0
+slices stand at y = 0 modulo 0.064 um and MX slices at y = 0.014
+modulo 0.064 um.
+
+The north pins are on M5, 1.92 um apart, in the order ``scan_in[0]``,
+``scan_out[0]``, ``rst_n``, ``clk``, ``scan_en``, ``scan_in[1]``,
+``scan_out[1]``, with ``clk`` at the middle of the edge.
 
 The top's own pins are on the die edges. The west edge carries the 647
-signals of ``s_axis`` over 276 um. ``m_axis`` (67 signals) sits on the
-north edge over the top strip. Reset and scan (34 signals) sit on the
-south edge under the top strip, and ``clk`` on the south edge at the
-channel between columns 1 and 2.
+signals of ``s_axis``. ``m_axis`` (67 signals) sits on the north edge
+over the top strip. Reset and scan (34 signals) sit on the south edge
+under the top strip, and ``clk`` on the south edge at the channel
+between columns 1 and 2.
 
 Bus plan
 ~~~~~~~~
 
 Every lane bit goes from a register to a register across one channel,
-with a station in the middle of each slice that it crosses. Slice ports
-are budgeted at half the period on each side (444 ps input and output
-delay, counted from the mean clock arrival at the slice's port
-registers). Each side then has 888.889 - 444 - 30 = 414.9 ps of its own,
-and the sum of both sides leaves 29 ps for the 10 um channel wire.
+with a station in the middle of each slice that it crosses. Of the
+888.889 - 30 = 858.9 ps left after uncertainty, each slice keeps 399 ps
+for its side of a lane and the channel crossing gets 61 ps. A slice's
+lane ports therefore have 460 ps of input and output delay, which is
+the other slice's 399 ps and the crossing. Port delays are counted from
+the mean clock arrival at the slice's registers.
+
+.. list-table:: Slice port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Input and output delay, max
+     - Min
+   * - Row, credit and result lanes, both edges
+     - ``func``
+     - 460 ps
+     - 0 ps
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``func``
+     - 500 ps
+     - 0 ps
+   * - Every port
+     - ``shift``
+     - 3,000 ps
+     - 0 ps
+
+The 500 ps of the reset and scan ports are the top's 300 ps and up to
+200 ps of route along the centre channel, which leaves the slice
+358.9 ps.
 
 .. list-table:: Bus plan per column
    :header-rows: 1
@@ -352,31 +438,31 @@ and the sum of both sides leaves 29 ps for the 10 um channel wire.
      - Stations on its row lane
      - Lanes it carries east
      - Row and credit latency
-     - Latency measured in simulation
+     - Latency measured (tests/latency, both rows)
      - Flat timing slack
    * - 0
      - 0
      - 3
      - 1 cycle each way
-     - not yet measured
+     - 1 cycle each way
      - not yet measured
    * - 1
      - 1
      - 2
      - 2 cycles each way
-     - not yet measured
+     - 2 cycles each way
      - not yet measured
    * - 2
      - 2
      - 1
      - 3 cycles each way
-     - not yet measured
+     - 3 cycles each way
      - not yet measured
    * - 3
      - 3
      - 0 (east inputs tied off)
      - 4 cycles each way
-     - not yet measured
+     - 4 cycles each way
      - not yet measured
 
 Layers and power
@@ -452,19 +538,25 @@ the clock pin at the middle of the centre-channel edge.
    :header-rows: 1
 
    * - Segment
-     - Delay
-   * - ``clk`` port to a slice clock pin, about 132 + 192 um (estimate)
+     - Budget
+     - Measured
+   * - ``clk`` port to a slice clock pin, about 132 + 192 um
      - about 250 ps
-   * - Slice clock pin to its flops and SRAMs (estimate)
+     - not yet measured
+   * - Slice clock pin to its registers
      - about 300 ps
+     - 284.8 ps mean at SS (259.7 to 302.6 ps), run 1
    * - Total to every flop and SRAM of every slice
      - about 550 ps, at most 600 ps
+     - not yet measured
    * - Skew over all slice flops and SRAMs
      - under 100 ps
+     - 42.9 ps inside one slice at SS, 30.5 ps at FF (mean 162.9 ps), run 1
 
 The 600 ps cap matches the neighbours' trees, which run off the same
 root. The 50 ps under the cap covers the spread between slices and
-corners.
+corners. The slice figures are taken after global route, and those of
+the SRAMs rest on their typical-only Liberty.
 
 The top's own registers are balanced to the slice registers, at about
 550 ps, and not to the slice clock pins. If they were balanced to the
@@ -477,8 +569,13 @@ of tree from the pin, against about 510 um to the farthest slice
 register (both estimates), so the top's branches reach the 550 ps target
 with added delay.
 
-The SRAMs stay on the register tree. Their 50 ps input hold (55 ps
-derated) is met by delay cells at their input pins.
+The SRAMs stay on the register tree. The slice flow takes their clock
+pins off the clock net before it builds the tree, because the tree
+builder would otherwise give them an early tree of their own. Each SRAM
+clock pin is then driven by a short buffer chain from a nearby net of
+the register tree. In run 1 the four SRAM clock pins arrive 22 to 52 ps
+after the register mean at SS. Their 50 ps input hold (55 ps derated)
+is met by delay cells at their input pins.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -521,18 +618,28 @@ The paths expected to limit the clock are the forward select with one
 (240 ps clock-to-output derated, an estimate from the typical-only
 Liberty) and one step of the divider.
 
+In run 1 every path of the slice that missed after global route started
+at ``scan_en``, which the slice keeps free in ``func``, and ended at a
+scan-enable pin of a flop or a clock gate (-10.7 ps). The functional
+paths met timing.
+
 Reset
 -----
 
 ``rst_n`` is active low and synchronous. It is registered twice in the
-top and once more at the input of every slice, and the top's own state
-uses a copy aligned with the slices' third stage. Every part of the
-unit therefore leaves reset on the same edge, a fixed number of cycles
-after the pin. The minimum reset length and what is seen at the ports
-are given in the Sucrose-GSU interface specification, section Reset.
+top and once more at the input of every slice. The top's own reset
+register is loaded with the AND of the first two stages, so it asserts
+one edge before the slices' third stage and releases on the same edge
+as theirs. Every part of the unit therefore leaves reset on the same
+edge, three edges after the first edge at which ``rst_n`` is sampled
+high. The ingress loads ``s_axis_tready`` from the same AND, so no beat
+is accepted into logic that is about to be cleared. The timeline at the
+ports and the minimum reset length are given in the Sucrose-GSU
+interface specification, section Reset.
 
 Reset clears every valid bit, credit count, queue pointer, query state
-and state machine, and the dropped count. It does not clear the SRAMs.
+and state machine, and the dropped count. The egress also clears
+``m_axis_tdata`` and ``m_axis_tlast``. Reset does not clear the SRAMs.
 After reset every slice sweeps its 512 records to zero, and rows sent
 meanwhile wait in the slice queues.
 
@@ -544,23 +651,102 @@ scan input, so the data inverts at each stage of a chain. The project's
 own OpenROAD script swaps and stitches the flops after synthesis. In
 the RTL the slice ties ``scan_out`` to 0 and leaves ``scan_in`` unread.
 
-Each slice has two chains on ``scan_in[1:0]`` and ``scan_out[1:0]``. The
-top has sixteen chains. Top chain k runs from ``scan_in[k]`` through
-segment k of the top's own flops, then through chain k mod 2 of slice
-k/2 (integer division), to ``scan_out[k]``. Slice s is the instance
-``u_slice_r{s/4}_c{s mod 4}``. Clock gates take ``scan_en``
-as their test enable, so every gated register shifts.
+Each slice has two chains on ``scan_in[1:0]`` and ``scan_out[1:0]``
+(1,979 and 1,980 flops in the placed slice). The top has sixteen
+chains. Top chain k runs from ``scan_in[k]`` through segment k of the
+top's own flops, then through chain k mod 2 of slice k/2 (integer
+division), to ``scan_out[k]``. Slice s is the instance
+``u_slice_r{s/4}_c{s mod 4}``. Clock gates take ``scan_en`` as their
+test enable, so every gated register shifts.
+
+Protocol models
+---------------
+
+Two Murphi models, written before the RTL, check the link between the
+router and one slice and the slice's read-add-write pipeline. One rule
+firing is one rising edge of ``clk``. ``make model`` runs them with
+rumur, which also reports a state that has no move other than a repeat
+of itself.
+
+.. list-table:: Model runs
+   :header-rows: 1
+
+   * - Run
+     - Sizes
+     - States
+     - Verdict
+   * - ``link``
+     - column 1, one station each way, queue of 2, merge buffer of 2, router slots 2, two records, at most three rows per query
+     - 8,109
+     - no error
+   * - ``link_column3``
+     - column 3, queue of 3, merge buffer of 4, router slots 4
+     - 37,469
+     - no error
+   * - ``pipeline``
+     - four records in two banks of two addresses, two one-bit chunks with saved carries, addends +1 and -1
+     - 3,477,330
+     - no error
+   * - ``pipeline_shared_address``
+     - as ``pipeline``, with one address register for read and write
+     - 180
+     - fails "write lands in its own record", as it must
+
+The link model follows rows and flush commands from the router's slots
+over the stations into the queue, through the sweep, and results and
+both kinds of credit back. A row that reaches a full queue, a result
+beat that reaches a full buffer and a credit that reaches a counter at
+its maximum are errors. It checks that rows leave the queue in order
+and once each, that every group holds exactly the rows sent before its
+flush, that groups come in ascending record order, that every group
+comes before the slice's last beat, and that every queue credit and
+every result credit is in exactly one place. It leaves out the other
+seven slices (the merge grant is a free choice at every edge), the
+egress and the divider, the read-add-write pipeline and the row values.
+
+The writer of the link model decided the following:
+
+- The router sends the head of its slots when its count, or a credit
+  arriving in that cycle, is above zero. The RTL does this for a row
+  already held, while a row going straight from the beat to the output
+  register needs a credit in the count.
+- A new row finds room only if the slots were not full before the edge,
+  even when the head leaves at that edge.
+- A flush command frees its queue entry and returns its credit when it
+  leaves the queue.
+- The slice sends a result beat only while its result credit count is
+  above zero, without counting a credit that arrives in that cycle.
+- The model starts in the reset sweep, during which rows wait in the
+  queue.
+- The decoder takes nothing after a flush until the trailer has left.
+
+The pipeline model follows updates from e0 to e4 with both banks, both
+address registers and the forward select, and checks that every record
+holds the sum of its updates. It leaves out the rescale stages, the
+queue, the sweep, COUNT, the sticky bits and all but two chunks, so a
+record holds its value modulo 8. Its writer decided that the macro
+output holds the read word until the read data register takes it, and
+that the forward select compares the update's record with the write
+address register and a flag of a write at the previous edge, so it
+fires exactly when the update issued one slot after the writer.
+
+With a single address register, the shared variant fails in 180 states:
+update n on record 0 and update n + 1 on record 1 one slot later, so
+n's sum is written into record 1 at n's e4. The two records are in
+different banks, so the fault does not need both in one bank. The
+slice and top benches cover it with back-to-back updates to one record,
+to records r and r + 2 of one bank, and to records of both banks
+(``same_record`` runs).
 
 Cell mix
 --------
 
 SLVT cells are at most 28% of the cells in each slice, in the top and
-overall.
+overall. Both synthesis runs use LVT and RVT cells only (the slice in
+run 1 has 35% LVT and 65% RVT).
 
 Measured size
 -------------
-
-This section is filled from the first synthesis and placement.
 
 .. list-table:: Measured size
    :header-rows: 1
@@ -568,27 +754,53 @@ This section is filled from the first synthesis and placement.
    * - Item
      - Planned
      - Measured
+     - Run
    * - Cells per slice
      - 21,000
-     - not yet measured
+     - 14,906 at synthesis (3,959 flops, 26 clock gates, 2,106 um^2)
+     - run 1
    * - Cells of the top's own logic
      - 14,000
-     - not yet measured
+     - 47,130 at synthesis (9,435 flops, 69 clock gates, 6,407 um^2)
+     - top synthesis at commit 5e6160e
    * - Cells in all
      - 182,000
-     - not yet measured
+     - 166,378 at synthesis (8 x 14,906 + 47,130)
+     - both above
    * - Slice core
      - 118 x 132 um
-     - not yet measured
+     - 111.618 x 131.490 um
+     - run 1
    * - Slice utilization
      - 48%
-     - not yet measured
+     - 46.5% placed, 48.0% after global route
+     - run 1
    * - Die
      - 552 x 276 um
      - not yet measured
+     -
    * - SLVT share
      - at most 28%
-     - not yet measured
-   * - Clock insertion to slice registers
+     - 0% at synthesis at both levels
+     - run 1, top synthesis
+   * - Clock insertion to slice registers from ``clk``
      - about 550 ps
      - not yet measured
+     -
+
+The slice is about 29% under its estimate, so its core came out narrower
+than planned. The top's own logic is more than three times its estimate.
+About 10,700 of its cells are buffers that ABC inserts, and without them
+the top has about 36,400 cells. Most of the rest is logic that this
+specification fixes but the estimate left out: the router's 32 row slots
+of 141 bits (an output register and three holding entries for each of
+eight slices), each loaded through a four-lane multiplexer, the 32
+entries of the merge's result buffers, and the ingress register slice of
+2 x 645 bits. The unit as a whole stays under the planned 182,000 cells.
+Clock tree, repair and hold buffers are not in these counts.
+
+``QUEUE_DEPTH`` stays at 8. The slice is under its estimate at every
+accepted depth (a generic synthesis gives 12,713 cells at depth 6 and
+15,457 at depth 12), so the depth is not needed to meet the size. The
+rate does not need it either, since it holds at depth 6. Depth 8 is
+kept for burst absorption, 12 rows per slice before the stream stalls.
