@@ -165,6 +165,80 @@
     run_cycles(20);
   endtask
 
+  // build three rows that leave a fresh record with the given chunks and saved carries
+  // A chunk of FFFF with its carry set needs the carry below it raised by the first two rows,
+  // so the chunk below such a chunk must be at most FFFD.
+  function automatic logic [2:0][VALUE_BITS-1:0] carry_state_rows(logic [VALUE_BITS-1:0] chunks, logic [7:0] carries);
+    logic [2:0][VALUE_BITS-1:0] rows;
+    logic [7:0]  raised;
+    logic [15:0] target;
+    logic [15:0] middle;
+
+    // mark the carries that the first two rows must leave
+    for (int j = 0; j < 8; j++) begin
+      raised[j] = 1'b0;
+      if (j < 7)
+        raised[j] = chunks[16*(j+1) +: 16] == 16'hffff && carries[j+1];
+    end
+
+    // choose the chunk after two rows, then split it over those rows
+    for (int j = 0; j < 8; j++) begin
+      target = chunks[16*j +: 16];
+      if (target == 16'hffff && carries[j])
+        middle = 16'hffff;
+      else if (carries[j])
+        middle = target + 16'd1;
+      else
+        middle = 16'd0;
+      rows[0][16*j +: 16] = raised[j] ? 16'hffff : middle;
+      rows[1][16*j +: 16] = raised[j] ? middle + 16'd1 : 16'd0;
+      rows[2][16*j +: 16] = carries[j] ? 16'hffff : target;
+    end
+    return rows;
+  endfunction
+
+  // queue records from first on that hit each carry case of the sweep at every chunk position
+  // Each case is a class of the chunk (FFFF, FFFE or other), its saved carry from below,
+  // and a carry coming up from the chunk below, which a chunk of FFFF over a saved carry makes.
+  task automatic queue_sweep_cases(int first);
+    logic [VALUE_BITS-1:0]      chunks;
+    logic [7:0]                 carries;
+    logic [2:0][VALUE_BITS-1:0] rows;
+    int                         record;
+    int                         chunk_class;
+    logic                       carry_below;
+    logic                       carry_up;
+
+    record = first;
+    for (int position = 1; position < 8; position++) begin
+      for (int kind = 0; kind < 12; kind++) begin
+        chunk_class = kind % 3;
+        carry_below = kind / 3 % 2;
+        carry_up = kind / 6;
+        if (!(position == 1 && carry_up)) begin
+          for (int j = 0; j < 8; j++)
+            chunks[16*j +: 16] = 16'(random32() % 32'hfffe);
+          carries = 8'(random32());
+          case (chunk_class)
+            0: chunks[16*position +: 16] = 16'hffff;
+            1: chunks[16*position +: 16] = 16'hfffe;
+            default: ;
+          endcase
+          carries[position] = 1'b0;
+          carries[position-1] = carry_below;
+          if (carry_up) begin
+            chunks[16*(position-1) +: 16] = 16'hffff;
+            carries[position-2] = 1'b1;
+          end
+          rows = carry_state_rows(chunks, carries);
+          for (int r = 0; r < 3; r++)
+            queue_row(record, rows[r], 0);
+          record++;
+        end
+      end
+    end
+  endtask
+
   task automatic test_overflow();
     logic [WIDE_BITS-1:0] ten_38_minus;
     logic [WIDE_BITS-1:0] two_143;
@@ -219,6 +293,18 @@
     queue_row(sticky[1], -128'd9, 2);
     note("flush after clearing");
     flush_and_check(6000);
+
+    // walk one bit of either sign through every rescale code
+    for (int k = 0; k < VALUE_BITS; k++) begin
+      for (int code = 0; code < 4; code++) begin
+        if (k < VALUE_BITS - 1)
+          queue_row(2 * k, 128'd1 << k, code);
+        queue_row(2 * k + 1, -(128'd1 << k), code);
+      end
+    end
+    queue_sweep_cases(256);
+    note($sformatf("%0d rows of single bits and saved carry cases", pending_rows.size()));
+    flush_and_check(12000);
   endtask
 
   task automatic test_reset();

@@ -595,10 +595,14 @@ module gsu_tb;
     $display("FIGURE cycles %0d", monitor_edges);
     $display("summary: %0d beats in, %0d rows accepted, %0d beats out, %0d groups and %0d closes checked, %0d resets",
              beats_in, rows_in, beats_out, groups_checked, closes_checked, resets_seen);
-    if (errors != 0)
+    // Print the pass line only without errors, because the simulator runs on to the end of the
+    // time step after $finish and would print it after a failure too
+    if (errors != 0) begin
       finish_fail("mismatches");
-    $display("BENCH PASS");
-    $finish;
+    end else begin
+      $display("BENCH PASS");
+      $finish;
+    end
   end
 
 endmodule

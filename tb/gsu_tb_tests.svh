@@ -150,6 +150,108 @@ function automatic logic [127:0] chunk_pattern_value();
   return value;
 endfunction
 
+// build three rows that leave a fresh record with the given chunks and saved carries
+// A chunk of FFFF with its carry set needs the carry below it raised by the first two rows,
+// so the chunk below such a chunk must be at most FFFD.
+function automatic logic [2:0][127:0] carry_state_rows(logic [127:0] chunks, logic [7:0] carries);
+  logic [2:0][127:0] rows;
+  logic [7:0] raised;
+  logic [15:0] target;
+  logic [15:0] middle;
+
+  // mark the carries that the first two rows must leave
+  for (int j = 0; j < 8; j++) begin
+    raised[j] = 1'b0;
+    if (j < 7)
+      raised[j] = chunks[16*(j+1) +: 16] == 16'hFFFF && carries[j+1];
+  end
+
+  // choose the chunk after two rows, then split it over those rows
+  for (int j = 0; j < 8; j++) begin
+    target = chunks[16*j +: 16];
+    if (target == 16'hFFFF && carries[j])
+      middle = 16'hFFFF;
+    else if (carries[j])
+      middle = target + 16'd1;
+    else
+      middle = 16'd0;
+    rows[0][16*j +: 16] = raised[j] ? 16'hFFFF : middle;
+    rows[1][16*j +: 16] = raised[j] ? middle + 16'd1 : 16'd0;
+    rows[2][16*j +: 16] = carries[j] ? 16'hFFFF : target;
+  end
+  return rows;
+endfunction
+
+function automatic logic [15:0] plain_chunk();
+  return 16'(stimulus_random() % 32'hFFFE);
+endfunction
+
+// queue records that hit each carry case of the sweep at every chunk position of every slice
+// Each case is a class of the chunk (FFFF, FFFE or other), its saved carry from below,
+// and a carry coming up from the chunk below, which a chunk of FFFF over a saved carry makes.
+// The cases are listed first and then walked with a loop of run-time length, because the
+// simulator unrolled the nested loops into a coverage build that the C++ compiler refused.
+function automatic void queue_sweep_cases();
+  int cases [$];
+  int record;
+  int position;
+  int kind;
+  int slice;
+  logic [127:0] chunks;
+  logic [7:0] carries;
+  logic [2:0][127:0] rows;
+
+  // list record, position, kind and slice of every case
+  record = 0;
+  for (int p = 1; p < 8; p++) begin
+    for (int k = 0; k < 12; k++) begin
+      if (!(p == 1 && k >= 6)) begin
+        for (int s = 0; s < SLICES; s++)
+          cases.push_back((record << 16) | (p << 8) | (k << 4) | s);
+        record++;
+      end
+    end
+  end
+
+  // set the chunks around the position, then queue three rows for the record
+  foreach (cases[c]) begin
+    record = cases[c] >> 16;
+    position = (cases[c] >> 8) & 255;
+    kind = (cases[c] >> 4) & 15;
+    slice = cases[c] & 15;
+    for (int j = 0; j < 8; j++)
+      chunks[16*j +: 16] = plain_chunk();
+    carries = 8'(stimulus_random());
+    case (kind % 3)
+      0: chunks[16*position +: 16] = 16'hFFFF;
+      1: chunks[16*position +: 16] = 16'hFFFE;
+      default: ;
+    endcase
+    carries[position] = 1'b0;
+    carries[position-1] = 1'((kind / 3) % 2);
+    if (kind >= 6) begin
+      chunks[16*(position-1) +: 16] = 16'hFFFF;
+      carries[position-2] = 1'b1;
+    end
+    rows = carry_state_rows(chunks, carries);
+    for (int r = 0; r < 3; r++)
+      queue_rows(12'(record * SLICES + slice), rows[r], 2'd0, 1);
+  end
+endfunction
+
+// walk one bit of either sign through every rescale code in every slice
+function automatic void queue_single_bits();
+  for (int k = 0; k < 128; k++) begin
+    for (int code = 0; code < 4; code++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (k < 127)
+          queue_rows(12'((64 + k) * SLICES + s), 128'd1 << k, 2'(code), 1);
+        queue_rows(12'((64 + k) * SLICES + s), negate(128'd1 << k), 2'(code), 1);
+      end
+    end
+  end
+endfunction
+
 task automatic run_same_record();
   logic [11:0] single [SLICES][2];
   logic [11:0] lower [SLICES];
@@ -214,8 +316,8 @@ task automatic run_same_record();
                  2'(random_below(4)), tag);
       beat_send();
     end
-    // send one to three rows a beat to one slice, faster than it drains
-    for (int s = 0; s < SLICES; s += 3) begin
+    // send one to three rows a beat to each slice in turn, faster than it drains
+    for (int s = 0; s < SLICES; s++) begin
       for (int b = 0; b < 40; b++) begin
         beat_begin();
         for (int k = 0; k < LANES; k++)
@@ -239,6 +341,14 @@ task automatic run_same_record();
         queue_rows(group_pool[g], chunk_pattern_value(), random_percent(50) ? 2'd0 : 2'(1 + random_below(3)), 1);
     end
   end
+  send_queued_rows(tag);
+  send_flush(tag);
+
+  // resolve every saved carry case in every slice
+  tag = 18'(stimulus_random());
+  $display("same_record: saved carry cases of the sweep in every slice");
+  send_open(tag, AGGREGATE_SUM);
+  queue_sweep_cases();
   send_queued_rows(tag);
   send_flush(tag);
 endtask
@@ -376,6 +486,20 @@ task automatic run_overflow();
     end
     queue_rows(12'h086, decimal(1, 37), 2'd1, 1);
     queue_rows(12'h086, negate(decimal(1, 37)), 2'd1, 1);
+
+    // repeat the 38-digit edges in every slice
+    for (int s = 0; s < SLICES; s++) begin
+      queue_rows(12'(256 + s), ten_38 - 128'd1, 2'd0, 1);
+      queue_rows(12'(264 + s), ten_38, 2'd0, 1);
+      queue_rows(12'(272 + s), ten_38 + 128'd1, 2'd0, 1);
+      queue_rows(12'(280 + s), negate(ten_38 - 128'd1), 2'd0, 1);
+      queue_rows(12'(288 + s), negate(ten_38), 2'd0, 1);
+      queue_rows(12'(296 + s), negate(ten_38 + 128'd1), 2'd0, 1);
+    end
+
+    // add single bits in the SUM query only
+    if (query == 0)
+      queue_single_bits();
     send_queued_rows(tag);
     send_flush(tag);
   end
