@@ -14,7 +14,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/gsu_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": ["fakeram_256x128", "fakeram_256x64", "gsu_slice"],
   "platform": "asap7",
   "flow": {"config": "mk/top.mk", "sdc": ["constraints/gsu_func.sdc"]},
   "goal": {"figure": "bench_min_rows_per_kcycle", "claimed": null},

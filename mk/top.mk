@@ -49,6 +49,7 @@ $(TOP_DIR)/%: export BUMP_PAD := 16
 $(TOP_DIR)/%: export SCAN_INPUT := 2_2_pdn
 $(TOP_DIR)/%: export SCAN_OUTPUT := 2_3_scan
 $(TOP_DIR)/%: export SCAN_BAND := 2.7
+$(TOP_DIR)/%: export SCAN_OUT_BUFFER := BUFx4_ASAP7_75t_L
 $(TOP_DIR)/%: export SCAN_ENABLE_FANOUT := 16
 $(TOP_DIR)/%: export SCAN_ENABLE_LEAF_BUFFER := BUFx4_ASAP7_75t_L
 $(TOP_DIR)/%: export SCAN_ENABLE_TRUNK_BUFFER := BUFx8_ASAP7_75t_L
@@ -61,6 +62,17 @@ $(TOP_DIR)/%: export CELL_PAD := 0
 $(TOP_DIR)/%: export SETUP_MARGIN := 0
 $(TOP_DIR)/%: export MAX_UTILIZATION := 95
 $(TOP_DIR)/%: export LAYER_ADJUSTMENT := 0.25
+
+# Clock tree: slice pins near 250 ps, registers of both levels near 550 ps, under the 600 ps cap
+$(TOP_DIR)/%: export SLICE_PIN_ARRIVAL_PS := 250
+$(TOP_DIR)/%: export SLICE_INSERTION_PS := 300
+$(TOP_DIR)/%: export CLOCK_SKEW_TARGET_PS := 100
+$(TOP_DIR)/%: export CTS_BUFFERS := BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+$(TOP_DIR)/%: export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+$(TOP_DIR)/%: export CTS_DELAY_CELL := BUFx4_ASAP7_75t_L
+$(TOP_DIR)/%: export CLOCK_WIRE_OHM_PER_UM := 19.3
+$(TOP_DIR)/%: export CLOCK_WIRE_FF_PER_UM := 0.172
+$(TOP_DIR)/%: export HOLD_MARGIN := 6
 
 # Stage stamps
 $(TOP_STAMPS)/synth.stamp: FORCE
@@ -76,10 +88,13 @@ $(TOP_STAMPS)/scan.stamp: $(TOP_DIR)/2_2_pdn.odb FORCE
 	$(call stamp_recipe,flow/scan_swap.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) SCAN_INPUT SCAN_OUTPUT)
 
 $(TOP_STAMPS)/place.stamp: $(TOP_DIR)/2_3_scan.odb FORCE
-	$(call stamp_recipe,flow/top/place.tcl flow/top/scan_stitch.tcl flow/scan_enable_tree.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) SCAN_BAND SCAN_ENABLE_FANOUT SCAN_ENABLE_LEAF_BUFFER SCAN_ENABLE_TRUNK_BUFFER SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY CELL_PAD SETUP_MARGIN MAX_UTILIZATION)
+	$(call stamp_recipe,flow/top/place.tcl flow/top/scan_stitch.tcl flow/scan_enable_tree.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) SCAN_BAND SCAN_OUT_BUFFER SCAN_ENABLE_FANOUT SCAN_ENABLE_LEAF_BUFFER SCAN_ENABLE_TRUNK_BUFFER SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY CELL_PAD SETUP_MARGIN MAX_UTILIZATION)
 
 $(TOP_STAMPS)/grt.stamp: $(TOP_DIR)/3_place.odb FORCE
 	$(call stamp_recipe,flow/top/global_route.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT)
+
+$(TOP_STAMPS)/cts.stamp: $(TOP_DIR)/3_place.odb FORCE
+	$(call stamp_recipe,flow/top/cts.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) SIGNAL_LAYERS CLOCK_LAYERS SLICE_PIN_ARRIVAL_PS SLICE_INSERTION_PS CLOCK_SKEW_TARGET_PS CTS_BUFFERS CTS_ROOT_BUFFER CTS_DELAY_CELL CLOCK_WIRE_OHM_PER_UM CLOCK_WIRE_FF_PER_UM SETUP_MARGIN HOLD_MARGIN MAX_UTILIZATION)
 
 # Stages
 $(TOP_DIR)/synth.v: $(TOP_STAMPS)/synth.stamp
@@ -102,6 +117,9 @@ $(TOP_DIR)/3_place.odb: $(TOP_STAMPS)/place.stamp
 $(TOP_DIR)/3_grt.odb: $(TOP_STAMPS)/grt.stamp
 	$(call run_logged,$(TOP_LOGS)/3_grt.log,$(OPENROAD) flow/top/global_route.tcl)
 
+$(TOP_DIR)/4_cts.odb: $(TOP_STAMPS)/cts.stamp
+	$(call run_logged,$(TOP_LOGS)/4_cts.log,$(OPENROAD) flow/top/cts.tcl)
+
 # Source points for the sign-off's drop analysis, one set under each bump
 $(TOP_DIR)/bumps.toml: $(TOP_DIR)/2_2_pdn.odb flow/top/bumps.tcl
 	$(call run_logged,$(TOP_LOGS)/bumps.log,$(OPENROAD) flow/top/bumps.tcl)
@@ -111,7 +129,7 @@ $(TOP_DIR)/top_place.png: $(TOP_DIR)/3_place.odb flow/top/image.tcl flow/top/ima
 	$(call run_logged,$(TOP_LOGS)/top_def.log,$(OPENROAD) flow/top/image.tcl)
 	$(call run_logged,$(TOP_LOGS)/top_image.log,$(PYTHON) flow/top/image.py)
 
-.PHONY: top-synth top-floorplan top-place top-grt top-bumps top-image top-early
+.PHONY: top-synth top-floorplan top-place top-grt top-cts top-bumps top-image top-early
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/2_3_scan.odb
 
@@ -120,6 +138,7 @@ top-place: $(TOP_DIR)/3_place.odb
 	@! grep -hE "WARNING STA-[0-9]+\] [a-z ]+ '[^']*' not found" $(TOP_LOGS)/3_place.log || { echo "failed: a constraint matches nothing"; exit 1; }
 
 top-grt: $(TOP_DIR)/3_grt.odb
+top-cts: $(TOP_DIR)/4_cts.odb
 top-bumps: $(TOP_DIR)/bumps.toml
 top-image: $(TOP_DIR)/top_place.png
 

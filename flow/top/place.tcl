@@ -12,6 +12,31 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) \
 # Stitch the chains by location and build the scan enable tree
 source $::env(FLOW_DIR)/top/scan_stitch.tcl
 source $::env(FLOW_DIR)/scan_enable_tree.tcl
+
+# Give the slices' scan enables a branch of their own
+# The tree groups each slice pin with nearby flops and leaves hundreds of um of wire on one leaf
+# buffer. The slice pins get a net of their own from the port instead, which repair buffers.
+set block [ord::get_db_block]
+set enable_port [$block findBTerm scan_en]
+set slice_enable [odb::dbNet_create $block scan_enable_slices]
+set slice_driver [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_ENABLE_TRUNK_BUFFER)] scan_enable_slices]
+[$slice_driver findITerm A] connect [$enable_port getNet]
+[$slice_driver findITerm Y] connect $slice_enable
+set port_box [$enable_port getBBox]
+$slice_driver setLocation [$port_box xMin] [expr {[$port_box yMax] + 2000}]
+$slice_driver setPlacementStatus PLACED
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm scan_en]
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $slice_enable
+  if {[llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
+    set leaf [[lindex [$old getITerms] 0] getInst]
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $old
+  }
+}
 save_stage 3_1_gpl
 
 # Buffer the ports and repair slew, load and fanout

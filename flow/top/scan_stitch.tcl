@@ -84,7 +84,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       [$inst findITerm QN] connect $net
     }
   }
-  $slice_pin connect $net
+
+  # Drive the slice pin through a buffer of its own, so that the wire to the slice does not
+  # load the last flop's functional output
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] "scan_segment_buffer_$chain"]
+  set segment_net [odb::dbNet_create $block "scan_segment_$chain"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $segment_net
+  $slice_pin connect $segment_net
+  set box [[lindex $segment end 2] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
 
   set line [format "chain %d top_flops %d first %s last %s slice %s" $chain [llength $segment] \
     [[lindex $segment 0 2] getName] [[lindex $segment end 2] getName] $slice_name]
