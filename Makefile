@@ -44,3 +44,12 @@ ci-flow: slice-place
 	$(SIGNOFF) run signoff/gsu.toml --early build/gsu/synth.v --out $(CI_DIR)/gsu-early
 
 .PHONY: ci ci-function ci-own ci-flow
+
+# Layout picture for the README, made from the placed top
+doc/images/gsu_place.png: build/gsu/top_place.png
+	mkdir -p doc/images
+	convert $< -resize 800x400 -colors 32 $@
+
+doc-images: doc/images/gsu_place.png
+
+.PHONY: doc-images

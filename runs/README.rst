@@ -31,3 +31,14 @@ standard-cell area in um2 without fill. A dash means the stage was not reached.
      - ``-``
      - 2,106 (synthesis)
      - `001_slice_first_pass.rst`
+   * - 2
+     - gsu
+     - 378d5e1
+     - global route
+     - -317.9
+     - -3,127
+     - 13.4
+     - 0
+     - ``-``
+     - 6,413 (synthesis)
+     - `002_top_first_pass.rst`
