@@ -243,3 +243,15 @@ proc report_clock_latencies {name} {
   close $handle
   puts [exec cat $report_dir/$name.clock.rpt]
 }
+
+# Extracted parasitics, read back once for each corner so that the fast
+# corner keeps its own annotation
+proc extract_stage_parasitics {name} {
+  global platform_dir build_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $build_dir/$name.spef
+  }
+}

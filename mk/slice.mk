@@ -51,9 +51,11 @@ $(SLICE_DIR)/%: export SCAN_OUTPUT := 2_4_scan
 $(SLICE_DIR)/%: export SCAN_CHAINS := 2
 $(SLICE_DIR)/%: export SCAN_BAND := 2.7
 $(SLICE_DIR)/%: export SCAN_OUT_BUFFER := BUFx4_ASAP7_75t_L
-$(SLICE_DIR)/%: export SCAN_ENABLE_FANOUT := 16
-$(SLICE_DIR)/%: export SCAN_ENABLE_LEAF_BUFFER := BUFx4_ASAP7_75t_L
-$(SLICE_DIR)/%: export SCAN_ENABLE_TRUNK_BUFFER := BUFx8_ASAP7_75t_L
+$(SLICE_DIR)/%: export SCAN_ENABLE_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+$(SLICE_DIR)/%: export SCAN_ENABLE_FANOUT := 16 16 4
+$(SLICE_DIR)/%: export SCAN_ENABLE_BUFFERS := BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+$(SLICE_DIR)/%: export SCAN_ENABLE_GATE_FANOUT := 8
+$(SLICE_DIR)/%: export SCAN_ENABLE_GATE_BUFFER := BUFx12f_ASAP7_75t_L
 
 # Placement
 $(SLICE_DIR)/%: export SIGNAL_LAYERS := M2-M6
@@ -72,10 +74,26 @@ $(SLICE_DIR)/%: export CLOCK_WIRE_FF_PER_UM := 0.172
 $(SLICE_DIR)/%: export SRAM_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
 $(SLICE_DIR)/%: export SRAM_CLOCK_BUFFER_PS := 25
 $(SLICE_DIR)/%: export SRAM_CLOCK_REACH := 40
+$(SLICE_DIR)/%: export SRAM_CLOCK_DRIVER := BUFx12_ASAP7_75t_L
+$(SLICE_DIR)/%: export SRAM_CLOCK_DRIVER_PS := 30
+$(SLICE_DIR)/%: export SRAM_CLOCK_ROUNDS := 3
 $(SLICE_DIR)/%: export HOLD_BUFFER_PERCENT := 30
 
 # Global route
 $(SLICE_DIR)/%: export LAYER_ADJUSTMENT := 0.25
+
+# Detailed route
+# The placer fills beside each cell with the decap and filler of its own Vt
+SLICE_VT_TAGS := L R SL
+$(SLICE_DIR)/%: export DECAP_CELLS := $(foreach vt,$(SLICE_VT_TAGS),$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(vt)))
+ROUTE_THREADS ?= $(THREADS)
+$(SLICE_DIR)/%: export ROUTE_THREADS := $(ROUTE_THREADS)
+
+$(SLICE_DIR)/%: export FILL_CELLS := $(foreach vt,$(SLICE_VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# Finishing
+SLICE_GDS_FILES := $(foreach vt,$(SLICE_VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SLICE_BLACK_BOXES := fakeram_256x(128|64)
 
 # Stage stamps
 $(SLICE_STAMPS)/synth.stamp: FORCE
@@ -94,13 +112,19 @@ $(SLICE_STAMPS)/scan.stamp: $(SLICE_DIR)/2_3_pins.odb FORCE
 	$(call stamp_recipe,flow/scan_swap.tcl $(SLICE_COMMON_FILES) $<,$(SLICE_COMMON) SCAN_INPUT SCAN_OUTPUT)
 
 $(SLICE_STAMPS)/place.stamp: $(SLICE_DIR)/2_4_scan.odb FORCE
-	$(call stamp_recipe,flow/slice/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl $(SLICE_COMMON_FILES) $<,$(SLICE_COMMON) SCAN_CHAINS SCAN_BAND SCAN_OUT_BUFFER SCAN_ENABLE_FANOUT SCAN_ENABLE_LEAF_BUFFER SCAN_ENABLE_TRUNK_BUFFER SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY CELL_PAD SETUP_MARGIN MAX_UTILIZATION)
+	$(call stamp_recipe,flow/slice/place.tcl flow/scan_stitch.tcl flow/slice/scan_enable_tree.tcl $(SLICE_COMMON_FILES) $<,$(SLICE_COMMON) SCAN_CHAINS SCAN_BAND SCAN_OUT_BUFFER SCAN_ENABLE_ROOT_BUFFER SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFERS SCAN_ENABLE_GATE_FANOUT SCAN_ENABLE_GATE_BUFFER SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY CELL_PAD SETUP_MARGIN MAX_UTILIZATION)
 
 $(SLICE_STAMPS)/cts.stamp: $(SLICE_DIR)/3_place.odb FORCE
-	$(call stamp_recipe,flow/slice/cts.tcl $(SLICE_COMMON_FILES) $<,$(SLICE_COMMON) SIGNAL_LAYERS CLOCK_LAYERS CTS_BUFFERS CTS_ROOT_BUFFER CLOCK_WIRE_OHM_PER_UM CLOCK_WIRE_FF_PER_UM SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFER_PS SRAM_CLOCK_REACH MACRO_HALO SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT MAX_UTILIZATION)
+	$(call stamp_recipe,flow/slice/cts.tcl $(SLICE_COMMON_FILES) $<,$(SLICE_COMMON) SIGNAL_LAYERS CLOCK_LAYERS CTS_BUFFERS CTS_ROOT_BUFFER CLOCK_WIRE_OHM_PER_UM CLOCK_WIRE_FF_PER_UM SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFER_PS SRAM_CLOCK_REACH SRAM_CLOCK_DRIVER SRAM_CLOCK_DRIVER_PS SRAM_CLOCK_ROUNDS MACRO_HALO SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT MAX_UTILIZATION)
 
 $(SLICE_STAMPS)/grt.stamp: $(SLICE_DIR)/4_cts.odb FORCE
 	$(call stamp_recipe,flow/slice/grt.tcl $(SLICE_COMMON_FILES) $<,$(SLICE_COMMON) SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT MAX_UTILIZATION)
+
+$(SLICE_STAMPS)/droute.stamp: $(SLICE_DIR)/5_grt.odb FORCE
+	$(call stamp_recipe,flow/slice/droute.tcl $(SLICE_COMMON_FILES) $<,$(SLICE_COMMON) SIGNAL_LAYERS CLOCK_LAYERS DECAP_CELLS FILL_CELLS)
+
+$(SLICE_STAMPS)/finish.stamp: $(SLICE_DIR)/6_route.odb FORCE
+	$(call stamp_recipe,flow/slice/finish.tcl $(SLICE_COMMON_FILES) $<,$(SLICE_COMMON) FILL_CELLS)
 
 # Stages
 $(SLICE_DIR)/synth.v: $(SLICE_STAMPS)/synth.stamp
@@ -129,14 +153,29 @@ $(SLICE_DIR)/4_cts.odb: $(SLICE_STAMPS)/cts.stamp
 $(SLICE_DIR)/5_grt.odb: $(SLICE_STAMPS)/grt.stamp
 	$(call run_logged,$(SLICE_LOGS)/5_grt.log,$(OPENROAD) flow/slice/grt.tcl)
 
-# Abstract from the latest stage built: a LEF and one Liberty per corner, each
-# corner in a session of its own
-SLICE_ABSTRACT_SOURCE ?= $(or $(basename $(notdir $(firstword $(wildcard $(SLICE_DIR)/5_grt.odb $(SLICE_DIR)/4_cts.odb)))),5_grt)
+$(SLICE_DIR)/6_route.odb: $(SLICE_STAMPS)/droute.stamp
+	$(call run_logged,$(SLICE_LOGS)/6_route.log,$(OPENROAD) flow/slice/droute.tcl)
+
+$(SLICE_DIR)/final.odb: $(SLICE_STAMPS)/finish.stamp
+	$(call run_logged,$(SLICE_LOGS)/7_finish.log,$(OPENROAD) flow/slice/finish.tcl)
+
+$(SLICE_DIR)/final.def $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef: $(SLICE_DIR)/final.odb
+
+# Stream with the platform's layer map, merging the cells' layout. The SRAMs
+# have no layout in this platform and stay black boxes.
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def scripts/stream_gds.py
+	$(call run_logged,$(SLICE_LOGS)/8_stream.log,klayout -b -r scripts/stream_gds.py -rd design_def=$< -rd top=gsu_slice \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(SLICE_LEFS)" -rd gds="$(SLICE_GDS_FILES)" \
+	  -rd empty="$(SLICE_BLACK_BOXES)" -rd out=$@)
+
+# Abstract from the final database: a LEF and one Liberty per corner, each
+# corner in a session of its own. An earlier stage can be named for a trial.
+SLICE_ABSTRACT_SOURCE ?= final
 SLICE_ABSTRACT := $(SLICE_DIR)/abstract
 SLICE_CORNERS := SS TT FF
 
-$(SLICE_ABSTRACT)/gsu_slice_%.lib: $(SLICE_DIR)/$(SLICE_ABSTRACT_SOURCE).odb flow/slice/abstract.tcl $(SLICE_COMMON_FILES)
-	$(call run_logged,$(SLICE_LOGS)/6_abstract_$*.log,env ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) ABSTRACT_CORNER=$* $(OPENROAD) flow/slice/abstract.tcl)
+$(SLICE_ABSTRACT)/gsu_slice_%.lib: $(SLICE_DIR)/$(SLICE_ABSTRACT_SOURCE).odb $(wildcard $(SLICE_DIR)/$(SLICE_ABSTRACT_SOURCE).spef) flow/slice/abstract.tcl $(SLICE_COMMON_FILES)
+	$(call run_logged,$(SLICE_LOGS)/9_abstract_$*.log,env ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) ABSTRACT_CORNER=$* $(OPENROAD) flow/slice/abstract.tcl)
 
 $(SLICE_ABSTRACT)/gsu_slice.lef: $(SLICE_ABSTRACT)/gsu_slice_SS.lib
 
@@ -149,7 +188,11 @@ $(SLICE_DIR)/slice_place.png: $(SLICE_DIR)/3_place.odb flow/slice/image.tcl scri
 	$(call run_logged,$(SLICE_LOGS)/slice_def.log,$(OPENROAD) flow/slice/image.tcl)
 	klayout -b -r scripts/slice_image.py -rd layout=$(SLICE_DIR)/3_place.def -rd lefs="$(SLICE_LEFS)" -rd png=$@
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-abstract slice-image
+$(SLICE_DIR)/slice_final.png: $(SLICE_DIR)/final.def scripts/slice_image.py
+	klayout -b -r scripts/slice_image.py -rd layout=$< -rd lefs="$(SLICE_LEFS)" -rd png=$@
+	@size=$$(stat -c %s $@); echo "slice image: $$size bytes"; test $$size -lt 307200 || { echo "failed: $@ is over 300 KB"; exit 1; }
+
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-droute slice-finish slice-gds slice-abstract slice-image
 slice-synth: $(SLICE_DIR)/synth.v
 slice-floorplan: $(SLICE_DIR)/2_4_scan.odb
 
@@ -162,7 +205,10 @@ slice-place: $(SLICE_DIR)/3_place.odb
 
 slice-cts: $(SLICE_DIR)/4_cts.odb
 slice-grt: $(SLICE_DIR)/5_grt.odb
+slice-droute: $(SLICE_DIR)/6_route.odb
+slice-finish: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds $(SLICE_DIR)/slice_final.png
+slice-gds: $(SLICE_DIR)/final.gds
 slice-abstract: $(SLICE_ABSTRACT)/gsu_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_ABSTRACT)/gsu_slice_$(corner).lib)
-slice-image: $(SLICE_DIR)/slice_place.png
+slice-image: $(SLICE_DIR)/slice_place.png $(SLICE_DIR)/slice_final.png
 
 .DEFAULT_GOAL := $(slice_goal)

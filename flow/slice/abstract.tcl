@@ -13,11 +13,15 @@ set ::timing_model_view 1
 load_stage $build_dir/$source.odb [list $corner]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# Parasitics as at the source stage
-if {$source eq "5_grt"} {
+# Parasitics as at the source stage: extracted where the stage wrote a SPEF
+if {[file exists $build_dir/$source.spef]} {
+  read_spef $build_dir/$source.spef
+} elseif {$source eq "5_grt"} {
   set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMENT)
   global_route -allow_congestion
   estimate_parasitics -global_routing
+} elseif {$source in {final 6_route}} {
+  fail "$build_dir/$source.spef is missing"
 } else {
   estimate_parasitics -placement
 }

@@ -72,16 +72,52 @@ if {![llength $candidates]} {
 
 # Give each SRAM clock pin a short buffer chain of its own in front of the pin,
 # fed from a nearby net of the ungated tree, so that its arrival comes close to
-# the registers' mean at the slow corner (times in ps). The buffers keep the
-# wire to the pin off the register tree's timing, and each one adds about a
-# buffer delay where the nearby nets arrive early.
+# the registers' mean at the slow corner (times in ps). The chain ends in a
+# strong driver, because the pin loads 25 fF and a small buffer there gave
+# 60 ps of delay and 86 ps of slew. Delay buffers ahead of it make up the rest.
 lassign [::clock_arrival::measure clk] clock pins means
 set mean [expr {1e12 * [dict get $means SS]}]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set reach $::env(SRAM_CLOCK_REACH)
 set step $::env(SRAM_CLOCK_BUFFER_PS)
+set driver_delay $::env(SRAM_CLOCK_DRIVER_PS)
 set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set driver_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_DRIVER)]
 set offset [expr {round(($::env(MACRO_HALO) + 1.0) * $dbu)}]
+
+proc build_sram_chain {index iterm source x y extra} {
+  global buffer_master driver_master
+  set block [ord::get_db_block]
+  for {set stage 0} {$stage <= $extra} {incr stage} {
+    set master [expr {$stage == $extra ? $driver_master : $buffer_master}]
+    set buffer [odb::dbInst_create $block $master "sram_clock_buffer_${index}_$stage"]
+    $buffer setLocation $x [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "sram_clock_${index}_$stage"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $output
+    set source $output
+  }
+  $iterm connect $source
+}
+
+proc remove_sram_chain {index iterm extra} {
+  set block [ord::get_db_block]
+  $iterm disconnect
+  for {set stage 0} {$stage <= $extra} {incr stage} {
+    odb::dbInst_destroy [$block findInst "sram_clock_buffer_${index}_$stage"]
+    odb::dbNet_destroy [$block findNet "sram_clock_${index}_$stage"]
+  }
+}
+
+proc sram_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/clk"]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {1e12 * [dict get [lindex [dict values $arrivals] 0] SS]}]
+}
+
+set chains {}
 set index 0
 foreach entry $sram_clocks {
   lassign $entry iterm old_net
@@ -93,7 +129,7 @@ foreach entry $sram_clocks {
   if {$x > ([$inst_box xMin] + [$inst_box xMax]) / 2} {
     set x [expr {[$inst_box xMax] + $offset}]
   } else {
-    set x [expr {[$inst_box xMin] - $offset}]
+    set x [expr {[$inst_box xMin] - $offset - [$driver_master getWidth]}]
   }
 
   # Choose the net and the chain length, looking further out where no net is near
@@ -111,7 +147,7 @@ foreach entry $sram_clocks {
       }
       if {$length > $limit} continue
       set wire [expr {0.5 * $::env(CLOCK_WIRE_OHM_PER_UM) * $::env(CLOCK_WIRE_FF_PER_UM) * 1e-3 * $length * $length}]
-      set estimate [expr {$arrival + $wire + $step}]
+      set estimate [expr {$arrival + $wire + $driver_delay}]
       set extra [expr {max(0, round(($mean - $estimate) / $step))}]
       set cost [expr {abs($estimate + $extra * $step - $mean) + 0.1 * $length}]
       if {$best eq "" || $cost < [lindex $best 1]} {
@@ -124,27 +160,43 @@ foreach entry $sram_clocks {
     fail "no ungated clock net within [expr {4 * $reach}] um of [$inst getName]"
   }
   lassign $best net cost length extra
-
-  # Build the chain from the net to the pin
-  set source $net
-  for {set stage 0} {$stage <= $extra} {incr stage} {
-    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_${index}_$stage"]
-    $buffer setLocation $x [expr {$y - [$buffer_master getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block "sram_clock_${index}_$stage"]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $output
-    set source $output
-  }
-  $iterm connect $source
-  puts [format "sram clock: %s on %s through %d buffers, %.1f um away" [$inst getName] [$net getName] \
-    [expr {$extra + 1}] $length]
+  build_sram_chain $index $iterm $net $x $y $extra
+  lappend chains [list $index $iterm $net $x $y $extra]
+  puts [format "sram clock: %s on %s through %d delay buffers, %.1f um away" [$inst getName] [$net getName] \
+    $extra $length]
   incr index
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# Trim each chain by the measured error, since the estimate above leaves out
+# the wire to the pin and the load that the chain adds to its source net
+for {set round 0} {$round < $::env(SRAM_CLOCK_ROUNDS)} {incr round} {
+  lassign [::clock_arrival::measure clk] clock pins means
+  set mean [expr {1e12 * [dict get $means SS]}]
+  set changed 0
+  set trimmed {}
+  foreach chain $chains {
+    lassign $chain index iterm net x y extra
+    set error [expr {[sram_arrival $iterm] - $mean}]
+    set wanted [expr {max(0, $extra - round($error / $step))}]
+    puts [format "sram clock: round %d %s %+.1f ps from the mean with %d delay buffers" $round \
+      [[$iterm getInst] getName] $error $extra]
+    if {$wanted != $extra} {
+      remove_sram_chain $index $iterm $extra
+      build_sram_chain $index $iterm $net $x $y $wanted
+      set extra $wanted
+      incr changed
+    }
+    lappend trimmed [list $index $iterm $net $x $y $extra]
+  }
+  set chains $trimmed
+  if {!$changed} break
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_clock_latencies 4_cts_before_repair
 
 # Repair setup at the slow corner and hold at both

@@ -9,14 +9,18 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
   -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
 
-# Stitch the chains by location and build the scan enable tree
+# Stitch the chains by location
 source $::env(FLOW_DIR)/scan_stitch.tcl
-source $::env(FLOW_DIR)/scan_enable_tree.tcl
-save_stage 3_1_gpl
 
-# Buffer the ports and repair slew, load and fanout
+# Buffer the ports, then build the scan enable tree, whose root buffer takes
+# the place of the one that buffer_ports puts on scan_en
 estimate_parasitics -placement
 buffer_ports
+source $::env(FLOW_DIR)/slice/scan_enable_tree.tcl
+save_stage 3_1_gpl
+
+# Repair slew, load and fanout
+estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_[vt_tag [lindex $::env(VT_LIST) 0]]/H
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_[vt_tag [lindex $::env(VT_LIST) 0]]/L
