@@ -42,6 +42,7 @@ ci-own: model-test sim-xprop sim-latency
 # The top is synthesized against the slice views written from its global route, to keep CI short
 ci-flow: slice-place
 	$(SIGNOFF) run signoff/gsu_slice.toml --early build/gsu_slice/3_place.odb --out $(CI_DIR)/gsu_slice-early
+	$(MAKE) slice-abstract SLICE_ABSTRACT_SOURCE=5_grt
 	$(MAKE) top-synth SLICE_ABSTRACT_SOURCE=5_grt
 	$(SIGNOFF) run signoff/gsu.toml --early build/gsu/synth.v --out $(CI_DIR)/gsu-early
 

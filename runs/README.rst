@@ -42,3 +42,14 @@ standard-cell area in um2 without fill. A dash means the stage was not reached.
      - ``-``
      - 6,413 (synthesis)
      - `002_top_first_pass.rst`
+   * - 3
+     - gsu_slice
+     - ed0b7f5
+     - GDS and sign-off
+     - +21.6
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 2,788
+     - `003_slice_to_gds.rst`

@@ -20,27 +20,28 @@ specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 ## Status
 
 The design is **not signed off**. Both levels are built at full size from
-the RTL. The slice is detailed-routed; the top is placed and globally
-routed without its clock tree. No level has had a whole `signoff run` yet,
-so none of the layout, timing or deck checks has a verdict. The figures
-below come from commit 601b7bf and the runs that it names; runs/ has the
-records.
+the RTL. The slice is routed to GDS, and its first whole `signoff run`
+(run 3) passed 26 checks, slack, DRC, LVS and IR drop among them, and
+failed two (gatesim from two random starts, and the record). The top is
+placed and globally routed without its clock tree, and has had only the
+early sign-off run. The figures below come from commit ed0b7f5 and the runs
+that they name; runs/ has the records.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
 | Sustained rate, evenly spread groups | 4 rows per cycle (goal 3,960 per 1,000 cycles) | 4,000 per 1,000 cycles, both patterns | top bench `workload_spread`, `workload_pairs`; `tests/rate` at QUEUE_DEPTH 6 and 12 |
 | Router to slice queue, credit return | at most 4 cycles | C + 1 cycles (1 to 4) in all eight slices | `tests/latency` |
-| Slice setup at SS, 888.889 ps | slack >= 0 | +21.4 ps after detailed route (flow timer, not sign-off) | slice flow, after run 1 |
-| Slice hold at FF | slack >= 0 | +0.8 ps after detailed route (flow timer) | slice flow, after run 1 |
+| Slice setup at SS, 888.889 ps | slack >= 0 | +21.6 ps (sign-off, extracted, both modes) | run 3 |
+| Slice hold at FF | slack >= 0 | +0.8 ps (sign-off) | run 3 |
 | Top setup at SS | slack >= 0 | -317.9 ps placed, ideal clock; functional paths +3.1 ps | run 2 |
 | Global route overflow | none | 0 (slice, top) | runs 1 and 2 |
-| Slice DRC (router checker) | none | 0 markers after detailed route | slice flow |
-| Slice utilization | 48% | 48.0% after global route | run 1 |
+| Slice DRC and LVS | clean | pass (sign-off) | run 3 |
+| Slice utilization | 48% | 48.0% | run 3 |
 | Plain channels between slices | at most 12 um | 10.4 um, centre 12.1 um | run 2 |
 | Cells | about 182,000 | 166,266 at synthesis (8 x 14,906 + 47,018) | runs 1 and 2 |
 | SLVT share | at most 28% | 1.1% in the slice after global route, 0% at top synthesis | runs 1 and 2 |
-| Insertion delay, skew | at most 600 ps, under 100 ps | slice alone 259.7 to 302.6 ps at SS; top tree not built | run 1 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | not run | |
+| Insertion delay, skew | at most 600 ps, under 100 ps | slice alone 259.7 ps latency, 36.1 ps skew at SS; top tree not built | run 3 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.53%; top not run | run 3 |
 | Flat timing across both levels | closes | not run | |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 (slice), 29 of 30 and 18 of 20 (top) | `signoff run --only mutants` |
 | Coverage | 90% lines and branches | 100% and 98.9% (slice), 99.6% and 98.7% (top) | `signoff run --only coverage` |
@@ -53,8 +54,9 @@ records.
 - The top's clock tree, detailed routing and GDS have not been run, so the
   insertion delay and skew over every slice register, flat timing, IR drop,
   DRC and LVS of the top have no figure.
-- No whole `signoff run` has been made at either level; signoff/pending
-  lists what is known to be open.
+- The slice's gatesim fails from random starts seed1 and seed3 at the
+  second edge of the bench's first reset; the cause is not found. The top
+  has had no whole `signoff run`. signoff/pending lists what is open.
 - The scan shift simulation through every chain is not written yet.
 - Five mutants survive at the top and two in the slice; each changes only
   the sweep rate, the order between slices (which the interface leaves
