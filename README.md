@@ -63,6 +63,11 @@ that they name; runs/ has the records.
   free), or a register that every reader samples after it has recovered.
   They stay listed here; no test sees them.
 - Dropped-count saturation (2^32 - 1 dropped rows) is reached by no test.
+- The slice's hold slack at FF is only +0.8 ps (an SRAM write-data pin);
+  timing inside a block reads a few ps worse when timed flat, so the next
+  slice run needs a larger hold margin at global route.
+- The top still uses the shared scan-enable tree script, from which the
+  slice's own copy has diverged; the two should become one script.
 
 ### Closed
 
