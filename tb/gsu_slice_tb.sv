@@ -8,7 +8,9 @@ module gsu_slice_tb;
   localparam int WATCHDOG_CYCLES = 60000;
 
   // slice ports
-  logic                                clk;
+  // Start the clock low in its declaration. Set by the clock process instead, a clock that a
+  // random start leaves high falls at time 0, and the bench then judges the outputs one edge early.
+  logic                                clk = 1'b0;
   logic                                rst_n;
   logic                                scan_en;
   logic [1:0]                          scan_in;
@@ -93,7 +95,6 @@ module gsu_slice_tb;
     real period_ns;
     period_ns = 0.8889;
     void'($value$plusargs("period_ns=%f", period_ns));
-    clk = 1'b0;
     forever begin
       #(period_ns / 2.0);
       clk = ~clk;

@@ -16,7 +16,7 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 # the place of the one that buffer_ports puts on scan_en
 estimate_parasitics -placement
 buffer_ports
-source $::env(FLOW_DIR)/slice/scan_enable_tree.tcl
+source $::env(FLOW_DIR)/scan_enable_tree.tcl
 save_stage 3_1_gpl
 
 # Repair slew, load and fanout
