@@ -34,8 +34,8 @@ ci:
 	@echo "ci: every landing check passed"
 
 ci-function:
-	$(SIGNOFF) run signoff/gsu_slice.toml --only lock,design,bench,mutants --out $(CI_DIR)/gsu_slice-function
-	$(SIGNOFF) run signoff/gsu.toml --only lock,design,bench,mutants --out $(CI_DIR)/gsu-function
+	$(SIGNOFF) run signoff/gsu_slice.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/gsu_slice-function
+	$(SIGNOFF) run signoff/gsu.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/gsu-function
 
 ci-own: model-test sim-xprop sim-latency
 

@@ -506,6 +506,10 @@ A flush command's queue entry is freed, with its credit, when the slice
 pops it to start the drain. The sweep then takes about 1,030 cycles
 when the merge keeps up, and the slice takes rows again once the sweep
 has passed record 511. Its last beat follows every group of the sweep.
+A close that emits no group, with ``m_axis_tready`` held high, must
+give its trailer within 1,100 cycles of the clock edge that accepts the
+closing beat, or of the second edge after the previous trailer if that
+is later. The top testbench checks this bound.
 
 Every lane that passes through a slice has one register station, so
 each slice adds exactly one cycle. Data outputs (``east_row_data``,

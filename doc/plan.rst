@@ -659,6 +659,23 @@ division), to ``scan_out[k]``. Slice s is the instance
 ``u_slice_r{s/4}_c{s mod 4}``. Clock gates take ``scan_en`` as their
 test enable, so every gated register shifts.
 
+Sign-off does not trace the chains, so a simulation shifts them.
+``make scan-shift-slice`` shifts both chains of the routed slice
+netlist, and ``make scan-shift-top`` shifts all sixteen chains of the
+top netlist with the slice netlist in each of its eight copies (set
+``SCAN_TOP_NETLIST`` to run it on another netlist, such as the placed
+top). Each chain is simulated in Icarus on only the cells that feed its
+``scan_out``, with ``scan_en`` and ``rst_n`` high. Flop D inputs and
+clock-gate enables are left unknown, so a pass shows that shift mode
+ignores the functional logic and that every clock gate passes the
+clock. The check flushes the chain, measures its length with a single
+marker bit against the stitch report, and then shifts a random pattern
+of the chain length plus 64 bits, which must come out delayed by that
+length. The output is inverted exactly when the chain has an odd number
+of flops. The simulation has no delays, so it checks the logic of
+shifting and not its timing, which sign-off covers in the ``shift``
+mode.
+
 Protocol models
 ---------------
 

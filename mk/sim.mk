@@ -21,3 +21,9 @@ sim-rate:
 # Check for unknown control outputs after a minimum-length reset
 sim-xprop:
 	python3 tests/xprop/run_xprop.py
+
+# Check the trailer's dropped count at 2^32 - 1 from a preloaded decoder count
+.PHONY: sim-dropped-saturation
+
+sim-dropped-saturation:
+	python3 tests/dropped_saturation/run_dropped_saturation.py

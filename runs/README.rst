@@ -53,3 +53,14 @@ standard-cell area in um2 without fill. A dash means the stage was not reached.
      - 0
      - 2,788
      - `003_slice_to_gds.rst`
+   * - 4
+     - gsu_slice
+     - 1f7d5c1
+     - GDS and sign-off
+     - +19.3
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 2,872
+     - `004_slice_hold_margin.rst`

@@ -8,6 +8,11 @@ module gsu_tb;
   localparam int STALL_LIMIT = 4000;
   localparam int ERROR_LIMIT = 10;
 
+  // A close that emits nothing takes one sweep of 512 records at one every second cycle
+  // (about 1,030 cycles) plus the fixed path latencies, counted from the edge at which the
+  // decoder can first take the closing beat.
+  localparam int EMPTY_CLOSE_LIMIT = 1100;
+
   // clock and ports
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -48,6 +53,8 @@ module gsu_tb;
     logic [31:0] dropped;
     logic [1:0]  aggregate;
     int unsigned beat_index;
+    int unsigned taken_edge;
+    bit          timed;
   } close_t;
 
   // run settings
@@ -82,6 +89,8 @@ module gsu_tb;
   logic [1:0]  open_aggregate;
   logic [31:0] dropped;
   int unsigned close_number = 0;
+  int unsigned episode_closes = 0;
+  int unsigned last_trailer_edge = 0;
   close_t      expected_closes [$];
   result_t     expected_results [SLICES][$];
 
@@ -94,8 +103,6 @@ module gsu_tb;
   bit          reset_episode = 1'b0;
   int          reset_edges = 0;
   int          release_edges = -1;
-  bit          ready_low_seen = 1'b0;
-  bit          ready_high_seen = 1'b0;
 
   // egress handshake history
   bit          output_waiting = 1'b0;
@@ -163,6 +170,7 @@ module gsu_tb;
     open_tag = '0;
     open_aggregate = AGGREGATE_SUM;
     dropped = '0;
+    episode_closes = 0;
     expected_closes.delete();
     for (int s = 0; s < SLICES; s++)
       expected_results[s].delete();
@@ -194,6 +202,12 @@ module gsu_tb;
     info.dropped = dropped;
     info.aggregate = aggregate;
     info.beat_index = beats_in;
+    info.taken_edge = monitor_edges;
+
+    // Time only a close that follows another in the same reset episode, because the
+    // first one can meet the record sweep after reset.
+    info.timed = episode_closes != 0 && groups == 0 && ready_mode == 0;
+    episode_closes++;
     expected_closes.push_back(info);
     $display("close %0d at edge %0d: tag %05h %s, %0d groups, %0d dropped",
              close_number, monitor_edges, tag, aggregate_name(aggregate), groups, dropped);
@@ -274,6 +288,18 @@ module gsu_tb;
         report_error($sformatf("close %0d trailer: expected %016h, seen %016h", head.close_id, expected, data));
       void'(expected_closes.pop_front());
       closes_checked++;
+
+      // check the sweep time of a close that emits nothing
+      if (head.timed) begin
+        int unsigned start;
+        start = (head.taken_edge > last_trailer_edge + 2) ? head.taken_edge : last_trailer_edge + 2;
+        $display("close %0d: empty, trailer %0d edges after the decoder could take its beat",
+                 head.close_id, monitor_edges - start);
+        if (monitor_edges - start > EMPTY_CLOSE_LIMIT)
+          report_error($sformatf("close %0d: empty close took %0d edges, limit %0d", head.close_id,
+                                 monitor_edges - start, EMPTY_CLOSE_LIMIT));
+      end
+      last_trailer_edge = monitor_edges;
       $display("close %0d checked at edge %0d: %0d groups", head.close_id, monitor_edges, head.groups);
       return;
     end
@@ -337,7 +363,6 @@ module gsu_tb;
       if (sampled_rst_n) begin
         reset_episode = 1'b1;
         reset_edges = 0;
-        ready_low_seen = 1'b0;
         resets_seen++;
         if (print_beats)
           $display("RESET");
@@ -348,7 +373,6 @@ module gsu_tb;
         reset_edges++;
       end
       release_edges = -1;
-      ready_high_seen = 1'b0;
     end else if (reset_episode) begin
       reset_edges++;
       release_edges++;
@@ -356,23 +380,27 @@ module gsu_tb;
     sampled_rst_n = rst_n;
     discard = reset_episode && (reset_edges <= 3 || !rst_n);
 
-    // check the ports in reset
+    // check the ports against the reset timeline
+    // reset_edges counts from E, the first edge that samples rst_n low, and release_edges from
+    // F, the first that samples it high again. Each sample reads the port as it stood before the edge.
     if (reset_episode) begin
-      if ((reset_edges == 3 || reset_edges == 4) && !s_axis_tready)
-        ready_low_seen = 1'b1;
-      if (reset_edges == 4 && !ready_low_seen)
-        report_error("s_axis_tready stayed high through the internal reset");
-      if (reset_edges >= 4 && release_edges <= 2 && s_axis_tready)
-        report_error($sformatf("s_axis_tready high in reset (%0d edges after release)", release_edges));
-      if (reset_edges >= 4 && (release_edges <= 2 || reset_edges == 4) && m_axis_tvalid)
-        report_error("m_axis_tvalid high in reset");
-      if (release_edges >= 0 && s_axis_tready)
-        ready_high_seen = 1'b1;
-      if (release_edges == 8) begin
-        if (!ready_high_seen)
-          report_error("s_axis_tready still low 8 edges after reset release");
-        reset_episode = 1'b0;
+      if (reset_edges >= 2 && release_edges <= 3 && s_axis_tready)
+        report_error($sformatf("s_axis_tready high in reset (%0d edges after E, %0d after F)", reset_edges,
+                               release_edges));
+      if (release_edges == 4 && !s_axis_tready)
+        report_error("s_axis_tready still low after edge F + 3");
+      if (reset_edges >= 3 && (m_axis_tvalid || m_axis_tlast || m_axis_tdata != '0))
+        report_error($sformatf("m_axis not cleared after edge E + 2: valid %0d last %0d data %016h",
+                               m_axis_tvalid, m_axis_tlast, m_axis_tdata));
+
+      // hold m_axis_tdata and m_axis_tlast at 0 until the first beat
+      if (reset_edges == 3) begin
+        output_seen = 1'b1;
+        last_data = '0;
+        last_last = 1'b0;
       end
+      if (release_edges == 8)
+        reset_episode = 1'b0;
     end
 
     // apply ingress beats
