@@ -63,9 +63,9 @@ whole area, so no chip signal can be routed across it.
      - west, over the full height
    * - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
      - north, over the top strip at the west corner
-   * - ``clk``
+   * - ``clk``, ``scan_en``
      - south, at the channel between slice columns 1 and 2
-   * - ``rst_n``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+   * - ``rst_n``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - south, under the top strip
 
 Clock and reset

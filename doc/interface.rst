@@ -73,7 +73,7 @@ Top-level ports
    * - ``scan_en``
      - in
      - 1
-     - south, under the top strip
+     - south, beside ``clk``
      - 1 in ``shift``, 0 in ``func``
    * - ``scan_in``
      - in

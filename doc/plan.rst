@@ -392,9 +392,11 @@ The north pins are on M5, 1.92 um apart, in the order ``scan_in[0]``,
 
 The top's own pins are on the die edges. The west edge carries the 647
 signals of ``s_axis``. ``m_axis`` (67 signals) sits on the north edge
-over the top strip. Reset and scan (34 signals) sit on the south edge
-under the top strip, and ``clk`` on the south edge at the channel
-between columns 1 and 2.
+over the top strip. Reset and scan data (33 signals) sit on the south
+edge under the top strip. ``clk`` and ``scan_en`` sit on the south edge
+in the channel between columns 1 and 2, 2.4 um apart. ``scan_en`` is
+there because it must reach all eight slices within its port budget,
+and from under the strip column 3 is about 590 um of channel away.
 
 Bus plan
 ~~~~~~~~
@@ -431,39 +433,81 @@ The 500 ps of the reset and scan ports are the top's 300 ps and up to
 200 ps of route along the centre channel, which leaves the slice
 358.9 ps.
 
-.. list-table:: Bus plan per column
+.. list-table:: Bus plan per slice
    :header-rows: 1
 
-   * - Column
-     - Stations on its row lane
+   * - Slice
+     - Feedthroughs on its lane
+     - Stations
      - Lanes it carries east
-     - Row and credit latency
-     - Latency measured (tests/latency, both rows)
+     - Row, credit, result and result credit latency
+     - Row and credit latency measured (``make sim-latency``)
      - Flat timing slack
-   * - 0
+   * - ``u_slice_r0_c0``
+     - none
      - 0
      - 3
-     - 1 cycle each way
-     - 1 cycle each way
-     - not yet measured
-   * - 1
+     - 1 cycles each way
+     - 1 cycles each way
+     - not measured
+   * - ``u_slice_r0_c1``
+     - ``u_slice_r0_c0``
      - 1
      - 2
      - 2 cycles each way
      - 2 cycles each way
-     - not yet measured
-   * - 2
+     - not measured
+   * - ``u_slice_r0_c2``
+     - ``u_slice_r0_c0``, ``u_slice_r0_c1``
      - 2
      - 1
      - 3 cycles each way
      - 3 cycles each way
-     - not yet measured
-   * - 3
+     - not measured
+   * - ``u_slice_r0_c3``
+     - ``u_slice_r0_c0``, ``u_slice_r0_c1``, ``u_slice_r0_c2``
      - 3
-     - 0 (east inputs tied off)
+     - 0
      - 4 cycles each way
      - 4 cycles each way
-     - not yet measured
+     - not measured
+   * - ``u_slice_r1_c0``
+     - none
+     - 0
+     - 3
+     - 1 cycles each way
+     - 1 cycles each way
+     - not measured
+   * - ``u_slice_r1_c1``
+     - ``u_slice_r1_c0``
+     - 1
+     - 2
+     - 2 cycles each way
+     - 2 cycles each way
+     - not measured
+   * - ``u_slice_r1_c2``
+     - ``u_slice_r1_c0``, ``u_slice_r1_c1``
+     - 2
+     - 1
+     - 3 cycles each way
+     - 3 cycles each way
+     - not measured
+   * - ``u_slice_r1_c3``
+     - ``u_slice_r1_c0``, ``u_slice_r1_c1``, ``u_slice_r1_c2``
+     - 3
+     - 0
+     - 4 cycles each way
+     - 4 cycles each way
+     - not measured
+
+Every lane uses M6 for its pins and for the straight crossing of each
+channel, and M1 to M6 inside a slice, where it crosses the SRAM columns
+on M6. Row 1 mirrors row 0, so the two rows of a column share one plan.
+``make sim-latency`` measures the row and credit latency of every slice
+at the clock edges. The result and result credit paths use the same
+stations, but no simulation measures their latency yet. The flat timing slack of each slice's lanes comes
+from ``make flat-timing`` and needs the routed top, which has not been
+reached yet.
 
 Layers and power
 ----------------
@@ -542,19 +586,23 @@ the clock pin at the middle of the centre-channel edge.
      - Measured
    * - ``clk`` port to a slice clock pin, about 132 + 192 um
      - about 250 ps
-     - not yet measured
+     - 310.8 to 314.5 ps at SS, global-route estimate, run 5
    * - Slice clock pin to its registers
      - about 300 ps
-     - 284.8 ps mean at SS (259.7 to 302.6 ps), run 1
+     - 262.0 ps mean at SS (242.9 to 278.4 ps with the SRAMs), run 4
    * - Total to every flop and SRAM of every slice
      - about 550 ps, at most 600 ps
-     - not yet measured
+     - 553.7 to 592.9 ps at SS, global-route estimate, run 5
    * - Skew over all slice flops and SRAMs
      - under 100 ps
-     - 42.9 ps inside one slice at SS, 30.5 ps at FF (mean 162.9 ps), run 1
+     - 39.2 ps at SS, global-route estimate, run 5
 
 The 600 ps cap matches the neighbours' trees, which run off the same
-root. The 50 ps under the cap covers the spread between slices and
+root. The slice pins came out about 60 ps later than budgeted because
+the top's own registers, spread over the 279 um strip, needed a deeper
+tree, and the slice's share shrank to match. The figures of run 5 rest on
+global-route estimates, and the flat measurement over the routed layout
+(``make insertion-skew``) has not been made yet. The 50 ps under the cap covers the spread between slices and
 corners. The slice figures are taken after global route, and those of
 the SRAMs rest on their typical-only Liberty.
 
@@ -653,9 +701,11 @@ the RTL the slice ties ``scan_out`` to 0 and leaves ``scan_in`` unread.
 
 Each slice has two chains on ``scan_in[1:0]`` and ``scan_out[1:0]``
 (1,979 and 1,980 flops in the placed slice). The top has sixteen
-chains. Top chain k runs from ``scan_in[k]`` through segment k of the
-top's own flops, then through chain k mod 2 of slice k/2 (integer
-division), to ``scan_out[k]``. Slice s is the instance
+chains. Top chain k runs from ``scan_in[k]`` through a head of 588 or
+589 of the top's own flops, then through chain k mod 2 of slice k/2
+(integer division), and ends on one top flop placed next to its
+``scan_out[k]`` pin. The tail flop lets the slice's scan output reach
+the top across a whole cycle. Slice s is the instance
 ``u_slice_r{s/4}_c{s mod 4}``. Clock gates take ``scan_en`` as their
 test enable, so every gated register shifts.
 

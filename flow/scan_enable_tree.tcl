@@ -52,10 +52,19 @@ foreach inst $old_buffers {
   }
 }
 
-# Split loads into groups of at most the fanout, halving across x and y in turn
+# Split loads into groups of at most the fanout, halving across x and y in turn.
+# With SCAN_ENABLE_SPLIT set to longest, each group is halved across its longer side instead,
+# which keeps the groups compact in a long and narrow region.
 proc split_groups {items fanout axis} {
   if {[llength $items] <= $fanout} {
     return [list $items]
+  }
+  if {[info exists ::env(SCAN_ENABLE_SPLIT)] && $::env(SCAN_ENABLE_SPLIT) eq "longest"} {
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$height > $width}]
   }
   set sorted [lsort -integer -index $axis $items]
   set half [expr {[llength $sorted] / 2}]

@@ -119,8 +119,9 @@ SIGNOFF_ITEMS := slice_build top_build gsu_slice gsu scan_shift_slice scan_shift
 
 signoff_command_slice_build = $(SUBMAKE) slice-place slice-gds slice-abstract
 signoff_command_top_build = $(SUBMAKE) top-place top-grt top-gds
-signoff_command_gsu_slice = $(SIGNOFF) run signoff/gsu_slice.toml --out $(SIGNOFF_DIR)/gsu_slice
-signoff_command_gsu = $(SIGNOFF) run signoff/gsu.toml --out $(SIGNOFF_DIR)/gsu
+# The top's configuration reads the slice's report from build/gsu_slice/signoff-full
+signoff_command_gsu_slice = $(SIGNOFF) run signoff/gsu_slice.toml --out build/gsu_slice/signoff-full
+signoff_command_gsu = $(SIGNOFF) run signoff/gsu.toml --out build/gsu/signoff-full
 signoff_command_scan_shift_slice = $(SUBMAKE) scan-shift-slice
 signoff_command_scan_shift_top = $(SUBMAKE) scan-shift-top
 signoff_command_flat_timing = $(SUBMAKE) flat-timing FLAT_TOP_STAGE=final

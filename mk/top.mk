@@ -9,6 +9,10 @@ TOP_SDC := constraints/gsu_func.sdc
 TOP_STAMPS := $(TOP_DIR)/stamps
 TOP_LOGS := $(TOP_DIR)/logs
 
+# Every top stage runs on 8 threads, so that its results repeat exactly
+TOP_THREADS := 8
+TOP_OPENROAD := openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
+
 # Slice views from its abstract, one Liberty per corner
 SLICE_VIEWS ?= build/gsu_slice/abstract
 TOP_SLICE_FILES := $(SLICE_VIEWS)/gsu_slice.lef $(SLICE_VIEWS)/gsu_slice_SS.lib $(SLICE_VIEWS)/gsu_slice_FF.lib
@@ -49,10 +53,19 @@ $(TOP_DIR)/%: export BUMP_PAD := 16
 $(TOP_DIR)/%: export SCAN_INPUT := 2_2_pdn
 $(TOP_DIR)/%: export SCAN_OUTPUT := 2_3_scan
 $(TOP_DIR)/%: export SCAN_BAND := 2.7
+$(TOP_DIR)/%: export SCAN_TAIL_FLOPS := 1
 $(TOP_DIR)/%: export SCAN_OUT_BUFFER := BUFx4_ASAP7_75t_L
-$(TOP_DIR)/%: export SCAN_ENABLE_FANOUT := 16
-$(TOP_DIR)/%: export SCAN_ENABLE_LEAF_BUFFER := BUFx4_ASAP7_75t_L
-$(TOP_DIR)/%: export SCAN_ENABLE_TRUNK_BUFFER := BUFx8_ASAP7_75t_L
+$(TOP_DIR)/%: export SCAN_ENABLE_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+$(TOP_DIR)/%: export SCAN_ENABLE_FANOUT := 16 16 8 4
+$(TOP_DIR)/%: export SCAN_ENABLE_BUFFERS := BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+$(TOP_DIR)/%: export SCAN_ENABLE_SPLIT := longest
+$(TOP_DIR)/%: export SCAN_ENABLE_GATE_FANOUT := 12
+$(TOP_DIR)/%: export SCAN_ENABLE_GATE_BUFFER := BUFx12f_ASAP7_75t_L
+$(TOP_DIR)/%: export SCAN_ENABLE_SLICE_BUFFER := BUFx12f_ASAP7_75t_L
+
+# Repeaters on the scan wires along the channels
+$(TOP_DIR)/%: export CHANNEL_BUFFER := BUFx8_ASAP7_75t_L
+$(TOP_DIR)/%: export CHANNEL_BUFFER_STEP := 80
 
 # Placement and global route
 $(TOP_DIR)/%: export SIGNAL_LAYERS := M2-M7
@@ -63,16 +76,38 @@ $(TOP_DIR)/%: export SETUP_MARGIN := 0
 $(TOP_DIR)/%: export MAX_UTILIZATION := 95
 $(TOP_DIR)/%: export LAYER_ADJUSTMENT := 0.25
 
-# Clock tree: slice pins near 250 ps, registers of both levels near 550 ps, under the 600 ps cap
-$(TOP_DIR)/%: export SLICE_PIN_ARRIVAL_PS := 250
-$(TOP_DIR)/%: export SLICE_INSERTION_PS := 300
-$(TOP_DIR)/%: export CLOCK_SKEW_TARGET_PS := 100
+# Clock tree
+# The slice's own insertion is its final register arrival at SS from its clock pin, 260 ps on
+# the mean and 276 ps at the latest register or SRAM. The slice pins stay 10 ps clear of the
+# 600 ps cap less that latest arrival.
+$(TOP_DIR)/%: export SLICE_INSERTION_PS := 260
+$(TOP_DIR)/%: export SLICE_INSERTION_MAX_PS := 276
+$(TOP_DIR)/%: export INSERTION_CAP_PS := 600
+$(TOP_DIR)/%: export INSERTION_MARGIN_PS := 10
 $(TOP_DIR)/%: export CTS_BUFFERS := BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 $(TOP_DIR)/%: export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+$(TOP_DIR)/%: export CLOCK_TRUNK_STEP := 140
+$(TOP_DIR)/%: export CTS_CLUSTER_SIZE := 20
+$(TOP_DIR)/%: export CTS_CLUSTER_DIAMETER := 50
 $(TOP_DIR)/%: export CTS_DELAY_CELL := BUFx4_ASAP7_75t_L
+$(TOP_DIR)/%: export CTS_DELAY_CELL_PS := 20
 $(TOP_DIR)/%: export CLOCK_WIRE_OHM_PER_UM := 19.3
 $(TOP_DIR)/%: export CLOCK_WIRE_FF_PER_UM := 0.172
-$(TOP_DIR)/%: export HOLD_MARGIN := 6
+$(TOP_DIR)/%: export HOLD_MARGIN := 10
+
+# Detailed route and finishing
+TOP_VT_TAGS := L R
+$(TOP_DIR)/%: export DECAP_CELLS := $(foreach vt,$(TOP_VT_TAGS),$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(vt)))
+$(TOP_DIR)/%: export FILL_CELLS := $(foreach vt,$(TOP_VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(TOP_VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(SLICE_VIEWS)/gsu_slice.lef
+TOP_GDS_FILES = $(foreach vt,$(TOP_VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The slice's layout goes in place of its abstract. Its SRAMs have no layout in this platform
+# and stay black boxes.
+SLICE_GDS ?= build/gsu_slice/final.gds
+TOP_BLACK_BOXES := fakeram_256x(128|64)
 
 # Stage stamps
 $(TOP_STAMPS)/synth.stamp: FORCE
@@ -88,13 +123,19 @@ $(TOP_STAMPS)/scan.stamp: $(TOP_DIR)/2_2_pdn.odb FORCE
 	$(call stamp_recipe,flow/scan_swap.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) SCAN_INPUT SCAN_OUTPUT)
 
 $(TOP_STAMPS)/place.stamp: $(TOP_DIR)/2_3_scan.odb FORCE
-	$(call stamp_recipe,flow/top/place.tcl flow/top/scan_stitch.tcl flow/scan_enable_tree.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) SCAN_BAND SCAN_OUT_BUFFER SCAN_ENABLE_FANOUT SCAN_ENABLE_LEAF_BUFFER SCAN_ENABLE_TRUNK_BUFFER SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY CELL_PAD SETUP_MARGIN MAX_UTILIZATION)
-
-$(TOP_STAMPS)/grt.stamp: $(TOP_DIR)/3_place.odb FORCE
-	$(call stamp_recipe,flow/top/global_route.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT)
+	$(call stamp_recipe,flow/top/place.tcl flow/top/channels.tcl flow/top/scan_stitch.tcl flow/scan_enable_tree.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) STRIP_GAP SCAN_BAND SCAN_TAIL_FLOPS SCAN_OUT_BUFFER SCAN_ENABLE_ROOT_BUFFER SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFERS SCAN_ENABLE_GATE_FANOUT SCAN_ENABLE_GATE_BUFFER SCAN_ENABLE_SPLIT SCAN_ENABLE_SLICE_BUFFER CHANNEL_BUFFER CHANNEL_BUFFER_STEP SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY CELL_PAD SETUP_MARGIN MAX_UTILIZATION)
 
 $(TOP_STAMPS)/cts.stamp: $(TOP_DIR)/3_place.odb FORCE
-	$(call stamp_recipe,flow/top/cts.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) SIGNAL_LAYERS CLOCK_LAYERS SLICE_PIN_ARRIVAL_PS SLICE_INSERTION_PS CLOCK_SKEW_TARGET_PS CTS_BUFFERS CTS_ROOT_BUFFER CTS_DELAY_CELL CLOCK_WIRE_OHM_PER_UM CLOCK_WIRE_FF_PER_UM SETUP_MARGIN HOLD_MARGIN MAX_UTILIZATION)
+	$(call stamp_recipe,flow/top/cts.tcl flow/top/channels.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) STRIP_GAP SIGNAL_LAYERS CLOCK_LAYERS SLICE_INSERTION_PS SLICE_INSERTION_MAX_PS INSERTION_CAP_PS INSERTION_MARGIN_PS CTS_BUFFERS CTS_ROOT_BUFFER CLOCK_TRUNK_STEP CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_DELAY_CELL CTS_DELAY_CELL_PS CLOCK_WIRE_OHM_PER_UM CLOCK_WIRE_FF_PER_UM SETUP_MARGIN HOLD_MARGIN MAX_UTILIZATION)
+
+$(TOP_STAMPS)/grt.stamp: $(TOP_DIR)/4_cts.odb FORCE
+	$(call stamp_recipe,flow/top/global_route.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN MAX_UTILIZATION)
+
+$(TOP_STAMPS)/droute.stamp: $(TOP_DIR)/5_grt.odb FORCE
+	$(call stamp_recipe,flow/top/droute.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) SIGNAL_LAYERS CLOCK_LAYERS DECAP_CELLS FILL_CELLS)
+
+$(TOP_STAMPS)/finish.stamp: $(TOP_DIR)/6_route.odb FORCE
+	$(call stamp_recipe,flow/top/finish.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) FILL_CELLS)
 
 # Stages
 $(TOP_DIR)/synth.v: $(TOP_STAMPS)/synth.stamp
@@ -103,33 +144,51 @@ $(TOP_DIR)/synth.v: $(TOP_STAMPS)/synth.stamp
 	@cat $(TOP_DIR)/reports/synth_summary.rpt
 
 $(TOP_DIR)/2_1_floorplan.odb: $(TOP_STAMPS)/floorplan.stamp
-	$(call run_logged,$(TOP_LOGS)/2_1_floorplan.log,$(OPENROAD) flow/top/floorplan.tcl)
+	$(call run_logged,$(TOP_LOGS)/2_1_floorplan.log,$(TOP_OPENROAD) flow/top/floorplan.tcl)
 
 $(TOP_DIR)/2_2_pdn.odb: $(TOP_STAMPS)/pdn.stamp
-	$(call run_logged,$(TOP_LOGS)/2_2_pdn.log,$(OPENROAD) flow/top/pdn.tcl)
+	$(call run_logged,$(TOP_LOGS)/2_2_pdn.log,$(TOP_OPENROAD) flow/top/pdn.tcl)
 
 $(TOP_DIR)/2_3_scan.odb: $(TOP_STAMPS)/scan.stamp
-	$(call run_logged,$(TOP_LOGS)/2_3_scan.log,$(OPENROAD) flow/scan_swap.tcl)
+	$(call run_logged,$(TOP_LOGS)/2_3_scan.log,$(TOP_OPENROAD) flow/scan_swap.tcl)
 
 $(TOP_DIR)/3_place.odb: $(TOP_STAMPS)/place.stamp
-	$(call run_logged,$(TOP_LOGS)/3_place.log,$(OPENROAD) flow/top/place.tcl)
-
-$(TOP_DIR)/3_grt.odb: $(TOP_STAMPS)/grt.stamp
-	$(call run_logged,$(TOP_LOGS)/3_grt.log,$(OPENROAD) flow/top/global_route.tcl)
+	$(call run_logged,$(TOP_LOGS)/3_place.log,$(TOP_OPENROAD) flow/top/place.tcl)
 
 $(TOP_DIR)/4_cts.odb: $(TOP_STAMPS)/cts.stamp
-	$(call run_logged,$(TOP_LOGS)/4_cts.log,$(OPENROAD) flow/top/cts.tcl)
+	$(call run_logged,$(TOP_LOGS)/4_cts.log,$(TOP_OPENROAD) flow/top/cts.tcl)
+
+$(TOP_DIR)/5_grt.odb: $(TOP_STAMPS)/grt.stamp
+	$(call run_logged,$(TOP_LOGS)/5_grt.log,$(TOP_OPENROAD) flow/top/global_route.tcl)
+
+$(TOP_DIR)/6_route.odb: $(TOP_STAMPS)/droute.stamp
+	$(call run_logged,$(TOP_LOGS)/6_route.log,$(TOP_OPENROAD) flow/top/droute.tcl)
+
+$(TOP_DIR)/final.odb: $(TOP_STAMPS)/finish.stamp
+	$(call run_logged,$(TOP_LOGS)/7_finish.log,$(TOP_OPENROAD) flow/top/finish.tcl)
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
+
+# Stream with the platform's layer map, merging the cells' and the slice's layout
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_GDS) flow/top/stream_gds.py
+	$(call run_logged,$(TOP_LOGS)/8_stream.log,klayout -b -r flow/top/stream_gds.py -rd design_def=$< -rd top=gsu \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_GDS_FILES)" \
+	  -rd blocks="gsu_slice=$(SLICE_GDS)" -rd empty="$(TOP_BLACK_BOXES)" -rd out=$@)
 
 # Source points for the sign-off's drop analysis, one set under each bump
 $(TOP_DIR)/bumps.toml: $(TOP_DIR)/2_2_pdn.odb flow/top/bumps.tcl
-	$(call run_logged,$(TOP_LOGS)/bumps.log,$(OPENROAD) flow/top/bumps.tcl)
+	$(call run_logged,$(TOP_LOGS)/bumps.log,$(TOP_OPENROAD) flow/top/bumps.tcl)
 
-# Layout picture
+# Layout pictures
 $(TOP_DIR)/top_place.png: $(TOP_DIR)/3_place.odb flow/top/image.tcl flow/top/image.py
-	$(call run_logged,$(TOP_LOGS)/top_def.log,$(OPENROAD) flow/top/image.tcl)
-	$(call run_logged,$(TOP_LOGS)/top_image.log,$(PYTHON) flow/top/image.py)
+	$(call run_logged,$(TOP_LOGS)/top_def.log,$(TOP_OPENROAD) flow/top/image.tcl)
+	$(call run_logged,$(TOP_LOGS)/top_image.log,env IMAGE_LAYOUT=$(TOP_DIR)/3_place.def IMAGE_FILE=$@ IMAGE_WIDTH=2400 $(PYTHON) flow/top/image.py)
 
-.PHONY: top-synth top-floorplan top-place top-grt top-cts top-bumps top-image top-early
+$(TOP_DIR)/top_final.png: $(TOP_DIR)/final.def flow/top/final_image.py
+	$(call run_logged,$(TOP_LOGS)/top_final_image.log,klayout -b -r flow/top/final_image.py -rd layout=$< -rd lefs="$(TOP_LEFS)" -rd png=$@)
+	@size=$$(stat -c %s $@); echo "top image: $$size bytes"; test $$size -lt 307200 || { echo "failed: $@ is over 300 KB"; exit 1; }
+
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-droute top-final top-gds top-bumps top-image top-early
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/2_3_scan.odb
 
@@ -137,10 +196,18 @@ top-floorplan: $(TOP_DIR)/2_3_scan.odb
 top-place: $(TOP_DIR)/3_place.odb
 	@! grep -hE "WARNING STA-[0-9]+\] [a-z ]+ '[^']*' not found" $(TOP_LOGS)/3_place.log || { echo "failed: a constraint matches nothing"; exit 1; }
 
-top-grt: $(TOP_DIR)/3_grt.odb
 top-cts: $(TOP_DIR)/4_cts.odb
+
+# Global route fails on overflow left in its last congestion report
+top-grt: $(TOP_DIR)/5_grt.odb
+	@overflow=$$(awk '/^Total/ {value = $$NF} END {print value == "" ? "missing" : value}' $(TOP_LOGS)/5_grt.log); \
+	  echo "global route overflow: $$overflow"; test "$$overflow" = 0 || { echo "failed: global route overflow $$overflow"; exit 1; }
+
+top-droute: $(TOP_DIR)/6_route.odb
+top-final: $(TOP_DIR)/final.odb
+top-gds: $(TOP_DIR)/final.gds
 top-bumps: $(TOP_DIR)/bumps.toml
-top-image: $(TOP_DIR)/top_place.png
+top-image: $(TOP_DIR)/top_place.png $(TOP_DIR)/top_final.png
 
 # Constraints and taps of the placed top at every mode and corner
 top-early: $(TOP_DIR)/3_place.odb

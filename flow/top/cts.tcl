@@ -1,150 +1,222 @@
 # gsu clock tree
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/top/channels.tcl
 
-load_stage $build_dir/3_place.odb {SS FF}
+# Load without the constraints, which are read once the tree is built
+read_physical_views
+read_timing_views {SS FF}
+read_db $build_dir/3_place.odb
+apply_dont_use
+set_parasitics_model
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
-set clock_net [[$block findBTerm clk] getNet]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set channels [measure_channels]
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
 
-# Set the insertion targets (ps, slow corner)
-# Every slice register sees the slice clock pin arrival plus the slice's own insertion, about
-# 250 + 300 ps. The top's registers feed and take the slices' lanes across one channel, so they
-# are balanced to the slice registers (about 550 ps) and not to the slice clock pins, which would
-# clock a router output register some 300 ps ahead of the queue it feeds and cost about 120 ps of
-# hold delay on every lane bit at the fast corner. Both stay under the 600 ps cap from clk.
-set slice_pin_target $::env(SLICE_PIN_ARRIVAL_PS)
-set slice_insertion $::env(SLICE_INSERTION_PS)
-set register_target [expr {$slice_pin_target + $slice_insertion}]
-set insertion_cap 600.0
-if {$register_target + $::env(CLOCK_SKEW_TARGET_PS) / 2 > $insertion_cap} {
-  fail "register target $register_target ps leaves no room for skew under $insertion_cap ps"
-}
-puts "cts: slice pins at $slice_pin_target ps, slice and top registers at $register_target ps"
-
-# Take the slice clock pins off the clock
-# The tree builder would put the eight slices on a macro tree of their own. They get a trunk
-# along the centre channel instead, built after the register tree.
-set slice_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set iterm [$inst findITerm clk]
-  lappend slice_clocks $iterm
+# Take every sink off the clock port
+# The slice pins go on a trunk of their own and the strip's registers and clock gates on the
+# strip's tree, both fed from the port through buffers that the tree builder never sees.
+set slice_pins {}
+set strip_sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  if {[[$iterm getInst] isBlock]} {
+    regexp {_c([0-3])$} [[$iterm getInst] getName] -> column
+    dict lappend slice_pins $column $iterm
+  } else {
+    lappend strip_sinks $iterm
+  }
   $iterm disconnect
 }
+if {[dict size $slice_pins] != 4} {
+  fail "found slice clock pins in [dict size $slice_pins] columns"
+}
+puts "cts: [llength $strip_sinks] strip sinks, 8 slice clock pins"
 
-# Build the register tree of the strip
+proc clock_path {source points master prefix step} {
+  lassign [buffer_path $source $points $master $prefix $step 1] net count
+  $net setSigType CLOCK
+  return $net
+}
+
+# Rise from the pin to the centre channel
+set trunk_master $::env(CTS_ROOT_BUFFER)
+set step $::env(CLOCK_TRUNK_STEP)
+set pin_point [iterm_point [lindex [$clock_port getBPins] 0]]
+set centre [list [lindex $pin_point 0] [dict get $channels centre_y]]
+set root_net [clock_path $clock_net [list $pin_point $pin_point] $trunk_master clk_root $step]
+set centre_net [clock_path $root_net [list $pin_point $centre] $trunk_master clk_rise $step]
+
+# Feed the slice pins through a balanced tree along the centre channel
+# The centre buffer drives one buffer midway between each pair of columns, and each of those
+# drives one buffer per column, which clocks the slice pins above and below it. Every slice pin
+# then sees the same depth and about the same wire.
+set columns {}
+foreach column {0 1 2 3} {
+  dict set columns $column [lindex [iterm_point [lindex [dict get $slice_pins $column] 0]] 0]
+}
+foreach pair {{0 1} {2 3}} {
+  set half_x [expr {([dict get $columns [lindex $pair 0]] + [dict get $columns [lindex $pair 1]]) / 2}]
+  set half [list $half_x [lindex $centre 1]]
+  set half_net [clock_path $centre_net [list $centre $half] $trunk_master clk_slice_half[lindex $pair 0] $step]
+  foreach column $pair {
+    set tap [list [dict get $columns $column] [lindex $centre 1]]
+    set leaf_net [clock_path $half_net [list $half $tap] $trunk_master clk_slice_c$column $step]
+    foreach iterm [dict get $slice_pins $column] {
+      $iterm connect $leaf_net
+    }
+  }
+}
+
+# Feed the strip along the centre channel and the strip gap
+# The branch ends in a buffer at the east edge of the strip, level with the centre channel,
+# whose net the tree builder takes as the root of the strip's tree.
+set strip_feed [list [expr {[dict get $channels strip_right] - round(2.0 * $dbu)}] [lindex $centre 1]]
+set west_net [clock_path $centre_net [list $centre [list [dict get $channels gap_x] [lindex $centre 1]]] \
+  $trunk_master clk_strip_west $step]
+set feed_net [clock_path $west_net [list [list [dict get $channels gap_x] [lindex $centre 1]] $strip_feed] \
+  $trunk_master clk_strip_feed $step]
+foreach iterm $strip_sinks {
+  $iterm connect $feed_net
+}
+global_connect
+
+# Build the strip's tree from the feed buffer
+# A clock of its own on the feed buffer's output keeps the trunk out of the tree builder's
+# reach. It is deleted once the tree is built, and the constraints then time the whole tree
+# from the port.
+foreach iterm [$feed_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set feed_driver $iterm
+  }
+}
+set feed_pin [get_pins "[[$feed_driver getInst] getName]/Y"]
+create_clock -name clk_strip -period 888.889 $feed_pin
 estimate_parasitics -placement
 set_wire_rc -clock -resistance [expr {$::env(CLOCK_WIRE_OHM_PER_UM) / 1000.0}] -capacitance $::env(CLOCK_WIRE_FF_PER_UM)
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
-  -balance_levels -repair_clock_nets
-
-# Build the slice trunk
-# One buffer per slice pair stands in the centre channel between the two rows, fed from the
-# clock port up the channel between columns 1 and 2, so the eight pins see one depth of buffers.
-set trunk_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
-set trunk_net [odb::dbNet_create $block clk_slice_trunk]
-set trunk_driver [odb::dbInst_create $block $trunk_master clk_slice_root]
-[$trunk_driver findITerm A] connect $clock_net
-[$trunk_driver findITerm Y] connect $trunk_net
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set row0_top 0
-set row1_bottom [[$block getDieArea] yMax]
-foreach iterm $slice_clocks {
-  set box [[$iterm getInst] getBBox]
-  if {[$box yMin] == 0} {
-    set row0_top [expr {max($row0_top, [$box yMax])}]
-  } else {
-    set row1_bottom [expr {min($row1_bottom, [$box yMin])}]
-  }
-}
-set centre_y [expr {($row0_top + $row1_bottom) / 2}]
-$trunk_driver setLocation [$port_box xMin] $centre_y
-$trunk_driver setPlacementStatus PLACED
-set columns {}
-foreach iterm $slice_clocks {
-  regexp {_c([0-3])$} [[$iterm getInst] getName] -> column
-  dict lappend columns $column $iterm
-}
-dict for {column iterms} $columns {
-  set leaf_net [odb::dbNet_create $block clk_slice_c$column]
-  set leaf [odb::dbInst_create $block $trunk_master clk_slice_buffer_c$column]
-  [$leaf findITerm A] connect $trunk_net
-  [$leaf findITerm Y] connect $leaf_net
-  set pin_box [[lindex $iterms 0] getBBox]
-  $leaf setLocation [$pin_box xMin] $centre_y
-  $leaf setPlacementStatus PLACED
-  foreach iterm $iterms {
-    $iterm connect $leaf_net
-  }
-}
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+delete_clock [get_clocks clk_strip]
 detailed_placement
 
-# Read the constraints again, so that port budgets follow the built tree
+# Read the constraints, so that port budgets follow the built tree
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# Delay the register tree to the slice registers
-# The register tree is built as short as the builder can make it. Delay cells between the clock
-# port and its root then bring the mean register arrival up to the slice pin arrival plus the
-# slice's own insertion.
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+# Measure the slice pins and the strip's registers (ps, slow corner)
+proc slice_pin_arrivals {} {
+  global slice_pins
+  sta::worst_slack_cmd max
+  set arrivals {}
+  dict for {column iterms} $slice_pins {
+    foreach iterm $iterms {
+      set pin [get_pins "[[$iterm getInst] getName]/clk"]
+      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      lappend arrivals [expr {1e12 * [dict get [lindex [dict values $times] 0] SS]}]
+    }
   }
-  return [expr {$total / [llength $pins]}]
+  return $arrivals
 }
-set register_pins [all_registers -clock_pins]
-set slice_pins {}
-foreach iterm $slice_clocks {
-  lappend slice_pins [get_pins [[$iterm getInst] getName]/clk]
+proc register_mean {} {
+  lassign [::clock_arrival::measure clk] clock pins means
+  return [expr {1e12 * [dict get $means SS]}]
 }
-set roots {}
-foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal] && [$iterm getInst] ne $trunk_driver} {
-    lappend roots $iterm
-  }
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
-set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_CELL)]
-set feed $clock_net
-set stages 0
-while {[mean_arrival $register_pins] < $register_target - $::env(CLOCK_SKEW_TARGET_PS) / 4} {
-  if {$stages == 20} {
-    fail "20 delay cells leave the registers short of $register_target ps"
-  }
-  set delay [odb::dbInst_create $block $delay_master clk_register_delay_$stages]
-  set net [odb::dbNet_create $block clk_register_delay_$stages]
-  foreach iterm $roots {
+
+# Balance the strip's registers against the slice registers
+# The strip's registers must see the slice pin arrival plus the slice's own insertion. Delay
+# buffers go ahead of whichever side is early: ahead of the strip's feed buffer, or ahead of
+# each column's buffer, where they drive a short wire. One buffer at the centre, driving both
+# halves of the slice tree, added 85 ps, which was too coarse.
+# One buffer goes in first to measure what a buffer adds there, including the load that it takes
+# off the shared net, and each later round is sized from the last.
+proc insert_delay {inputs count location prefix first} {
+  global block delay_master
+  set net [[lindex $inputs 0] getNet]
+  foreach iterm $inputs {
     $iterm disconnect
+  }
+  lassign $location x y
+  for {set index $first} {$index < $first + $count} {incr index} {
+    set delay [odb::dbInst_create $block $delay_master ${prefix}_$index]
+    [$delay findITerm A] connect $net
+    set net [odb::dbNet_create $block ${prefix}_$index]
+    $net setSigType CLOCK
+    [$delay findITerm Y] connect $net
+    $delay setLocation [expr {$x - ($index + 1) * [$delay_master getWidth]}] $y
+    $delay setPlacementStatus PLACED
+  }
+  foreach iterm $inputs {
     $iterm connect $net
   }
-  [$delay findITerm A] connect $feed
-  [$delay findITerm Y] connect $net
-  $delay setLocation [$port_box xMin] [$port_box yMax]
-  $delay setPlacementStatus PLACED
-  set feed $net
-  incr stages
-  detailed_placement
-  estimate_parasitics -placement
 }
+set slice_insertion $::env(SLICE_INSERTION_PS)
+
+# Keep the slice pins early enough that the slice's latest register stays under the insertion cap
+set pin_limit [expr {$::env(INSERTION_CAP_PS) - $::env(SLICE_INSERTION_MAX_PS) - $::env(INSERTION_MARGIN_PS)}]
+set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_CELL)]
+set column_inputs {}
+foreach column {0 1 2 3} {
+  dict set column_inputs $column [[$block findInst clk_slice_c${column}_0] findITerm A]
+}
+set feed_input [[$feed_driver getInst] findITerm A]
+set early [expr {[register_mean] < [mean [slice_pin_arrivals]] + $slice_insertion ? "strip" : "slices"}]
+set stages 0
+set per_stage $::env(CTS_DELAY_CELL_PS)
+for {set round 0} {$round < 5} {incr round} {
+  set slices [expr {[mean [slice_pin_arrivals]] + $slice_insertion}]
+  set strip [register_mean]
+  set gap [expr {$early eq "strip" ? $slices - $strip : $strip - $slices}]
+  set wanted [expr {$round == 0 ? ($gap > $per_stage / 2) : round($gap / $per_stage)}]
+  if {$early eq "slices"} {
+    set room [expr {$pin_limit - [tcl::mathfunc::max {*}[slice_pin_arrivals]]}]
+    set wanted [expr {min($wanted, int(floor($room / $per_stage)))}]
+  }
+  puts [format "cts: round %d, strip registers %.1f ps, slice registers %.1f ps, %d delay buffers for the %s" \
+    $round $strip $slices $wanted $early]
+  if {$wanted <= 0} break
+  if {$early eq "strip"} {
+    insert_delay [list $feed_input] $wanted $strip_feed clk_strip_delay $stages
+  } else {
+    dict for {column iterm} $column_inputs {
+      insert_delay [list $iterm] $wanted [list [dict get $columns $column] [lindex $centre 1]] \
+        clk_slice_delay_c$column $stages
+    }
+  }
+  incr stages $wanted
+  global_connect
+  estimate_parasitics -placement
+  set moved [expr {$early eq "strip" ? [register_mean] - $strip : [mean [slice_pin_arrivals]] + $slice_insertion - $slices}]
+  set per_stage [expr {max(5.0, $moved / $wanted)}]
+}
+detailed_placement
+estimate_parasitics -placement
 
 # Report the insertion and skew
-set arrivals [lmap pin $register_pins {get_property $pin arrival_max_rise}]
-foreach pin $slice_pins {
-  lappend arrivals [expr {[get_property $pin arrival_max_rise] + $slice_insertion}]
-}
-puts [format "cts: %d delay cells, slice pins %.0f ps, top registers %.0f ps, spread with slice insertion %.0f ps" $stages \
-  [mean_arrival $slice_pins] [mean_arrival $register_pins] \
-  [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+# Slice registers are counted at their pin arrival plus the slice's own insertion.
+set pins [slice_pin_arrivals]
+set top [register_mean]
+puts [format "cts: %d delay buffers for the %s, slice pins %.1f to %.1f ps, slice registers near %.1f ps, strip registers %.1f ps mean" \
+  $stages $early [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] [expr {[mean $pins] + $slice_insertion}] $top]
+report_clock_latencies 4_cts_before_repair
 
-# Repair setup and hold on the built tree
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+# Repair setup at the slow corner and hold at both
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+
+# Legalize the repair
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
 
 report_stage 4_cts
+report_cell_mix 4_cts
+report_clock_latencies 4_cts
 save_stage 4_cts

@@ -49,8 +49,9 @@ puts [format "floorplan: top cells %.1f um2 with %d scan flops" $cell_area $flop
 # inputs, which face the die edge.
 set row_height 0.27
 set site_width 0.054
+# Round the height down to whole rows, so that the centre channel stays within its 12 um.
 set die_height [expr {2 * $slice_height + 12.0}]
-set die_height [expr {ceil($die_height / $row_height) * $row_height}]
+set die_height [expr {floor($die_height / $row_height + 1e-6) * $row_height}]
 set strip_area [expr {$cell_area * $::env(CELL_GROWTH) / ($::env(STRIP_UTILIZATION) / 100.0)}]
 set strip_width [expr {max(40.0, $strip_area / $die_height)}]
 set strip_width [expr {ceil($strip_width / $site_width) * $site_width}]
@@ -172,8 +173,10 @@ foreach box $channels {
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL)
 
 # Place the pins
-# Ingress on the west edge, egress on the north edge over the strip, clock at the channel
-# between columns 1 and 2, and reset and scan on the south edge under the strip.
+# Ingress on the west edge, egress on the north edge over the strip, clock and scan enable at
+# the channel between columns 1 and 2, and reset and scan data on the south edge under the strip.
+# Scan enable stands beside the clock because it must reach every slice within the port budget.
+# From under the strip, column 3 is about 590 um of channel away.
 proc port_names {patterns} {
   set names {}
   foreach port [get_ports $patterns] {
@@ -183,10 +186,13 @@ proc port_names {patterns} {
 }
 set_io_pin_constraint -pin_names [port_names {s_axis_*}] -region left:*
 set_io_pin_constraint -pin_names [port_names {m_axis_*}] -region top:1-[expr {$strip_width - 1}]
-set_io_pin_constraint -pin_names [port_names {rst_n scan_*}] -region bottom:1-[expr {$strip_width - 1}]
+set_io_pin_constraint -pin_names [port_names {rst_n scan_in* scan_out*}] -region bottom:1-[expr {$strip_width - 1}]
 set clock_x [expr {([lindex $column_right 1] + [lindex $column_left 2]) / 2}]
-place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.5} -placed_status
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# Place clock and scan enable last, because place_pins moves a pin that was placed before it
+place_pin -pin_name clk -layer M5 -location [list $clock_x 0.25] -pin_size {0.024 0.5} -placed_status
+place_pin -pin_name scan_en -layer M5 -location [list [expr {$clock_x + 2.4}] 0.25] -pin_size {0.024 0.5} -placed_status
 
 puts "floorplan: [llength $channels] channels blocked, [llength [$block getInsts]] instances"
 save_stage 2_1_floorplan

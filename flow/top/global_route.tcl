@@ -2,14 +2,29 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-load_stage $build_dir/3_place.odb {SS FF}
+set ::clock_tree_built 1
+load_stage $build_dir/4_cts.odb {SS FF}
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-
-# Route globally and fail on overflow
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMENT)
-global_route -congestion_report_file $report_dir/3_grt_congestion.rpt -verbose
 
-# Time on the routed estimates
+# Route, keeping the result even with overflow so that it can be reported
+global_route -congestion_report_file $report_dir/5_grt_congestion.rpt -allow_congestion -verbose
+
+# Repair setup and hold with global route parasitics, then route again from scratch
+# The incremental router stopped inside setup repair with GRT-0229 (an edge usage of 65535 on a
+# 3400 limit) on this design, so the whole design is routed again after the repair instead.
 estimate_parasitics -global_routing
-report_stage 3_grt
-save_stage 3_grt
+report_stage 5_grt_before_repair
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+detailed_placement
+check_placement -verbose
+grt::clear_route_guides
+global_route -congestion_report_file $report_dir/5_grt_congestion.rpt -allow_congestion -verbose
+
+# Time with global route parasitics
+estimate_parasitics -global_routing
+report_stage 5_grt
+report_cell_mix 5_grt
+report_clock_latencies 5_grt
+save_stage 5_grt

@@ -9,41 +9,86 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
   -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
 
-# Stitch the chains by location and build the scan enable tree
+# Stitch the chains by location
+source $::env(FLOW_DIR)/top/channels.tcl
 source $::env(FLOW_DIR)/top/scan_stitch.tcl
-source $::env(FLOW_DIR)/scan_enable_tree.tcl
 
-# Give the slices' scan enables a branch of their own
-# The tree groups each slice pin with nearby flops and leaves hundreds of um of wire on one leaf
-# buffer. The slice pins get a net of their own from the port instead, which repair buffers.
+# Take the slices' scan enables off the tree
+# The tree would group each slice pin with nearby flops and leave hundreds of um of wire on
+# one leaf buffer. The slices get a trunk of their own along the channels instead.
 set block [ord::get_db_block]
-set enable_port [$block findBTerm scan_en]
-set slice_enable [odb::dbNet_create $block scan_enable_slices]
-set slice_driver [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_ENABLE_TRUNK_BUFFER)] scan_enable_slices]
-[$slice_driver findITerm A] connect [$enable_port getNet]
-[$slice_driver findITerm Y] connect $slice_enable
-set port_box [$enable_port getBBox]
-$slice_driver setLocation [$port_box xMin] [expr {[$port_box yMax] + 2000}]
-$slice_driver setPlacementStatus PLACED
+set slice_enables {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set iterm [$inst findITerm scan_en]
-  set old [$iterm getNet]
   $iterm disconnect
-  $iterm connect $slice_enable
-  if {[llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
-    set leaf [[lindex [$old getITerms] 0] getInst]
-    odb::dbInst_destroy $leaf
-    odb::dbNet_destroy $old
-  }
+  regexp {_c([0-3])$} [$inst getName] -> column
+  dict lappend slice_enables $column $iterm
 }
-save_stage 3_1_gpl
 
-# Buffer the ports and repair slew, load and fanout
-# Each tied slice input gets a tie cell of its own beside its pin, in the channel it faces.
+# Buffer the ports, then build the scan enable tree, whose root buffer takes the place of the
+# one that buffer_ports puts on scan_en
 estimate_parasitics -placement
 set first_vt [vt_tag [lindex $::env(VT_LIST) 0]]
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_$first_vt
+source $::env(FLOW_DIR)/scan_enable_tree.tcl
+
+# Rise from the pin to the centre channel
+# The pin stands in the south channel between columns 1 and 2. A buffer at the pin drives a
+# repeated wire up that channel, which feeds the strip and the slices.
+set enable_port [$block findBTerm scan_en]
+set pin_point [iterm_point [lindex [$enable_port getBPins] 0]]
+set centre [list [lindex $pin_point 0] [dict get $channels centre_y]]
+set enable_buffer $::env(SCAN_ENABLE_SLICE_BUFFER)
+set step $::env(CHANNEL_BUFFER_STEP)
+lassign [buffer_path [$enable_port getNet] [list $pin_point $pin_point] $enable_buffer scan_enable_pin $step 1] pin_net
+lassign [buffer_path $pin_net [list $pin_point $centre] $enable_buffer scan_enable_rise $step 1] centre_net
+
+# Feed the strip's tree along the centre channel
+# The tree's root buffer moves from the pin to the east edge of the strip, level with the
+# centre channel, behind repeaters that run west along it.
+set gap [list [dict get $channels gap_x] [lindex $centre 1]]
+set strip_root [list [expr {[dict get $channels strip_right] - round(2.0 * $dbu)}] [lindex $centre 1]]
+set root [$block findInst scan_enable_root]
+[$root findITerm A] disconnect
+lassign [buffer_path $centre_net [list $centre $gap $strip_root] $enable_buffer scan_enable_strip $step 0] \
+  net strip_repeaters
+[$root findITerm A] connect $net
+$root setLocation [expr {[lindex $strip_root 0] - [[$root getMaster] getWidth] / 2}] [lindex $strip_root 1]
+
+# Build the slices' scan enable trunk
+# It runs west and east along the centre channel, with a tap buffer at each column that drives
+# the pins of both rows.
+set repeaters 0
+foreach side {{1 0} {2 3}} {
+  set net $centre_net
+  set point $centre
+  foreach column $side {
+    set pins [dict get $slice_enables $column]
+    set tap [list [lindex [iterm_point [lindex $pins 0]] 0] [lindex $centre 1]]
+    lassign [buffer_path $net [list $point $tap] $enable_buffer scan_enable_slices_c$column $step 1] net count
+    incr repeaters $count
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+    set point $tap
+  }
+}
+# Keep repair off the repeaters
+# Timing repair once swapped three of them for one buffer on a 200 um wire.
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_enable_(pin|rise|strip|slices)_} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+puts "scan enable strip: root fed through $strip_repeaters repeaters from the centre channel"
+puts "scan enable slices: [dict size $slice_enables] columns on $repeaters buffers"
+global_connect
+save_stage 3_1_gpl
+
+# Repair slew, load and fanout
+# Each tied slice input gets a tie cell of its own beside its pin, in the channel it faces.
+estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_$first_vt/H
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_$first_vt/L
@@ -68,4 +113,5 @@ if {$findings ne ""} {
 }
 
 report_stage 3_place
+report_cell_mix 3_place
 save_stage 3_place

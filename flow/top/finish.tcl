@@ -1,0 +1,74 @@
+# gsu finishing
+
+source $::env(FLOW_DIR)/common.tcl
+
+set ::clock_tree_built 1
+load_stage $build_dir/6_route.odb {SS FF}
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Give M8 and M9 the extraction rules' resistance
+# The platform leaves them at zero, which stops the grid analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Fill every free site of every row
+filler_placement -prefix FILLER_ $::env(FILL_CELLS)
+check_placement -verbose
+
+# Check that no site is left empty
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts [format "fill: rows %.3f um2, cells with decap and fill %.3f um2" $row_area $placed_area]
+if {abs($row_area - $placed_area) > 1e-3} {
+  fail [format "%.3f um2 of the rows is left unfilled" [expr {$row_area - $placed_area}]]
+}
+
+# Tie every supply pin, fill included, to its net
+global_connect
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating} {
+  fail "$floating supply pins are on no net"
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Rename nets that share a name with an instance
+# A SPEF reader takes such a net's node (net:3) for a pin of the instance.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_output"
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
+# Write the final database, netlist and DEF before extraction, which drops the router's patches
+save_stage final
+write_def $build_dir/final.def
+write_verilog -remove_cells [get_lib_cells {*/FILLER* */DECAP* */TAPCELL*}] $build_dir/final.v
+puts "wrote $build_dir/final.def and $build_dir/final.v"
+
+# Time with extracted parasitics
+extract_stage_parasitics final
+report_stage final
+report_cell_mix final
+report_clock_latencies final
