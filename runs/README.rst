@@ -64,3 +64,14 @@ standard-cell area in um2 without fill. A dash means the stage was not reached.
      - 0
      - 2,872
      - `004_slice_hold_margin.rst`
+   * - 5
+     - gsu
+     - f8ebe48
+     - global route
+     - -215.6
+     - -1,641,806
+     - +4.9
+     - 0
+     - ``-``
+     - 8,476
+     - `005_top_scan_and_clock.rst`

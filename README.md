@@ -12,7 +12,7 @@ owning 512 groups in four SRAM macros.
 
 ![Placed top level: the strip on the west edge and eight slices in two rows](doc/images/gsu_place.png)
 
-The picture is the placed top of run 2 (`make doc-images`). The
+The picture is the placed top of run 5 (`make doc-images`). The
 specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and hand-off is described in
 [doc/integration.rst](doc/integration.rst).
@@ -20,54 +20,65 @@ specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 ## Status
 
 The design is **not signed off**. Both levels are built at full size from
-the RTL. The slice is routed to GDS, and its first whole `signoff run`
-(run 3) passed 26 checks, slack, DRC, LVS and IR drop among them, and
-failed two (gatesim from two random starts, and the record). The top is
-placed and globally routed without its clock tree, and has had only the
-early sign-off run. The figures below come from commit ed0b7f5 and the runs
-that they name; runs/ has the records.
+the RTL, which is frozen (see below). The slice is routed to GDS and its
+whole `signoff run` (run 4) passes every check that has something to
+judge. The top is placed, has its clock tree and is globally routed with
+no overflow (run 5), but misses setup by -215.6 ps at global route, on
+`scan_en` and clock-gate enable paths and 1,240 register endpoints; its
+detailed route, GDS and whole sign-off are the open work. The figures
+below come from commit f8ebe48 and the runs that they name; runs/ has the
+records.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
 | Sustained rate, evenly spread groups | 4 rows per cycle (goal 3,960 per 1,000 cycles) | 4,000 per 1,000 cycles, both patterns | top bench `workload_spread`, `workload_pairs`; `tests/rate` at QUEUE_DEPTH 6 and 12 |
-| Router to slice queue, credit return | at most 4 cycles | C + 1 cycles (1 to 4) in all eight slices | `tests/latency` |
-| Slice setup at SS, 888.889 ps | slack >= 0 | +21.6 ps (sign-off, extracted, both modes) | run 3 |
-| Slice hold at FF | slack >= 0 | +0.8 ps (sign-off) | run 3 |
-| Top setup at SS | slack >= 0 | -317.9 ps placed, ideal clock; functional paths +3.1 ps | run 2 |
-| Global route overflow | none | 0 (slice, top) | runs 1 and 2 |
-| Slice DRC and LVS | clean | pass (sign-off) | run 3 |
-| Slice utilization | 48% | 48.0% | run 3 |
-| Plain channels between slices | at most 12 um | 10.4 um, centre 12.1 um | run 2 |
+| Router to slice queue, credit return | at most 4 cycles | C + 1 cycles (1 to 4) in all eight slices | `make sim-latency` |
+| Slice setup at SS, 888.889 ps | slack >= 0 | +19.3 ps (sign-off, extracted, both modes) | run 4 |
+| Slice hold at FF | slack >= 0 | +11.7 ps (sign-off) | run 4 |
+| Top setup at SS | slack >= 0 | -38.7 ps placed at ideal clocks, -215.6 ps at global route after the clock tree | run 5 |
+| Top hold at FF | slack >= 0 | +4.9 ps at global route | run 5 |
+| Global route overflow | none | 0 (slice, top) | runs 4 and 5 |
+| Slice DRC and LVS | clean | pass (sign-off) | run 4 |
+| Slice utilization | 48% | 48.6%, over by 0.6 points | run 4, `make slice-utilization` |
+| Plain channels between slices | at most 12 um | 10.4 um, centre 11.8 um | run 5, floorplan |
 | Cells | about 182,000 | 166,266 at synthesis (8 x 14,906 + 47,018) | runs 1 and 2 |
-| SLVT share | at most 28% | 1.1% in the slice after global route, 0% at top synthesis | runs 1 and 2 |
-| Insertion delay, skew | at most 600 ps, under 100 ps | slice alone 259.7 ps latency, 36.1 ps skew at SS; top tree not built | run 3 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.53%; top not run | run 3 |
-| Flat timing across both levels | closes | not run | |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 (slice), 29 of 30 and 18 of 20 (top) | `signoff run --only mutants` |
-| Coverage | 90% lines and branches | 100% and 98.9% (slice), 99.6% and 98.7% (top) | `signoff run --only coverage` |
+| SLVT share | at most 28% | 0.40% slice, 0% top, 0.31% overall | runs 4 and 5, `make slvt-share` |
+| Insertion delay, skew | at most 600 ps, under 100 ps | 553.7 to 592.9 ps over every slice flop and SRAM, 39.2 ps skew (SS, global-route estimate) | run 5 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52%; top not run | run 4 |
+| Flat timing across both levels | closes | not run (the top is not routed) | |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 (slice), 30 of 30 and 18 of 20 (top) | `make ci` at ff0d500 |
+| Coverage | 90% lines and branches | 100% and 98.9% (slice), 99.6% and 98.7% (top) | `make ci` at ff0d500 |
+
+The RTL is frozen at commit 0693e78, the last commit that changed `rtl/`.
+A later change of the RTL needs a reason from a report, a review finding
+or a failing test, recorded in runs/.
 
 ### Open
 
-- The top's scan paths miss in the functional mode: `scan_out` from the
-  slices' last flops to the south pins, the `scan_en` tree of the top's
-  9,435 flops, and one segment net into a slice (run 2).
-- The top's clock tree, detailed routing and GDS have not been run, so the
-  insertion delay and skew over every slice register, flat timing, IR drop,
-  DRC and LVS of the top have no figure.
-- The slice's gatesim fails from random starts seed1 and seed3 at the
-  second edge of the bench's first reset; the cause is not found. The top
-  has had no whole `signoff run`. signoff/pending lists what is open.
-- The scan shift simulation through every chain is not written yet.
-- Five mutants survive at the top and two in the slice; each changes only
-  the sweep rate, the order between slices (which the interface leaves
-  free), or a register that every reader samples after it has recovered.
-  They stay listed here; no test sees them.
-- Dropped-count saturation (2^32 - 1 dropped rows) is reached by no test.
-- The slice's hold slack at FF is only +0.8 ps (an SRAM write-data pin);
-  timing inside a block reads a few ps worse when timed flat, so the next
-  slice run needs a larger hold margin at global route.
-- The top still uses the shared scan-enable tree script, from which the
-  slice's own copy has diverged; the two should become one script.
+- The top misses setup after its clock tree (run 5). The `scan_en` paths
+  from the pin beside `clk` to the 9,435 top flops need more than the
+  507 ps that the 300 ps port budget leaves, and from under the strip the
+  slices' pins would be out of reach instead. The 69 clock gates are
+  clocked about 240 ps before the registers, so their enables miss by up
+  to -167.8 ps, and 1,240 register endpoints fail. The top's registers
+  spread over 107.6 ps at SS.
+- The top's detailed route, GDS, whole `signoff run`, IR drop with bump
+  sources, flat timing, the flat insertion and skew measurement and the
+  scan shift through the routed top have not been completed. The scan
+  shift passes on the placed top.
+- The slice's utilization is 48.6% against 48%, raised by the hold buffers
+  of run 4.
+- Two mutants survive at the top. One inverts a slice's read-stage
+  reservation bit, which is read only on issue slots where the read stage
+  is always empty, so no output changes, but the tool's proof did not
+  finish. The other keeps the merge's round-robin pointer at slice 0,
+  which changes only the order of groups between slices, and the
+  interface leaves that free. In the slice, one control mutant (the
+  write-token term of the write valid) and one other survive.
+- The slice's reservation count has three terms that never count when it
+  is read, which is also why the first top survivor cannot be proved
+  equivalent in time.
+- signoff/pending lists every open sign-off item with its figure.
 
 ### Closed
 
@@ -76,8 +87,16 @@ that they name; runs/ has the records.
   two Murphi models of the router-to-slice link and the read-add-write
   pipeline (`make model`).
 - The four-state simulation after reset (`tests/xprop`), the COUNT
-  saturation simulation (`tests/count_saturation`), the latency and rate
-  measurements.
+  saturation simulation (`tests/count_saturation`), the dropped-count
+  saturation simulation (`make sim-dropped-saturation`, which checks that
+  the trailer reads 2^32 - 1 and that the next query counts from 0), the
+  latency and rate measurements.
+- The scan shift simulation (`make scan-shift-slice`, `scan-shift-top`):
+  both slice chains (1,979 and 1,980 flops) of the routed slice and all
+  sixteen chains of the placed top shift a random pattern correctly.
+- The slice's gatesim from random starts: the slice bench started its
+  clock by assignment, so a random start could drop it at time 0; it now
+  starts low in its declaration.
 
 ## Building and testing
 
@@ -85,18 +104,25 @@ The test command, which `.ci/run` calls on every landing, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the
-model self-tests, the four-state and latency simulations, the slice flow
-through placement with its floorplan check, and `signoff run --early` on
-the placed slice and the synthesized top. Other targets:
+It runs `signoff run --only lock,design,bench,mutants,coverage` on both
+levels, the model self-tests, the four-state and latency simulations, the
+slice flow through placement with its floorplan check, and
+`signoff run --early` on the placed slice and the synthesized top. Other
+targets:
 
 | Target | What it does |
 |---|---|
 | `make bench` | lock, design and bench checks of both levels |
 | `make model` | Murphi models of the link and the pipeline (needs rumur) |
 | `make sim` | own simulations (latency, rate, four-state) |
-| `make slice-place`, `slice-grt`, `slice-droute`, `slice-abstract` | slice flow stages |
-| `make top-place`, `top-grt` | top flow stages |
+| `make sim-dropped-saturation` | dropped-count saturation at 2^32 - 1 |
+| `make slice-place`, `slice-grt`, `slice-droute`, `slice-gds`, `slice-abstract` | slice flow stages |
+| `make top-place`, `top-grt`, `top-droute`, `top-final`, `top-gds` | top flow stages |
+| `make scan-shift-slice`, `scan-shift-top` | scan shift through every chain |
+| `make flat-timing`, `insertion-skew` | flat timing and clock insertion over both levels |
+| `make slice-utilization`, `channel-widths`, `slvt-share` | target checks that sign-off does not make |
+| `make signoff` | every level from a clean checkout to GDS, both sign-off runs and every check above (hours) |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff` |
 
 Every stage saves its database under `build/`, and is redone only when the
 content of its inputs changes.
@@ -115,7 +141,7 @@ platform is read from `$FLOW_HOME/platforms/asap7` at run time.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbenches of both levels and plain-write macro models |
-| `tests/` | own simulations: latency, rate, four-state, COUNT saturation |
+| `tests/` | own simulations: latency, rate, four-state, COUNT and dropped-count saturation, scan shift |
 | `model/`, `murphi/` | Python reference model, Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `mk/` | Yosys and OpenROAD stages, make fragments |
