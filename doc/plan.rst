@@ -449,65 +449,70 @@ The 500 ps of the reset and scan ports are the top's 300 ps and up to
      - 3
      - 1 cycles each way
      - 1 cycles each way
-     - not measured
+     - +22.3 ps setup, +22.3 ps hold (trial)
    * - ``u_slice_r0_c1``
      - ``u_slice_r0_c0``
      - 1
      - 2
      - 2 cycles each way
      - 2 cycles each way
-     - not measured
+     - +165.1 ps setup, +105.9 ps hold (trial)
    * - ``u_slice_r0_c2``
      - ``u_slice_r0_c0``, ``u_slice_r0_c1``
      - 2
      - 1
      - 3 cycles each way
      - 3 cycles each way
-     - not measured
+     - +153.4 ps setup, +104.5 ps hold (trial)
    * - ``u_slice_r0_c3``
      - ``u_slice_r0_c0``, ``u_slice_r0_c1``, ``u_slice_r0_c2``
      - 3
      - 0
      - 4 cycles each way
      - 4 cycles each way
-     - not measured
+     - +165.1 ps setup, +118.5 ps hold (trial)
    * - ``u_slice_r1_c0``
      - none
      - 0
      - 3
      - 1 cycles each way
      - 1 cycles each way
-     - not measured
+     - +30.9 ps setup, +44.2 ps hold (trial)
    * - ``u_slice_r1_c1``
      - ``u_slice_r1_c0``
      - 1
      - 2
      - 2 cycles each way
      - 2 cycles each way
-     - not measured
+     - +165.3 ps setup, +106.1 ps hold (trial)
    * - ``u_slice_r1_c2``
      - ``u_slice_r1_c0``, ``u_slice_r1_c1``
      - 2
      - 1
      - 3 cycles each way
      - 3 cycles each way
-     - not measured
+     - +153.1 ps setup, +104.2 ps hold (trial)
    * - ``u_slice_r1_c3``
      - ``u_slice_r1_c0``, ``u_slice_r1_c1``, ``u_slice_r1_c2``
      - 3
      - 0
      - 4 cycles each way
      - 4 cycles each way
-     - not measured
+     - +165.1 ps setup, +118.5 ps hold (trial)
 
 Every lane uses M6 for its pins and for the straight crossing of each
 channel, and M1 to M6 inside a slice, where it crosses the SRAM columns
 on M6. Row 1 mirrors row 0, so the two rows of a column share one plan.
 ``make sim-latency`` measures the row and credit latency of every slice
 at the clock edges. The result and result credit paths use the same
-stations, but no simulation measures their latency yet. The flat timing slack of each slice's lanes comes
-from ``make flat-timing`` and needs the routed top, which has not been
-reached yet.
+stations, but no simulation measures their latency yet. The flat timing slack is the worst of each slice's west lanes (rows
+in, credits out, results out, result credits in), setup at SS and hold
+at FF, from ``make flat-timing FLAT_TOP_STAGE=5_grt`` on run 5. It is a
+trial: the slices carry their extracted parasitics, but the top's wires
+are estimated from placement on its globally routed database, because
+the top is not routed yet.
+The same trial reads -74.0 to -109.8 ps of setup on the slices' control
+pins (``scan_en``), which the top's own timing misses too.
 
 Layers and power
 ----------------

@@ -216,5 +216,26 @@ Not checked
 
 Detailed routing was started from this global route and had not finished
 when this record was written. The insertion figures of the slice registers add the slice's own figures
-(239.7 to 275.9 ps at SS, from its routed database) to the pin arrivals. No
-flat timing across both levels was run.
+(239.7 to 275.9 ps at SS, from its routed database) to the pin arrivals.
+
+Flat timing trial
+-----------------
+
+``make flat-timing FLAT_TOP_STAGE=5_grt`` timed both netlists flat, with
+the routed slice's SPEF under each of the eight instances and the top's
+wires estimated from placement on the globally routed database. It is a
+trial, not the flat timing over the routed layout:
+
+::
+
+   flat_timing: flat func SS setup_wns_ps -139.3 setup_tns_ps -1409251.8 hold_wns_ps 5.0 hold_tns_ps 0.0
+   flat_timing: flat func FF setup_wns_ps 90.2 setup_tns_ps 0.0 hold_wns_ps 6.5 hold_tns_ps 0.0
+   flat_timing: flat shift SS setup_wns_ps 6269.6 setup_tns_ps 0.0 hold_wns_ps 13.0 hold_tns_ps 0.0
+   flat_timing: flat shift FF setup_wns_ps 6492.0 setup_tns_ps 0.0 hold_wns_ps 10.0 hold_tns_ps 0.0
+
+The worst paths are the same as the flow's: the enables and test enables
+of the router's clock gates and ``scan_en`` into the top's flops. Every
+lane between the top and a slice, and between neighbouring slices, has
+positive slack (worst +22.3 ps setup at SS and +22.3 ps hold at FF, both
+at ``u_slice_r0_c0``), and the slices' ``scan_en`` pins read -27.2 to
+-109.8 ps in columns 0, 2 and 3.
