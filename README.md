@@ -43,7 +43,7 @@ records.
 | Plain channels between slices | at most 12 um | 10.4 um, centre 11.8 um | run 5, floorplan |
 | Cells | about 182,000 | 166,266 at synthesis (8 x 14,906 + 47,018) | runs 1 and 2 |
 | SLVT share | at most 28% | 0.40% slice, 0% top, 0.31% overall | runs 4 and 5, `make slvt-share` |
-| Insertion delay, skew | at most 600 ps, under 100 ps | 553.7 to 592.9 ps over every slice flop and SRAM, 39.2 ps skew (SS, global-route estimate) | run 5 |
+| Insertion delay, skew | at most 600 ps, under 100 ps | 518.3 to 557.4 ps over every slice flop and SRAM, 39.1 ps skew (SS, flat trial with the top's wires estimated); the top's own registers 524.0 to 639.9 ps | run 5, `make insertion-skew FLAT_TOP_STAGE=5_grt` |
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52%; top not run | run 4 |
 | Flat timing across both levels | closes | trial only: -139.3 ps setup (clock-gate enables and `scan_en`), +5.0 ps hold, every slice lane positive; top wires estimated | run 5, `make flat-timing FLAT_TOP_STAGE=5_grt` |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 (slice), 30 of 30 and 18 of 20 (top) | `make ci` at ff0d500 |
