@@ -75,3 +75,14 @@ standard-cell area in um2 without fill. A dash means the stage was not reached.
      - ``-``
      - 8,476
      - `005_top_scan_and_clock.rst`
+   * - 6
+     - gsu
+     - 8353a79
+     - detailed route (pass 2 of the router, not finished)
+     - -215.6
+     - -1,641,806
+     - +4.9
+     - 0
+     - 9,938 (router, after pass 1)
+     - 8,476
+     - `006_top_to_gds.rst`

@@ -10,7 +10,7 @@ import pya
 
 # Read the top with its LEF views, without wires
 options = pya.LoadLayoutOptions()
-options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.produce_routing = False
 options.lefdef_config.produce_special_routing = False
@@ -44,10 +44,7 @@ for instance in top.each_inst():
     if name not in sizes or name.startswith(("FILLER", "DECAP", "TAPCELL")):
         continue
     width, height = sizes[name]
-    # The reader leaves a cell without geometry at its DEF location, so put the box's lower left
-    # corner there whatever the orientation
     box = instance.trans * pya.Box(0, 0, round(width / source.dbu), round(height / source.dbu))
-    box = box.moved(instance.trans.disp.x - box.left, instance.trans.disp.y - box.bottom)
     kind = "slices" if name == "gsu_slice" else "cells"
     picture_top.shapes(slice_layer if kind == "slices" else cell_layer).insert(box)
     counts[kind] += 1

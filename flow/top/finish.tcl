@@ -34,7 +34,20 @@ if {abs($row_area - $placed_area) > 1e-3} {
 }
 
 # Tie every supply pin, fill included, to its net
+# global_connect skips cells marked do not touch, which left the scan_en tree's fixed buffers
+# with no supply net. Their mark is lifted for the connection and set again after it.
+set untouchable {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend untouchable $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $untouchable {
+  $inst setDoNotTouch 1
+}
+puts "supplies: [llength $untouchable] do-not-touch cells connected"
 set floating 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -51,20 +64,55 @@ foreach net {VDD VSS} {
 }
 
 # Rename nets that share a name with an instance
-# A SPEF reader takes such a net's node (net:3) for a pin of the instance.
+# The scan and repeater steps named each new net after its driver, and Verilog forbids a net
+# and an instance of one name in a module. A port's net keeps its name, so it is left to the check.
 set renamed 0
 foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_output"
-    incr renamed
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL" || [llength [$net getBTerms]]} continue
+  set new_name ${name}_output
+  while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+    append new_name _
   }
+  if {![$net rename $new_name]} {
+    fail "net $name could not be renamed to $new_name"
+  }
+  incr renamed
 }
 puts "nets renamed apart from instances: $renamed"
+
+# Check that no net shares a name with an instance
+set clashes {}
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    lappend clashes [$net getName]
+  }
+}
+if {[llength $clashes]} {
+  fail "[llength $clashes] nets share a name with an instance ([lrange $clashes 0 9])"
+}
 
 # Write the final database, netlist and DEF before extraction, which drops the router's patches
 save_stage final
 write_def $build_dir/final.def
-write_verilog -remove_cells [get_lib_cells {*/FILLER* */DECAP* */TAPCELL*}] $build_dir/final.v
+
+# Leave the physical-only cells out of the netlist
+# They have no Liberty view, so they are named by their LEF masters.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $build_dir/final.v
+set handle [open $build_dir/final.v]
+set physical_left [regexp -all -line {^\s*(FILLER|DECAP|TAPCELL)\S*\s} [read $handle]]
+close $handle
+if {$physical_left} {
+  fail "final.v still holds $physical_left physical-only cells"
+}
 puts "wrote $build_dir/final.def and $build_dir/final.v"
 
 # Time with extracted parasitics

@@ -3,16 +3,19 @@
 # Run with: klayout -b -r flow/top/stream_gds.py -rd design_def=DEF -rd top=NAME -rd lyt=TECH.lyt
 #   -rd lefs="A.lef B.lef" -rd gds="CELLS.gds ..." -rd blocks="NAME=BLOCK.gds ..." -rd empty=REGEX -rd out=OUT.gds
 
+import os
 import re
 import sys
 
 import pya
 
 # Read the DEF with the platform's layer map, naming every LEF by its full path
+# The reader looks for a relative LEF path from the DEF's folder, and reads a macro it can't find
+# as an empty cell without size, which misplaces every mirrored slice.
 tech = pya.Technology()
 tech.load(lyt)
 options = tech.load_layout_options
-options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
@@ -33,6 +36,7 @@ for path in gds.split():
 # are taken from the layout read so far, so nothing is drawn twice.
 skip = pya.LoadLayoutOptions()
 skip.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+placements = {}
 for entry in blocks.split():
     name, path = entry.split("=", 1)
     abstract = layout.cell(name)
@@ -57,9 +61,11 @@ for entry in blocks.split():
         print(f"stream: ERROR {path} has no cell {name}")
         sys.exit(1)
     placed = 0
+    # Relink through child_inst(), since the parent array's inst() returns a copy
     for instance in list(abstract.each_parent_inst()):
-        instance.inst().cell_index = block.cell_index()
+        instance.child_inst().cell_index = block.cell_index()
         placed += 1
+    placements[name] = placed
     layout.delete_cell(abstract.cell_index())
     print(f"stream: {name} placed {placed} times from {path}")
 
@@ -69,9 +75,17 @@ final.dbu = layout.dbu
 final_top = final.create_cell(top)
 final_top.copy_tree(layout.cell(top))
 
+# Every block must be placed in the copy as often as its abstract was
+errors = 0
+for name, count in placements.items():
+    found = sum(1 for instance in final_top.each_inst() if instance.cell.name == name)
+    print(f"stream: {name} found {found} times in {top}")
+    if found != count or found == 0:
+        print(f"stream: ERROR {name} placed {found} times, where the DEF places it {count} times")
+        errors += 1
+
 # Every cell must have a layout, except the black-box macros
 allowed = re.compile(empty)
-errors = 0
 for cell in final.each_cell():
     if cell.is_empty():
         if allowed.fullmatch(cell.name):

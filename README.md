@@ -24,8 +24,9 @@ the RTL, which is frozen (see below). The slice is routed to GDS and its
 whole `signoff run` (run 4) passes every check that has something to
 judge. The top is placed, has its clock tree and is globally routed with
 no overflow (run 5), but misses setup by -215.6 ps at global route, on
-`scan_en` and clock-gate enable paths and 1,240 register endpoints; its
-detailed route, GDS and whole sign-off are the open work. The figures
+`scan_en` and clock-gate enable paths and 1,240 register endpoints. Its
+detailed route (run 6) had not converged, so its GDS and whole sign-off
+are the open work. The figures
 below come from commit f8ebe48 and the runs that they name; runs/ has the
 records.
 
@@ -62,10 +63,14 @@ or a failing test, recorded in runs/.
   clocked about 240 ps before the registers, so their enables miss by up
   to -167.8 ps, and 1,240 register endpoints fail. The top's registers
   spread over 107.6 ps at SS.
-- The top's detailed route, GDS, whole `signoff run`, IR drop with bump
-  sources, flat timing, the flat insertion and skew measurement and the
-  scan shift through the routed top have not been completed. The scan
-  shift passes on the placed top.
+- The top's detailed route (run 6) left 9,938 violations after its
+  second pass, 4,356 of them end-of-line keep-out on M2, and had not
+  finished, so the top has no GDS, whole `signoff run`, IR drop with bump
+  sources, flat timing or insertion measurement over routed layout, and
+  no scan shift through a routed netlist. The scan shift passes on the
+  placed top, and the flat figures above are trials on its global route.
+- The slice's final netlist still lists its fill, decap and tap cells,
+  which the top's finishing stage now removes from its own netlist.
 - The slice's utilization is 48.6% against 48%, raised by the hold buffers
   of run 4.
 - Two mutants survive at the top. One inverts a slice's read-stage
