@@ -55,7 +55,7 @@ puts [format "decap: %d cells, %.1f um2" $decaps $decap_area]
 # Route on the guides' layers
 set route_drc $report_dir/6_route_drc.rpt
 file delete -force $route_drc
-detailed_route -output_drc $route_drc -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $route_drc -drc_report_iter_step 1 -verbose 1
 
 # Count the router's markers, and the nets left without wires
 set markers 0
