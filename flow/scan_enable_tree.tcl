@@ -125,20 +125,23 @@ set trunk [odb::dbNet_create $block scan_enable_root]
 [$root_buffer findITerm Y] connect $trunk
 
 # Clock gates see their clock well before the flops do, so their test enables
-# get a short branch of their own from the root
+# get a short branch of their own from the root. A gate fanout of 0 leaves them in the
+# flop tree, for gates that are clocked only a buffer ahead of their registers.
 set gate_loads {}
 set flop_loads {}
 foreach iterm $loads {
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+  if {$::env(SCAN_ENABLE_GATE_FANOUT) > 0 && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
     lappend gate_loads [concat [iterm_centre $iterm] [list $iterm]]
   } else {
     lappend flop_loads [concat [iterm_centre $iterm] [list $iterm]]
   }
 }
-set gate_master [scan_enable_master $::env(SCAN_ENABLE_GATE_BUFFER)]
-set gate_buffers [drive_groups [split_groups $gate_loads $::env(SCAN_ENABLE_GATE_FANOUT) 0] \
-  $gate_master scan_enable_gate $trunk]
-puts "scan enable tree: [llength $gate_loads] clock gates on [llength $gate_buffers] buffers"
+if {[llength $gate_loads]} {
+  set gate_master [scan_enable_master $::env(SCAN_ENABLE_GATE_BUFFER)]
+  set gate_buffers [drive_groups [split_groups $gate_loads $::env(SCAN_ENABLE_GATE_FANOUT) 0] \
+    $gate_master scan_enable_gate $trunk]
+  puts "scan enable tree: [llength $gate_loads] clock gates on [llength $gate_buffers] buffers"
+}
 
 # Build the flop tree from the loads upward, one buffer per group and level.
 # The resizer strings the thousands of scan enable loads into long buffer

@@ -9,8 +9,104 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
   -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
 
-# Stitch the chains by location
+# Clone the clock gates by location
+source $::env(FLOW_DIR)/top/clock_gates.tcl
+
+# Move the slices' reset register to the strip's east edge, level with the centre channel
+# The placer leaves it near the strip's south end, and its wire to column 3 then missed setup by
+# 110 ps in flat timing. The register and the inverter behind it go beside the channel, and a
+# repeated trunk runs east along the channel with a tap at each column.
 source $::env(FLOW_DIR)/top/channels.tcl
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set channels [measure_channels]
+set slice_resets {}
+set leaf_nets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm rst_n]
+  if {[lsearch -exact $leaf_nets [$iterm getNet]] < 0} {
+    lappend leaf_nets [$iterm getNet]
+  }
+  $iterm disconnect
+  regexp {_c([0-3])$} [$inst getName] -> column
+  dict lappend slice_resets $column $iterm
+}
+
+# Walk back to the register, past any buffers that timing-driven placement put on the net.
+# A buffer whose net now drives nothing is taken out.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  fail "net [$net getName] has no driver"
+}
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+set roots {}
+set removed {}
+foreach net $leaf_nets {
+  if {[lsearch -exact $removed $net] >= 0} continue
+  set driver [net_driver $net]
+  while {[regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    set output $net
+    set net [[$driver findITerm A] getNet]
+    if {![net_loads $output]} {
+      lappend removed $output
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $output
+    }
+    set driver [net_driver $net]
+  }
+  if {[lsearch -exact $roots $net] < 0} {
+    lappend roots $net
+  }
+}
+if {[llength $roots] != 1} {
+  fail "the slices' reset pins come from [llength $roots] nets"
+}
+set reset_net [lindex $roots 0]
+set reset_cells [list [net_driver $reset_net]]
+if {[[lindex $reset_cells 0] findITerm CLK] eq "NULL"} {
+  lappend reset_cells [net_driver [[[lindex $reset_cells 0] findITerm A] getNet]]
+}
+if {[[lindex $reset_cells end] findITerm CLK] eq "NULL"} {
+  fail "no register found behind the slices' reset net [$reset_net getName]"
+}
+set reset_x [expr {[dict get $channels strip_right] - round(2.0 * $dbu)}]
+set reset_y [expr {[dict get $channels centre_y] + round(2.0 * $dbu)}]
+foreach inst $reset_cells {
+  set reset_x [expr {$reset_x - [[$inst getMaster] getWidth]}]
+  $inst setLocation $reset_x $reset_y
+  $inst setPlacementStatus PLACED
+}
+set enable_buffer $::env(SCAN_ENABLE_SLICE_BUFFER)
+set step $::env(CHANNEL_BUFFER_STEP)
+set net $reset_net
+set point [list [dict get $channels strip_right] [dict get $channels centre_y]]
+set reset_repeaters 0
+foreach column {0 1 2 3} {
+  set pins [dict get $slice_resets $column]
+  set tap [list [lindex [iterm_point [lindex $pins 0]] 0] [dict get $channels centre_y]]
+  lassign [buffer_path $net [list $point $tap] $enable_buffer slice_reset_c$column $step 1] net count
+  incr reset_repeaters $count
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  set point $tap
+}
+puts "slice reset: register and [expr {[llength $reset_cells] - 1}] cells moved beside the centre channel, $reset_repeaters repeaters to column 3"
+
+# Stitch the chains by location
 source $::env(FLOW_DIR)/top/scan_stitch.tcl
 
 # Take the slices' scan enables off the tree
@@ -77,10 +173,23 @@ foreach side {{1 0} {2 3}} {
 # Keep repair off the repeaters
 # Timing repair once swapped three of them for one buffer on a 200 um wire.
 foreach inst [$block getInsts] {
-  if {[regexp {^scan_enable_(pin|rise|strip|slices)_} [$inst getName]]} {
+  if {[regexp {^(scan_enable_(pin|rise|strip|slices)|slice_reset)_} [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
+
+# Route the long scan enable and reset wires on the clock layers
+# As signal nets they went to M2 and M3 (about 57 ohm/um), where each 80 um step of the trunk
+# took 50 to 70 ps. The global router keeps nets of the clock type on the clock layers.
+set long_nets 0
+foreach net [$block getNets] {
+  if {[regexp {^(scan_enable_(pin|rise|strip|slices|root)|scan_enable_[1-9]|slice_reset)_} [$net getName]] ||
+      [$net getName] eq "scan_enable_root"} {
+    $net setSigType CLOCK
+    incr long_nets
+  }
+}
+puts "scan enable and reset: $long_nets nets on the clock layers"
 puts "scan enable strip: root fed through $strip_repeaters repeaters from the centre channel"
 puts "scan enable slices: [dict size $slice_enables] columns on $repeaters buffers"
 global_connect
