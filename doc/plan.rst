@@ -511,8 +511,12 @@ at FF, from ``make flat-timing FLAT_TOP_STAGE=5_grt`` on run 5. It is a
 trial: the slices carry their extracted parasitics, but the top's wires
 are estimated from placement on its globally routed database, because
 the top is not routed yet.
-The same trial reads -74.0 to -109.8 ps of setup on the slices' control
-pins (``scan_en``), which the top's own timing misses too.
+The same trial reads -74.0 ps of setup on ``scan_en`` into the column-0
+slices and -109.8 ps on ``rst_n`` into the column-3 slices. Run 7 moved
+the slices' reset register beside the centre channel (+118.8 ps to
+column 3 in the top's own timing at global route), while ``scan_en``
+into the slices still misses there (-58.3 ps at column 0, -55.0 ps at
+column 3).
 
 Layers and power
 ----------------
@@ -530,7 +534,11 @@ straps, with a via stack at every crossing. This holds for R0 and MX
 slices alike, although the M6 straps of row 1 fall at a different
 offset. No top M6 strap runs in a vertical channel, where it would
 block the straight lane crossings. Cells in the channels are fed by M5
-straps along each channel.
+straps along each channel. In the centre channel no strap, via or pad
+comes within 0.3 um of a slice's M5 pins (clock, reset and scan), so each
+of them can be reached without crossing a supply shape. Where an M5 strap
+touches that band, the whole strap goes from one row of slices to the
+other, and the neighbouring straps, 5.4 um away, feed the channel cells.
 
 The unit is fed from the accelerator's bump array, with VDD and VSS
 points each on a 50 um pitch over 16 um pads. These points are the
@@ -622,6 +630,14 @@ of tree from the pin, against about 510 um to the farthest slice
 register (both estimates), so the top's branches reach the 550 ps target
 with added delay.
 
+Each of the top's 69 clock gates is copied once for every group of at
+most 20 nearby registers, and the copy is placed at the centre of its
+group, which gives 527 gates. A single gate over several hundred
+registers sits on top of a three-level subtree, so it is clocked about
+240 ps before its registers, and its enable and test enable lose that
+time. A copy over 20 registers has two buffer levels below it and is
+clocked about 100 ps ahead (run 7).
+
 The SRAMs stay on the register tree. The slice flow takes their clock
 pins off the clock net before it builds the tree, because the tree
 builder would otherwise give them an early tree of their own. Each SRAM
@@ -689,6 +705,15 @@ high. The ingress loads ``s_axis_tready`` from the same AND, so no beat
 is accepted into logic that is about to be cleared. The timeline at the
 ports and the minimum reset length are given in the Sucrose-GSU
 interface specification, section Reset.
+
+The register that drives the eight slices' ``rst_n`` is placed at the
+east edge of the strip, level with the centre channel, and a repeated
+trunk runs east along that channel with a tap at each column. Placed by
+the tools near the strip's south end, its path to column 3 missed setup
+by 110 ps. The ``scan_en`` trunk, the reset trunk and the upper levels of
+the strip's scan enable tree are nets of the clock type, so that the
+global router keeps them on M4 to M7 (about 20 ohm/um) and not on M2 and
+M3 (about 46 ohm/um).
 
 Reset clears every valid bit, credit count, queue pointer, query state
 and state machine, and the dropped count. The egress also clears

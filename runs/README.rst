@@ -86,3 +86,25 @@ standard-cell area in um2 without fill. A dash means the stage was not reached.
      - 9,938 (router, after pass 1)
      - 8,476
      - `006_top_to_gds.rst`
+   * - 7
+     - gsu
+     - c8ea5da
+     - global route
+     - -101.8
+     - -443,484
+     - -0.5
+     - 0
+     - ``-``
+     - 8,793
+     - `007_top_gates_and_trunks.rst`
+   * - 8
+     - gsu
+     - c8ea5da (trials, settings not kept)
+     - global route
+     - -341.3 (C), -2,074.0 (D)
+     - -978,141 (C), -460,833 (D)
+     - -17.1 (C), -6.8 (D)
+     - 0 (C), 378 (D)
+     - ``-``
+     - 8,317 (C), 8,350 (D)
+     - `008_top_trials_c_and_d.rst`

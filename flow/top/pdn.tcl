@@ -198,6 +198,76 @@ if {[llength $missing] || !$crossings} {
   fail "slice supply pins lack via stacks to the M9 straps: [lrange $missing 0 9]"
 }
 
+# Clear the centre channel's straps in front of the slices' M5 pins
+# The clock, reset and scan pins of every slice sit on M5 at the edge that faces the centre
+# channel. Where a channel M5 strap lands on one of them, the pin cannot be reached without a
+# short to the supply (run 6 ended its detailed route on four such shorts). Every strap, via and
+# pad within 0.3 um of such a pin goes, from one row of slices to the other.
+set clearance [expr {round(0.3 * $dbu)}]
+set pin_bands {}
+foreach inst $slices {
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[[$geometry getTechLayer] getName] ne "M5"} continue
+        lappend pin_bands [list [expr {[$box xMin] + [$geometry xMin] - $clearance}] [expr {[$box xMin] + [$geometry xMax] + $clearance}]]
+      }
+    }
+  }
+}
+set pin_bands [lsort -unique $pin_bands]
+
+# Widen each band to the whole of any M5 strap that it touches, so that no via or pad is left
+# under a strap that goes
+proc in_channel {box} {
+  global row0_top row1_bottom clearance
+  return [expr {[$box yMin] >= $row0_top && [$box yMax] <= $row1_bottom && [$box xMax] - [$box xMin] <= 2 * $clearance}]
+}
+proc overlaps {box bands} {
+  foreach band $bands {
+    lassign $band x0 x1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1} {
+      return 1
+    }
+  }
+  return 0
+}
+set strap_bands {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || ![in_channel $box]} continue
+      if {[overlaps $box $pin_bands]} {
+        lappend strap_bands [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set cleared 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![in_channel $box]} continue
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "M1"} continue
+      } elseif {!([[$box getTechLayer] getName] in {M3 M4 M5 M6 M7})} {
+        continue
+      }
+      if {[overlaps $box [concat $pin_bands $strap_bands]]} {
+        odb::dbSBox_destroy $box
+        incr cleared
+      }
+    }
+  }
+}
+puts "pdn: [llength $pin_bands] slice M5 pins, $cleared strap and via shapes cleared in front of them"
+
 # Check that every supply pin reaches the grid
 foreach net {VDD VSS} {
   check_power_grid -net $net
