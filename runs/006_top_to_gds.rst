@@ -151,3 +151,88 @@ Open items
 - The sign-off checks macros, grid, routing, antenna, power, ir, corners,
   parasitics, slack, clocks, electrical, sdc, constrained, exceptions, drc
   and lvs were not run.
+
+Detailed route completed
+------------------------
+
+The same stage was run again from 03:33 with unchanged inputs, except that
+the router now writes its markers after every pass. It repeated the counts
+of the first two passes and then converged in 2 hours 9 minutes on 8
+threads (peak 26.0 GB):
+
+.. list-table:: Detailed route passes, second attempt
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+   * - 0
+     - 33,680
+   * - 1
+     - 9,938
+   * - 2
+     - 9,055
+   * - 3
+     - 621
+   * - 4 to 63
+     - 18, then 4 to 6
+
+The four markers that were left are shorts to VSS on M5, at the reset and
+scan input pins of four slices, where a centre-channel M5 strap of the
+top's grid lands on the pin:
+
+::
+
+   violation type: Short
+       srcs: net:net9330 net:VSS
+       bbox = (362.0390, 133.7460) - (362.0410, 133.8110) on Layer M5
+
+The stage therefore saved ``6_route_failed.odb`` and stopped. The power
+grid stage now clears the centre channel in front of every slice M5 pin
+(run 9), so these shorts cannot recur.
+
+Finishing and sign-off trial on the failed route
+------------------------------------------------
+
+To try the finishing, streaming, picture, flat timing, scan shift and
+sign-off steps on a routed top, ``finish.tcl`` was run by hand in a
+scratch folder on ``6_route_failed.odb``. Its results are a trial on a
+database with four shorts, not a result of the design. They were:
+
+.. list-table:: Trial on run 6's route
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Finishing, stream, picture
+     - ran; 8 slices in the GDS; the picture has no wires
+   * - Setup, SS (sign-off, extracted)
+     - -223.8 ps, 11,671 of 32,119 endpoints
+   * - Hold, FF (sign-off)
+     - -13.5 ps, 4 scan-in endpoints
+   * - Electrical
+     - 30 pins over the 320 ps slew limit at SS
+   * - Clocks
+     - port registers up to 97.7 ps from the mean (limit 44.4), clock pin
+       slew 113.7 ps at TT (limit 60), both at the scan tail flops
+   * - Routing
+     - the four shorts above
+   * - Placement, grid, macros, parasitics, corners, power, IR, sdc,
+       constrained, exceptions
+     - pass; power 283.3 mW, IR drop 1.76%
+   * - Size, structure, crossings
+     - pass
+   * - Equivalence with the synthesized netlist
+     - 16 slice scan inputs differ, because stitching drives them where the
+       RTL ties them; passes once ``[[inserted]]`` also holds the slices'
+       ``scan_in`` at 0
+   * - Equivalence with the RTL
+     - 74 registers not matched by name (the egress's ``m_axis`` register
+       bits and the merge's eight result-credit registers), and the same
+       16 slice scan inputs
+   * - Flat timing (``make flat-timing`` on the trial views)
+     - -223.8 ps setup at SS, -16.1 ps hold, ``scan_en`` into the slices
+       -54.9 to -61.2 ps, every lane positive
+   * - Scan shift (``make scan-shift-top`` on the trial netlist)
+     - all sixteen chains pass
+
+DRC, LVS, gatesim and the function checks were not run on the trial.

@@ -31,10 +31,10 @@ gds = "build/gsu_slice/final.gds"
 report = "build/gsu_slice/signoff-full/report.json"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped before placement and the top's sixteen segments are stitched after it"
+reason = "scan flops are swapped before placement and the top's sixteen segments are stitched after it; stitching drives each slice's scan_in from the end of a top segment where the RTL ties it, and a slice reads scan_in only while its scan_en is high, so the slices' scan inputs are held too"
 
 # Feed points of the drop analysis: the M9 straps under each 16 um bump pad, on a 50 um pitch
 # per rail, as make top-bumps writes them from the grid (build/gsu/bumps.toml). Write them
