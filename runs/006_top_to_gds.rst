@@ -230,8 +230,10 @@ database with four shorts, not a result of the design. They were:
        bits and the merge's eight result-credit registers), and the same
        16 slice scan inputs
    * - Flat timing (``make flat-timing`` on the trial views)
-     - -223.8 ps setup at SS, -16.1 ps hold, ``scan_en`` into the slices
-       -54.9 to -61.2 ps, every lane positive
+     - -223.8 ps setup at SS, -16.1 ps hold at SS and -13.5 ps at FF,
+       ``scan_en`` into the slices -54.9 to -61.2 ps; every lane meets
+       setup (worst +18.5 ps), and one misses hold (-8.4 ps at FF, credits
+       out of ``u_slice_r0_c0``)
    * - Scan shift (``make scan-shift-top`` on the trial netlist)
      - all sixteen chains pass
 
