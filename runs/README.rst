@@ -108,3 +108,14 @@ standard-cell area in um2 without fill. A dash means the stage was not reached.
      - ``-``
      - 8,317 (C), 8,350 (D)
      - `008_top_trials_c_and_d.rst`
+   * - 10
+     - gsu
+     - (this commit)
+     - global route (trial, 4 threads)
+     - -78.0
+     - -357,646
+     - +5.8
+     - 0
+     - ``-``
+     - 8,250
+     - `010_top_gates_without_tree.rst`

@@ -95,9 +95,28 @@ foreach iterm [$feed_net getITerms] {
 }
 set feed_pin [get_pins "[[$feed_driver getInst] getName]/Y"]
 create_clock -name clk_strip -period 888.889 $feed_pin
+
+# Let every clock gate drive its registers without a tree of its own
+# Each gate clocks at most 20 nearby registers. A tree under it put two buffer levels between
+# gate and registers, which clocked the gate about 100 ps before the registers and took that
+# time from its enable and test enable. Only the feed net is given to the tree builder, so the
+# gated nets stay as placed, and the gates are sized up to drive them.
+set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+if {$gate_master eq "NULL"} {
+  fail "clock gate cell $::env(CTS_GATE_CELL) not found"
+}
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "cts: $gates clock gates sized to $::env(CTS_GATE_CELL)"
 estimate_parasitics -placement
 set_wire_rc -clock -resistance [expr {$::env(CLOCK_WIRE_OHM_PER_UM) / 1000.0}] -capacitance $::env(CLOCK_WIRE_FF_PER_UM)
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -clk_nets [$feed_net getName] \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
 delete_clock [get_clocks clk_strip]
