@@ -635,8 +635,11 @@ most 20 nearby registers, and the copy is placed at the centre of its
 group, which gives 527 gates. A single gate over several hundred
 registers sits on top of a three-level subtree, so it is clocked about
 240 ps before its registers, and its enable and test enable lose that
-time. A copy over 20 registers has two buffer levels below it and is
-clocked about 100 ps ahead (run 7).
+time. The copies keep no tree of their own: each is an ICGx4 that drives
+its 20 registers directly, so it is clocked one gate delay (about 43 ps)
+before them (run 10). With two buffer levels below each copy, as the
+tree builder first made them, the copies were clocked about 100 ps ahead
+(run 7).
 
 The SRAMs stay on the register tree. The slice flow takes their clock
 pins off the clock net before it builds the tree, because the tree
