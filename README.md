@@ -22,12 +22,16 @@ specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 The design is **not signed off**. Both levels are built at full size from
 the RTL, which is frozen (see below). The slice is routed to GDS and its
 whole `signoff run` (run 4) passes every check that has something to
-judge. The top is placed, has its clock tree and is globally routed with
-no overflow (run 5), but misses setup by -215.6 ps at global route, on
-`scan_en` and clock-gate enable paths and 1,240 register endpoints. Its
-detailed route (run 6) had not converged, so its GDS and whole sign-off
-are the open work. The figures
-below come from commit f8ebe48 and the runs that they name; runs/ has the
+judge. The top has been detailed routed once (run 6), to four shorts where
+supply straps of the centre channel land on slice pins; the grid stage now
+clears those pins. A finishing and sign-off trial on that route (by hand,
+not a result of `make`) gave the first extracted figures of the top, at
+-223.8 ps of setup. Since then the clock gates are copied by location and
+drive their registers without a tree, and the long reset and scan enable
+wires route on the clock layers, which takes the top to -78.0 ps at global
+route (run 10, a trial). Run 9, run 7's global route with the grid fix,
+was in detailed route when these figures were written. The figures below
+come from commit 736ecc0 and the runs that they name; runs/ has the
 records.
 
 | Target | Requirement | Measured | Source |
@@ -36,17 +40,19 @@ records.
 | Router to slice queue, credit return | at most 4 cycles | C + 1 cycles (1 to 4) in all eight slices | `make sim-latency` |
 | Slice setup at SS, 888.889 ps | slack >= 0 | +19.3 ps (sign-off, extracted, both modes) | run 4 |
 | Slice hold at FF | slack >= 0 | +11.7 ps (sign-off) | run 4 |
-| Top setup at SS | slack >= 0 | -38.7 ps placed at ideal clocks, -215.6 ps at global route after the clock tree | run 5 |
-| Top hold at FF | slack >= 0 | +4.9 ps at global route | run 5 |
-| Global route overflow | none | 0 (slice, top) | runs 4 and 5 |
+| Top setup at SS | slack >= 0 | -78.0 ps at global route (run 10 trial), -101.8 ps (run 7); -223.8 ps extracted on run 6's route (trial) | runs 6, 7 and 10 |
+| Top hold at FF | slack >= 0 | +5.8 ps at global route (run 10 trial); -13.5 ps extracted on run 6's route (trial) | runs 6 and 10 |
+| Global route overflow | none | 0 (slice, top) | runs 4, 7 and 10 |
 | Slice DRC and LVS | clean | pass (sign-off) | run 4 |
+| Top routing | clean | run 6: 4 router markers, shorts to VSS at slice pins under centre-channel straps, which the grid stage now clears; DRC deck and LVS not run at the top | run 6 |
 | Slice utilization | 48% | 48.6%, over by 0.6 points | run 4, `make slice-utilization` |
 | Plain channels between slices | at most 12 um | 10.4 um, centre 11.8 um | run 5, floorplan |
 | Cells | about 182,000 | 166,266 at synthesis (8 x 14,906 + 47,018) | runs 1 and 2 |
 | SLVT share | at most 28% | 0.40% slice, 0% top, 0.31% overall | runs 4 and 5, `make slvt-share` |
-| Insertion delay, skew | at most 600 ps, under 100 ps | 518.3 to 557.4 ps over every slice flop and SRAM, 39.1 ps skew (SS, flat trial with the top's wires estimated); the top's own registers 524.0 to 639.9 ps | run 5, `make insertion-skew FLAT_TOP_STAGE=5_grt` |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52%; top not run | run 4 |
-| Flat timing across both levels | closes | trial only: -139.3 ps setup (clock-gate enables and `scan_en`), +5.0 ps hold, every slice lane positive; top wires estimated | run 5, `make flat-timing FLAT_TOP_STAGE=5_grt` |
+| Insertion delay, skew | at most 600 ps, under 100 ps | 470.2 to 529.8 ps over every slice flop and SRAM, 59.6 ps skew (SS, flat over run 6's routed trial); the top's own registers 504.3 to 635.5 ps | run 6 trial, `make insertion-skew` |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52%; top 1.76% (sign-off with bump sources, run 6's routed trial) | runs 4 and 6 |
+| Flat timing across both levels | closes | run 6's routed trial: -223.8 ps setup, -16.1 ps hold; every lane meets setup (worst +18.5 ps) and one misses hold (-8.4 ps); `scan_en` into the slices -54.9 to -61.2 ps | run 6 trial, `make flat-timing` |
+| Power | none set | 283.3 mW, 268.8 mW of it in the slices (sign-off, run 6's routed trial) | run 6 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 (slice), 30 of 30 and 18 of 20 (top) | `make ci` at ff0d500 |
 | Coverage | 90% lines and branches | 100% and 98.9% (slice), 99.6% and 98.7% (top) | `make ci` at ff0d500 |
 
@@ -56,19 +62,20 @@ or a failing test, recorded in runs/.
 
 ### Open
 
-- The top misses setup after its clock tree (run 5). The `scan_en` paths
-  from the pin beside `clk` to the 9,435 top flops need more than the
-  507 ps that the 300 ps port budget leaves, and from under the strip the
-  slices' pins would be out of reach instead. The 69 clock gates are
-  clocked about 240 ps before the registers, so their enables miss by up
-  to -167.8 ps, and 1,240 register endpoints fail. The top's registers
-  spread over 107.6 ps at SS.
-- The top's detailed route (run 6) left 9,938 violations after its
-  second pass, 4,356 of them end-of-line keep-out on M2, and had not
-  finished, so the top has no GDS, whole `signoff run`, IR drop with bump
-  sources, flat timing or insertion measurement over routed layout, and
-  no scan shift through a routed netlist. The scan shift passes on the
-  placed top, and the flat figures above are trials on its global route.
+- The top misses setup. At global route (run 10 trial) the worst paths are
+  the test enables of clock gates and flops (-78.0 ps), and `scan_en`
+  into the slices misses by about 55 ps: the slices need it about 183 ps
+  after it enters, and the nearest slice pins are about 325 um of channel
+  from the pin. Run 10's tree has not been detailed routed.
+- The top's detailed route with the grid fix (run 9) had not finished when
+  these figures were written, so the top has no clean route, GDS or
+  whole `signoff run` yet. The trial on run 6's route also showed slew
+  over the 320 ps limit on 30 pins, port registers up to 97.7 ps from the
+  mean clock arrival against 44.4 ps and a clock pin slew of 113.7 ps
+  against 60 ps (both worst at a scan tail flop), four hold misses at FF, and
+  the RTL check unable to match 74 registers by name (the egress's
+  `m_axis` bits and the merge's credit registers), whose names synthesis
+  does not keep. DRC, LVS and gatesim were not run at the top.
 - The slice's final netlist still lists its fill, decap and tap cells,
   which the top's finishing stage now removes from its own netlist.
 - The slice's utilization is 48.6% against 48%, raised by the hold buffers
@@ -98,7 +105,11 @@ or a failing test, recorded in runs/.
   latency and rate measurements.
 - The scan shift simulation (`make scan-shift-slice`, `scan-shift-top`):
   both slice chains (1,979 and 1,980 flops) of the routed slice and all
-  sixteen chains of the placed top shift a random pattern correctly.
+  sixteen chains of the top shift a random pattern correctly, on the placed
+  top of run 5 and on the netlist of run 6's routed trial.
+- Insertion delay and skew over every slice flop and SRAM, flat over run
+  6's routed trial: 470.2 to 529.8 ps with 59.6 ps of skew, under the
+  600 ps cap and the 100 ps limit.
 - The slice's gatesim from random starts: the slice bench started its
   clock by assignment, so a random start could drop it at time 0; it now
   starts low in its declaration.
