@@ -108,9 +108,20 @@ standard-cell area in um2 without fill. A dash means the stage was not reached.
      - ``-``
      - 8,317 (C), 8,350 (D)
      - `008_top_trials_c_and_d.rst`
+   * - 9
+     - gsu
+     - 6604cf8 (by hand from run 7)
+     - detailed route (pass 1 of the router, running)
+     - -101.8 (global route)
+     - -443,484 (global route)
+     - -0.5 (global route)
+     - 0
+     - 37,467 (router, after pass 0)
+     - 8,793
+     - `009_top_route_with_grid_fix.rst`
    * - 10
      - gsu
-     - (this commit)
+     - 736ecc0
      - global route (trial, 4 threads)
      - -78.0
      - -357,646
