@@ -53,6 +53,11 @@ doc/images/gsu_place.png: build/gsu/top_place.png
 	mkdir -p doc/images
 	convert $< -resize 800x400 -colors 32 $@
 
-doc-images: doc/images/gsu_place.png
+# Layout picture of the routed slice, for the specification
+doc/images/gsu_slice_final.png: build/gsu_slice/slice_final.png
+	mkdir -p doc/images
+	convert $< -resize 600x600 -colors 32 $@
+
+doc-images: doc/images/gsu_place.png doc/images/gsu_slice_final.png
 
 .PHONY: doc-images

@@ -293,6 +293,12 @@ the centre channel.
 Slice floorplan
 ~~~~~~~~~~~~~~~
 
+.. figure:: images/gsu_slice_final.png
+   :width: 300px
+
+   The routed slice of run 4, with its four SRAMs in blue and its cells
+   in brown (``make doc-images``).
+
 Bank 0 stands at the west core edge flipped MY and bank 1 at the east
 core edge unflipped (R0). In each bank the ``sram_256x128`` stands
 above the ``sram_256x64``, and every macro has a 2 um halo. The macros
