@@ -58,6 +58,11 @@ doc/images/gsu_slice_final.png: build/gsu_slice/slice_final.png
 	mkdir -p doc/images
 	convert $< -resize 600x600 -colors 32 $@
 
-doc-images: doc/images/gsu_place.png doc/images/gsu_slice_final.png
+# Layout picture of the routed top
+doc/images/gsu_final.png: build/gsu/top_final.png
+	mkdir -p doc/images
+	convert $< -resize 800x420 -colors 32 $@
+
+doc-images: doc/images/gsu_place.png doc/images/gsu_slice_final.png doc/images/gsu_final.png
 
 .PHONY: doc-images

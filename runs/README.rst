@@ -111,13 +111,13 @@ standard-cell area in um2 without fill. A dash means the stage was not reached.
    * - 9
      - gsu
      - 6604cf8 (by hand from run 7)
-     - detailed route (pass 1 of the router, running)
-     - -101.8 (global route)
-     - -443,484 (global route)
-     - -0.5 (global route)
+     - GDS and sign-off (layout, timing, logic)
+     - -145.3
+     - -280,292
+     - -4.7 (SS, scan inputs)
      - 0
-     - 37,467 (router, after pass 0)
-     - 8,793
+     - 0 (router)
+     - 8,460
      - `009_top_route_with_grid_fix.rst`
    * - 10
      - gsu

@@ -10,9 +10,10 @@ packet decoder, the router with per-slice credits, the result merge and the
 divider; it places eight copies of one hardened partition `gsu_slice`, each
 owning 512 groups in four SRAM macros.
 
-![Placed top level: the strip on the west edge and eight slices in two rows](doc/images/gsu_place.png)
+![Routed top level: the strip on the west edge and eight slices in two rows](doc/images/gsu_final.png)
 
-The picture is the placed top of run 5 (`make doc-images`). The
+The picture is the routed top of run 9, cells in brown and slices in blue
+(`make doc-images`). The
 specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and hand-off is described in
 [doc/integration.rst](doc/integration.rst).
@@ -20,19 +21,19 @@ specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 ## Status
 
 The design is **not signed off**. Both levels are built at full size from
-the RTL, which is frozen (see below). The slice is routed to GDS and its
-whole `signoff run` (run 4) passes every check that has something to
-judge. The top has been detailed routed once (run 6), to four shorts where
-supply straps of the centre channel land on slice pins; the grid stage now
-clears those pins. A finishing and sign-off trial on that route (by hand,
-not a result of `make`) gave the first extracted figures of the top, at
--223.8 ps of setup. Since then the clock gates are copied by location and
-drive their registers without a tree, and the long reset and scan enable
-wires route on the clock layers, which takes the top to -78.0 ps at global
-route (run 10, a trial). Run 9, run 7's global route with the grid fix,
-was in detailed route when these figures were written. The figures below
-come from commit 736ecc0 and the runs that they name; runs/ has the
-records.
+the RTL, which is frozen (see below), and both are routed to GDS. The
+slice's whole `signoff run` (run 4) passes every check that has something
+to judge. The top (run 9) routes with no violation, and its `signoff run`
+over the layout, timing and logic checks passes 16 of them, routing, IR
+drop, equivalence and the RTL match among them, but misses setup by
+-145.3 ps at SS, hold by -4.7 ps on two scan inputs, the port register
+skew and clock pin slew at the scan tail flops, and the slew limit on 71
+pins. DRC, LVS and gatesim have not been run at the top. Run 9 was carried
+by hand from run 7's global route with the grid fix applied, so `make`
+has not yet built the top to GDS from the committed files, which since
+commit 736ecc0 also build the clock gates without a tree (-78.0 ps at
+global route in the trial of run 10). The figures below come from commit
+736ecc0 and the runs that they name; runs/ has the records.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -40,19 +41,19 @@ records.
 | Router to slice queue, credit return | at most 4 cycles | C + 1 cycles (1 to 4) in all eight slices | `make sim-latency` |
 | Slice setup at SS, 888.889 ps | slack >= 0 | +19.3 ps (sign-off, extracted, both modes) | run 4 |
 | Slice hold at FF | slack >= 0 | +11.7 ps (sign-off) | run 4 |
-| Top setup at SS | slack >= 0 | -78.0 ps at global route (run 10 trial), -101.8 ps (run 7); -223.8 ps extracted on run 6's route (trial) | runs 6, 7 and 10 |
-| Top hold at FF | slack >= 0 | +5.8 ps at global route (run 10 trial); -13.5 ps extracted on run 6's route (trial) | runs 6 and 10 |
+| Top setup at SS | slack >= 0 | -145.3 ps (sign-off, extracted, run 9); -78.0 ps at global route (run 10 trial) | runs 9 and 10 |
+| Top hold at FF | slack >= 0 | -3.3 ps at FF and -4.7 ps at SS, on scan inputs only (sign-off, run 9) | run 9 |
 | Global route overflow | none | 0 (slice, top) | runs 4, 7 and 10 |
 | Slice DRC and LVS | clean | pass (sign-off) | run 4 |
-| Top routing | clean | run 6: 4 router markers, shorts to VSS at slice pins under centre-channel straps, which the grid stage now clears; DRC deck and LVS not run at the top | run 6 |
+| Top routing | clean | router and sign-off routing check clean; DRC deck and LVS not run at the top | run 9 |
 | Slice utilization | 48% | 48.6%, over by 0.6 points | run 4, `make slice-utilization` |
-| Plain channels between slices | at most 12 um | 10.4 um, centre 11.8 um | run 5, floorplan |
+| Plain channels between slices | at most 12 um | 10.422 um, centre 11.836 um | run 9, `make channel-widths` |
 | Cells | about 182,000 | 166,266 at synthesis (8 x 14,906 + 47,018) | runs 1 and 2 |
-| SLVT share | at most 28% | 0.40% slice, 0% top, 0.31% overall | runs 4 and 5, `make slvt-share` |
-| Insertion delay, skew | at most 600 ps, under 100 ps | 470.2 to 529.8 ps over every slice flop and SRAM, 59.6 ps skew (SS, flat over run 6's routed trial); the top's own registers 504.3 to 635.5 ps | run 6 trial, `make insertion-skew` |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52%; top 1.76% (sign-off with bump sources, run 6's routed trial) | runs 4 and 6 |
-| Flat timing across both levels | closes | run 6's routed trial: -223.8 ps setup, -16.1 ps hold; every lane meets setup (worst +18.5 ps) and one misses hold (-8.4 ps); `scan_en` into the slices -54.9 to -61.2 ps | run 6 trial, `make flat-timing` |
-| Power | none set | 283.3 mW, 268.8 mW of it in the slices (sign-off, run 6's routed trial) | run 6 |
+| SLVT share | at most 28% | 0.30% overall | run 9, `make slvt-share` |
+| Insertion delay, skew | at most 600 ps, under 100 ps | 469.8 to 535.6 ps over every slice flop and SRAM, 65.8 ps skew (SS, flat, extracted); the top's own registers 520.2 to 617.7 ps | run 9, `make insertion-skew` |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52%, top 1.77% (sign-off with bump sources) | runs 4 and 9 |
+| Flat timing across both levels | closes | -145.3 ps setup and -31.8 ps hold at SS, -29.8 ps hold at FF; one lane misses setup by -27.7 ps, `scan_en` into the slices by up to -26.6 ps | run 9, `make flat-timing` |
+| Power | none set | 286.5 mW, most of it in the slices (sign-off) | run 9 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 (slice), 30 of 30 and 18 of 20 (top) | `make ci` at ff0d500 |
 | Coverage | 90% lines and branches | 100% and 98.9% (slice), 99.6% and 98.7% (top) | `make ci` at ff0d500 |
 
@@ -62,20 +63,19 @@ or a failing test, recorded in runs/.
 
 ### Open
 
-- The top misses setup. At global route (run 10 trial) the worst paths are
-  the test enables of clock gates and flops (-78.0 ps), and `scan_en`
-  into the slices misses by about 55 ps: the slices need it about 183 ps
-  after it enters, and the nearest slice pins are about 325 um of channel
-  from the pin. Run 10's tree has not been detailed routed.
-- The top's detailed route with the grid fix (run 9) had not finished when
-  these figures were written, so the top has no clean route, GDS or
-  whole `signoff run` yet. The trial on run 6's route also showed slew
-  over the 320 ps limit on 30 pins, port registers up to 97.7 ps from the
-  mean clock arrival against 44.4 ps and a clock pin slew of 113.7 ps
-  against 60 ps (both worst at a scan tail flop), four hold misses at FF, and
-  the RTL check unable to match 74 registers by name (the egress's
-  `m_axis` bits and the merge's credit registers), whose names synthesis
-  does not keep. DRC, LVS and gatesim were not run at the top.
+- The top misses setup by -145.3 ps at SS (run 9, 8,263 endpoints), with
+  the clock gates' enables and register paths in the strip worst. Its
+  flat timing adds `scan_en` into the slices (-14.9 to -26.6 ps) and one
+  credit lane (-27.7 ps). Run 10's clock gates without a tree gained 24 ps
+  at global route and have not been detailed routed.
+- Hold misses by -4.7 ps on two scan inputs in the top's own timing and by
+  up to -31.8 ps in flat timing; no hold fix on the routed top has run.
+- The scan tail flops next to the `scan_out` pins are clocked up to 75.9 ps
+  from the mean clock arrival of the port registers (44.4 ps allowed), with
+  135.0 ps of clock pin slew at TT (60 ps allowed), and 71 pins exceed the
+  320 ps slew limit.
+- The top's DRC, LVS and gatesim have not been run, and `make` has not
+  built the top to GDS from the committed files.
 - The slice's final netlist still lists its fill, decap and tap cells,
   which the top's finishing stage now removes from its own netlist.
 - The slice's utilization is 48.6% against 48%, raised by the hold buffers
@@ -106,10 +106,12 @@ or a failing test, recorded in runs/.
 - The scan shift simulation (`make scan-shift-slice`, `scan-shift-top`):
   both slice chains (1,979 and 1,980 flops) of the routed slice and all
   sixteen chains of the top shift a random pattern correctly, on the placed
-  top of run 5 and on the netlist of run 6's routed trial.
-- Insertion delay and skew over every slice flop and SRAM, flat over run
-  6's routed trial: 470.2 to 529.8 ps with 59.6 ps of skew, under the
-  600 ps cap and the 100 ps limit.
+  top of run 5 and on the routed top of run 9.
+- Insertion delay and skew over every slice flop and SRAM, flat over the
+  routed top of run 9: 469.8 to 535.6 ps with 65.8 ps of skew, under the
+  600 ps cap and the 100 ps limit. Channel widths and the SLVT share meet
+  their targets on the same layout, and the top's IR drop (1.77%) is
+  within its 2% share.
 - The slice's gatesim from random starts: the slice bench started its
   clock by assignment, so a random start could drop it at time 0; it now
   starts low in its declaration.
