@@ -455,74 +455,69 @@ The 500 ps of the reset and scan ports are the top's 300 ps and up to
      - 3
      - 1 cycles each way
      - 1 cycles each way
-     - +22.3 ps setup, +22.3 ps hold (trial)
+     - +12.1 ps setup, +16.6 ps hold
    * - ``u_slice_r0_c1``
      - ``u_slice_r0_c0``
      - 1
      - 2
      - 2 cycles each way
      - 2 cycles each way
-     - +165.1 ps setup, +105.9 ps hold (trial)
+     - +174.5 ps setup, +101.8 ps hold
    * - ``u_slice_r0_c2``
      - ``u_slice_r0_c0``, ``u_slice_r0_c1``
      - 2
      - 1
      - 3 cycles each way
      - 3 cycles each way
-     - +153.4 ps setup, +104.5 ps hold (trial)
+     - +140.3 ps setup, +81.9 ps hold
    * - ``u_slice_r0_c3``
      - ``u_slice_r0_c0``, ``u_slice_r0_c1``, ``u_slice_r0_c2``
      - 3
      - 0
      - 4 cycles each way
      - 4 cycles each way
-     - +165.1 ps setup, +118.5 ps hold (trial)
+     - +177.1 ps setup, +113.0 ps hold
    * - ``u_slice_r1_c0``
      - none
      - 0
      - 3
      - 1 cycles each way
      - 1 cycles each way
-     - +30.9 ps setup, +44.2 ps hold (trial)
+     - -27.7 ps setup, +40.2 ps hold
    * - ``u_slice_r1_c1``
      - ``u_slice_r1_c0``
      - 1
      - 2
      - 2 cycles each way
      - 2 cycles each way
-     - +165.3 ps setup, +106.1 ps hold (trial)
+     - +174.3 ps setup, +101.6 ps hold
    * - ``u_slice_r1_c2``
      - ``u_slice_r1_c0``, ``u_slice_r1_c1``
      - 2
      - 1
      - 3 cycles each way
      - 3 cycles each way
-     - +153.1 ps setup, +104.2 ps hold (trial)
+     - +140.5 ps setup, +82.0 ps hold
    * - ``u_slice_r1_c3``
      - ``u_slice_r1_c0``, ``u_slice_r1_c1``, ``u_slice_r1_c2``
      - 3
      - 0
      - 4 cycles each way
      - 4 cycles each way
-     - +165.1 ps setup, +118.5 ps hold (trial)
+     - +176.9 ps setup, +112.9 ps hold
 
 Every lane uses M6 for its pins and for the straight crossing of each
 channel, and M1 to M6 inside a slice, where it crosses the SRAM columns
 on M6. Row 1 mirrors row 0, so the two rows of a column share one plan.
 ``make sim-latency`` measures the row and credit latency of every slice
 at the clock edges. The result and result credit paths use the same
-stations, but no simulation measures their latency yet. The flat timing slack is the worst of each slice's west lanes (rows
-in, credits out, results out, result credits in), setup at SS and hold
-at FF, from ``make flat-timing FLAT_TOP_STAGE=5_grt`` on run 5. It is a
-trial: the slices carry their extracted parasitics, but the top's wires
-are estimated from placement on its globally routed database, because
-the top is not routed yet.
-The same trial reads -74.0 ps of setup on ``scan_en`` into the column-0
-slices and -109.8 ps on ``rst_n`` into the column-3 slices. Run 7 moved
-the slices' reset register beside the centre channel (+118.8 ps to
-column 3 in the top's own timing at global route), while ``scan_en``
-into the slices still misses there (-58.3 ps at column 0, -55.0 ps at
-column 3).
+stations, but no simulation measures their latency yet. The flat timing
+slack is the worst of each slice's west lanes (rows in, credits out,
+results out, result credits in), setup at SS and hold at FF, from
+``make flat-timing`` on the routed top of run 9 with both levels'
+extracted parasitics. The same run reads -14.9 ps of setup on
+``scan_en`` into the column-0 slices and -26.6 ps into the column-3
+slices, and +38.9 ps or more at columns 1 and 2.
 
 Layers and power
 ----------------
@@ -611,17 +606,17 @@ the clock pin at the middle of the centre-channel edge.
      - 262.0 ps mean at SS (242.9 to 278.4 ps with the SRAMs), run 4
    * - Total to every flop and SRAM of every slice
      - about 550 ps, at most 600 ps
-     - 553.7 to 592.9 ps at SS, global-route estimate, run 5
+     - 469.8 to 535.6 ps at SS, flat over the routed top, run 9
    * - Skew over all slice flops and SRAMs
      - under 100 ps
-     - 39.2 ps at SS, global-route estimate, run 5
+     - 65.8 ps at SS, flat over the routed top, run 9
 
 The 600 ps cap matches the neighbours' trees, which run off the same
 root. The slice pins came out about 60 ps later than budgeted because
 the top's own registers, spread over the 279 um strip, needed a deeper
-tree, and the slice's share shrank to match. The figures of run 5 rest on
-global-route estimates, and the flat measurement over the routed layout
-(``make insertion-skew``) has not been made yet. The 50 ps under the cap covers the spread between slices and
+tree, and the slice's share shrank to match. The totals of run 9 are
+measured flat over both routed levels with their extracted parasitics
+(``make insertion-skew``). The 50 ps under the cap covers the spread between slices and
 corners. The slice figures are taken after global route, and those of
 the SRAMs rest on their typical-only Liberty.
 
