@@ -68,8 +68,11 @@ exceptions, size, structure, crossings, equiv and rtl, and failed three:
                       fail slew/func/TT: 135.03 ps (at most 60), _79594_/CLK; 31 of 9435 pins over
    FAIL  electrical   fail slew/func/SS: 71 pins over; worst u_router.gen_dispatch[5].u_dispatch.gen_hold[2].u_hold_gate.u_icg/ENA 0.3881 ns (at most 0.32)
 
-DRC, LVS, gatesim and the function checks (bench, coverage, mutants) were
-not run on this layout; the last three run in CI on the RTL.
+A second run, ``--only lvs,gatesim``, passed both: LVS of the streamed
+GDS with the eight slices merged, and the bench on the synthesized and
+final netlists from three random starts and from all ones. DRC was started
+last and had not finished when this record was written. The function
+checks (bench, coverage, mutants) run in CI on the RTL.
 
 .. list-table:: Top, run 6's routed trial against run 9 (sign-off, ps unless noted)
    :header-rows: 1
