@@ -70,9 +70,25 @@ exceptions, size, structure, crossings, equiv and rtl, and failed three:
 
 A second run, ``--only lvs,gatesim``, passed both: LVS of the streamed
 GDS with the eight slices merged, and the bench on the synthesized and
-final netlists from three random starts and from all ones. DRC was started
-last and had not finished when this record was written. The function
-checks (bench, coverage, mutants) run in CI on the RTL.
+final netlists from three random starts and from all ones. A third,
+``--only drc``, took 16.6 minutes and found markers only in the top's
+power grid:
+
+::
+
+   fail rule/M6.W.2: 564 of 'Max. vertical width of M6 : 640nm' at (0.30, 123.37) in gsu ...
+   fail rule/M7.W.2: 798 of 'Max. horizontal width of M7 : 640nm' at (542.00, 163.76) in gsu ...
+   fail rule/V6.S.1-2-3: 38072 of 'Min. spacing between V6 : 45nm' at (5.92, 128.31) in gsu ...
+   fail rule/V8.S.1-2: 120573 of 'Min. spacing between V8 : 57.nm' at (542.00, 169.12) in gsu ...
+   note: the deck ran on 308 of the die's 1540 windows; --seed draws others
+
+The V6 markers lie in the core grid's M5-M8 via stacks, which have no cut
+pitch of their own, and the V8 markers in the M6-M9 stacks onto the
+slices, whose 0.078 um cut pitch suits V6 but not V8. The M6 and M7 pads
+of those stacks take the 1.6 um width of the M8 and M9 straps that they
+meet. All four need the grid stage changed, which reruns the top from the
+grid on. The function checks (bench, coverage, mutants) run in CI on the
+RTL.
 
 .. list-table:: Top, run 6's routed trial against run 9 (sign-off, ps unless noted)
    :header-rows: 1

@@ -28,7 +28,9 @@ over the layout, timing and logic checks passes 16 of them, routing, IR
 drop, equivalence and the RTL match among them, but misses setup by
 -145.3 ps at SS, hold by -4.7 ps on two scan inputs, the port register
 skew and clock pin slew at the scan tail flops, and the slew limit on 71
-pins. LVS and gatesim also pass at the top; its DRC has not finished yet. Run 9 was carried
+pins. LVS and gatesim also pass at the top. Its DRC fails only in the
+power grid, on via spacing in the M5-M8 and M6-M9 stacks and on stack
+pads wider than M6 and M7 allow. Run 9 was carried
 by hand from run 7's global route with the grid fix applied, so `make`
 has not yet built the top to GDS from the committed files, which since
 commit 736ecc0 also build the clock gates without a tree (-78.0 ps at
@@ -45,7 +47,7 @@ global route in the trial of run 10). The figures below come from commit
 | Top hold at FF | slack >= 0 | -3.3 ps at FF and -4.7 ps at SS, on scan inputs only (sign-off, run 9) | run 9 |
 | Global route overflow | none | 0 (slice, top) | runs 4, 7 and 10 |
 | Slice DRC and LVS | clean | pass (sign-off) | run 4 |
-| Top routing | clean | router and sign-off routing check clean, LVS passes; DRC deck not yet finished at the top | run 9 |
+| Top DRC and LVS | clean | LVS passes; DRC fails in the power grid only (V6 and V8 cut spacing, M6 and M7 pad width), signal routing clean | run 9 |
 | Slice utilization | 48% | 48.6%, over by 0.6 points | run 4, `make slice-utilization` |
 | Plain channels between slices | at most 12 um | 10.422 um, centre 11.836 um | run 9, `make channel-widths` |
 | Cells | about 182,000 | 166,266 at synthesis (8 x 14,906 + 47,018) | runs 1 and 2 |
@@ -74,8 +76,11 @@ or a failing test, recorded in runs/.
   from the mean clock arrival of the port registers (44.4 ps allowed), with
   135.0 ps of clock pin slew at TT (60 ps allowed), and 71 pins exceed the
   320 ps slew limit.
-- The top's DRC has not finished, and `make` has not built the top to GDS
-  from the committed files.
+- The top's DRC fails in the power grid: the via arrays of the M5-M8 and
+  M6-M9 stacks break the V6 and V8 cut spacing (38,072 and 120,573
+  markers on a fifth of the die), and their M6 and M7 pads are wider than
+  640 nm where they meet the 1.6 um M8 and M9 straps. `make` has not built
+  the top to GDS from the committed files.
 - The slice's final netlist still lists its fill, decap and tap cells,
   which the top's finishing stage now removes from its own netlist.
 - The slice's utilization is 48.6% against 48%, raised by the hold buffers
