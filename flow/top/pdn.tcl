@@ -111,7 +111,7 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$m9_pitch / 2 - 1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
@@ -154,7 +154,7 @@ pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name mesh -existing
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells gsu_slice -orient {R0 MX} -grid_over_boundary
-add_pdn_connect -grid slice -layers {M6 M9} -cut_pitch 0.078
+add_pdn_connect -grid slice -layers {M6 M9} -cut_pitch 0.114 -max_columns 4
 pdngen
 
 # Check a via stack at every crossing of a slice pin and an M9 strap of its net
