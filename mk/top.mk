@@ -101,6 +101,11 @@ $(TOP_DIR)/%: export CLOCK_WIRE_OHM_PER_UM := 19.3
 $(TOP_DIR)/%: export CLOCK_WIRE_FF_PER_UM := 0.172
 $(TOP_DIR)/%: export HOLD_MARGIN := 10
 
+# Routed repair (make top-eco), which finishing does not read yet
+# Leaf clock sinks farther than this from their buffer get a buffer of their own.
+$(TOP_DIR)/%: export CLOCK_SPLIT_UM := 40
+$(TOP_DIR)/%: export ECO_REPAIR_TNS := 100
+
 # Detailed route and finishing
 TOP_VT_TAGS := L R
 $(TOP_DIR)/%: export DECAP_CELLS := $(foreach vt,$(TOP_VT_TAGS),$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(vt)))
@@ -138,10 +143,13 @@ $(TOP_STAMPS)/grt.stamp: $(TOP_DIR)/4_cts.odb FORCE
 	$(call stamp_recipe,flow/top/global_route.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN MAX_UTILIZATION)
 
 $(TOP_STAMPS)/droute.stamp: $(TOP_DIR)/5_grt.odb FORCE
-	$(call stamp_recipe,flow/top/droute.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) SIGNAL_LAYERS CLOCK_LAYERS DECAP_CELLS FILL_CELLS)
+	$(call stamp_recipe,flow/top/droute.tcl flow/top/nets.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) SIGNAL_LAYERS CLOCK_LAYERS DECAP_CELLS FILL_CELLS)
+
+$(TOP_STAMPS)/eco.stamp: $(TOP_DIR)/6_route.odb FORCE
+	$(call stamp_recipe,flow/top/eco.tcl flow/top/nets.tcl $(TOP_COMMON_FILES) $< $(TOP_DIR)/6_route.spef,$(TOP_COMMON) SIGNAL_LAYERS CLOCK_LAYERS CLOCK_SPLIT_UM SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN ECO_REPAIR_TNS MAX_UTILIZATION FILL_CELLS)
 
 $(TOP_STAMPS)/finish.stamp: $(TOP_DIR)/6_route.odb FORCE
-	$(call stamp_recipe,flow/top/finish.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) FILL_CELLS)
+	$(call stamp_recipe,flow/top/finish.tcl flow/top/nets.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) FILL_CELLS)
 
 # Stages
 $(TOP_DIR)/synth.v: $(TOP_STAMPS)/synth.stamp
@@ -170,6 +178,11 @@ $(TOP_DIR)/5_grt.odb: $(TOP_STAMPS)/grt.stamp
 $(TOP_DIR)/6_route.odb: $(TOP_STAMPS)/droute.stamp
 	$(call run_logged,$(TOP_LOGS)/6_route.log,$(TOP_OPENROAD) flow/top/droute.tcl)
 
+$(TOP_DIR)/6_route.spef: $(TOP_DIR)/6_route.odb
+
+$(TOP_DIR)/6_eco.odb: $(TOP_STAMPS)/eco.stamp
+	$(call run_logged,$(TOP_LOGS)/6_eco.log,$(TOP_OPENROAD) flow/top/eco.tcl)
+
 $(TOP_DIR)/final.odb: $(TOP_STAMPS)/finish.stamp
 	$(call run_logged,$(TOP_LOGS)/7_finish.log,$(TOP_OPENROAD) flow/top/finish.tcl)
 
@@ -194,7 +207,7 @@ $(TOP_DIR)/top_final.png: $(TOP_DIR)/final.def flow/top/final_image.py
 	$(call run_logged,$(TOP_LOGS)/top_final_image.log,klayout -b -r flow/top/final_image.py -rd layout=$< -rd lefs="$(TOP_LEFS)" -rd png=$@)
 	@size=$$(stat -c %s $@); echo "top image: $$size bytes"; test $$size -lt 307200 || { echo "failed: $@ is over 300 KB"; exit 1; }
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-droute top-final top-gds top-bumps top-image top-early
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-droute top-eco top-final top-gds top-bumps top-image top-early
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/2_3_scan.odb
 
@@ -210,6 +223,7 @@ top-grt: $(TOP_DIR)/5_grt.odb
 	  echo "global route overflow: $$overflow"; test "$$overflow" = 0 || { echo "failed: global route overflow $$overflow"; exit 1; }
 
 top-droute: $(TOP_DIR)/6_route.odb
+top-eco: $(TOP_DIR)/6_eco.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
 top-bumps: $(TOP_DIR)/bumps.toml

@@ -1,6 +1,7 @@
 # gsu detailed route
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/top/nets.tcl
 
 set ::clock_tree_built 1
 load_stage $build_dir/5_grt.odb {SS FF}
@@ -9,6 +10,9 @@ set block [ord::get_db_block]
 if {![grt::have_routes]} {
   fail "5_grt.odb holds no global route"
 }
+
+# Name nets apart from instances before the route's parasitics are written
+rename_clashing_nets
 
 # Check for antenna rules
 # The ASAP7 technology LEF has none, so there is no diode cell and nothing to repair.

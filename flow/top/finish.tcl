@@ -1,6 +1,7 @@
 # gsu finishing
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/top/nets.tcl
 
 set ::clock_tree_built 1
 load_stage $build_dir/6_route.odb {SS FF}
@@ -63,34 +64,8 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-# Rename nets that share a name with an instance
-# The scan and repeater steps named each new net after its driver, and Verilog forbids a net
-# and an instance of one name in a module. A port's net keeps its name, so it is left to the check.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] eq "NULL" || [llength [$net getBTerms]]} continue
-  set new_name ${name}_output
-  while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
-    append new_name _
-  }
-  if {![$net rename $new_name]} {
-    fail "net $name could not be renamed to $new_name"
-  }
-  incr renamed
-}
-puts "nets renamed apart from instances: $renamed"
-
 # Check that no net shares a name with an instance
-set clashes {}
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    lappend clashes [$net getName]
-  }
-}
-if {[llength $clashes]} {
-  fail "[llength $clashes] nets share a name with an instance ([lrange $clashes 0 9])"
-}
+rename_clashing_nets
 
 # Write the final database, netlist and DEF before extraction, which drops the router's patches
 save_stage final
