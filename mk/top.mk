@@ -146,7 +146,7 @@ $(TOP_STAMPS)/droute.stamp: $(TOP_DIR)/5_grt.odb FORCE
 	$(call stamp_recipe,flow/top/droute.tcl flow/top/nets.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) SIGNAL_LAYERS CLOCK_LAYERS DECAP_CELLS FILL_CELLS)
 
 $(TOP_STAMPS)/eco.stamp: $(TOP_DIR)/6_route.odb FORCE
-	$(call stamp_recipe,flow/top/eco.tcl flow/top/nets.tcl $(TOP_COMMON_FILES) $< $(TOP_DIR)/6_route.spef,$(TOP_COMMON) SIGNAL_LAYERS CLOCK_LAYERS CLOCK_SPLIT_UM SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN ECO_REPAIR_TNS MAX_UTILIZATION FILL_CELLS)
+	$(call stamp_recipe,flow/top/eco.tcl flow/top/nets.tcl flow/top/clock_split.tcl $(TOP_COMMON_FILES) $< $(TOP_DIR)/6_route.spef,$(TOP_COMMON) SIGNAL_LAYERS CLOCK_LAYERS CLOCK_SPLIT_UM SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN ECO_REPAIR_TNS MAX_UTILIZATION FILL_CELLS)
 
 $(TOP_STAMPS)/finish.stamp: $(TOP_DIR)/6_route.odb FORCE
 	$(call stamp_recipe,flow/top/finish.tcl flow/top/nets.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) FILL_CELLS)

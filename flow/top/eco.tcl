@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/top/nets.tcl
+source $::env(FLOW_DIR)/top/clock_split.tcl
 
 set ::clock_tree_built 1
 load_stage $build_dir/6_route.odb {SS FF}
@@ -47,75 +48,9 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # Give far clock sinks a leaf buffer of their own
-# The tree builder put some registers on a leaf with sinks over 100 um apart. On run 9 a scan
-# tail flop at the south edge hung 76 um from its leaf buffer, with 135 ps of clock slew at TT
-# and 76 ps of port skew. On leaf nets, whose every load is a register or gate clock pin,
-# sinks farther than CLOCK_SPLIT_UM from the buffer move, in groups of that diameter, to a copy
-# of the buffer among them, fed from the buffer's input.
-set split_distance [expr {round($::env(CLOCK_SPLIT_UM) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-set clock_copies 0
-set moved_sinks 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq "NULL" || [$net isDoNotTouch] || [[$driver getInst] isDoNotTouch]} continue
-  if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  set leaves [lmap iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    expr {[[$iterm getMTerm] getName] eq "CLK"}
-  }]
-  if {0 in $leaves} continue
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-  set far {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $split_distance} {
-      lappend far [list $x $y $iterm]
-    }
-  }
-  set groups {}
-  foreach sink [lsort -integer -index 1 $far] {
-    set placed 0
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-      lassign [lindex $groups $index 0] x y
-      if {abs($x - [lindex $sink 0]) + abs($y - [lindex $sink 1]) <= $split_distance} {
-        lset groups $index [concat [lindex $groups $index] [list $sink]]
-        set placed 1
-        break
-      }
-    }
-    if {!$placed} {
-      lappend groups [list $sink]
-    }
-  }
-  set source [[[$driver getInst] findITerm A] getNet]
-  foreach group $groups {
-    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
-    set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] clkbuf_split_$clock_copies]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set leaf [odb::dbNet_create $block clknet_split_$clock_copies]
-    $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $leaf
-    foreach sink $group {
-      set iterm [lindex $sink 2]
-      $iterm disconnect
-      $iterm connect $leaf
-      incr moved_sinks
-    }
-    incr clock_copies
-  }
-}
-global_connect
-puts "eco: $moved_sinks far clock sinks moved to $clock_copies new leaf buffers"
+# On run 9 a scan tail flop at the south edge hung 76 um from its leaf buffer, with 135 ps of
+# clock slew at TT and 76 ps of port skew.
+split_far_clock_sinks $::env(CLOCK_SPLIT_UM) clkbuf_eco_split
 
 # Repair slew, then setup, then hold, on the extracted wires
 repair_design -slew_margin $::env(SLEW_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
