@@ -50,7 +50,7 @@ $(HANDOFF_DIR)/lib/gsu_%.lib: $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef
   $(HANDOFF_SLICE)/abstract/gsu_slice.lef $(HANDOFF_SLICE)/abstract/gsu_slice_%.lib
 	@mkdir -p $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/logs
 	$(call run_logged,$(HANDOFF_DIR)/logs/top_views_$*.log,env DESIGN=gsu BUILD_DIR=$(abspath $(HANDOFF_DIR)/logs) \
-	  TOP_DIR=$(HANDOFF_TOP) MACROS= VT_LIST="LVT RVT" EXTRA_LEFS=$(abspath $(HANDOFF_SLICE)/abstract/gsu_slice.lef) \
+	  TOP_DIR=$(HANDOFF_TOP) MACROS= VT_LIST="LVT RVT SLVT" EXTRA_LEFS=$(abspath $(HANDOFF_SLICE)/abstract/gsu_slice.lef) \
 	  EXTRA_LIBS=$(abspath $(HANDOFF_SLICE)/abstract)/gsu_slice_%CORNER%.lib SDC_FILE=$(abspath constraints/gsu_func.sdc) \
 	  VIEW_CORNER=$* VIEW_STAGE=final VIEW_LIB=$@ VIEW_LEF=$(HANDOFF_DIR)/lef/gsu.lef \
 	  VIEW_SDC=$(HANDOFF_DIR)/logs/gsu_view_$*.sdc $(OPENROAD) $(HANDOFF_VIEWS_SCRIPT))

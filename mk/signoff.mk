@@ -35,7 +35,7 @@ FLAT_STATUS := $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/status)
 $(FLAT_DIR)/trial/gsu.v $(FLAT_DIR)/trial/gsu.spef &: FORCE
 	@test -f build/gsu/$(FLAT_TOP_STAGE).odb || { echo "flat timing: FAIL, missing build/gsu/$(FLAT_TOP_STAGE).odb"; exit 1; }
 	$(call run_logged,$(FLAT_DIR)/trial/top_views.log,env DESIGN=gsu BUILD_DIR=$(abspath $(FLAT_DIR)/trial) \
-	  TOP_DIR=build/gsu FLAT_TOP_STAGE=$(FLAT_TOP_STAGE) FLAT_VIEW_DIR=$(FLAT_DIR)/trial MACROS= VT_LIST="LVT RVT" \
+	  TOP_DIR=build/gsu FLAT_TOP_STAGE=$(FLAT_TOP_STAGE) FLAT_VIEW_DIR=$(FLAT_DIR)/trial MACROS= VT_LIST="LVT RVT SLVT" \
 	  EXTRA_LEFS=$(abspath build/gsu_slice/abstract/gsu_slice.lef) \
 	  EXTRA_LIBS=$(abspath build/gsu_slice/abstract)/gsu_slice_%CORNER%.lib \
 	  SDC_FILE=$(abspath constraints/gsu_func.sdc) $(OPENROAD) flow/flat/top_views.tcl)

@@ -101,19 +101,22 @@ $(TOP_DIR)/%: export CLOCK_WIRE_OHM_PER_UM := 19.3
 $(TOP_DIR)/%: export CLOCK_WIRE_FF_PER_UM := 0.172
 $(TOP_DIR)/%: export HOLD_MARGIN := 10
 
-# Routed repair (make top-eco), which finishing does not read yet
-# Leaf clock sinks farther than this from their buffer get a buffer of their own.
-$(TOP_DIR)/%: export CLOCK_SPLIT_UM := 40
-$(TOP_DIR)/%: export ECO_REPAIR_TNS := 100
+# Routed repair
+# Threshold swaps only, so that the route stands. The repair and the stages after it read this
+# flavour's views as well.
+$(TOP_DIR)/%: export ECO_VT := SLVT
+$(TOP_DIR)/%: export ECO_ROUNDS := 4
+$(TOP_DIR)/%: export HOLD_SETUP_SPARE_PS := 100
 
 # Detailed route and finishing
 TOP_VT_TAGS := L R
 $(TOP_DIR)/%: export DECAP_CELLS := $(foreach vt,$(TOP_VT_TAGS),$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(vt)))
 $(TOP_DIR)/%: export FILL_CELLS := $(foreach vt,$(TOP_VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+TOP_LAYOUT_VT_TAGS := $(TOP_VT_TAGS) SL
 TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,$(TOP_VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach vt,$(TOP_LAYOUT_VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(SLICE_VIEWS)/gsu_slice.lef
-TOP_GDS_FILES = $(foreach vt,$(TOP_VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_GDS_FILES = $(foreach vt,$(TOP_LAYOUT_VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # The slice's layout goes in place of its abstract. Its SRAMs have no layout in this platform
 # and stay black boxes.
@@ -146,10 +149,10 @@ $(TOP_STAMPS)/droute.stamp: $(TOP_DIR)/5_grt.odb FORCE
 	$(call stamp_recipe,flow/top/droute.tcl flow/top/nets.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) SIGNAL_LAYERS CLOCK_LAYERS DECAP_CELLS FILL_CELLS)
 
 $(TOP_STAMPS)/eco.stamp: $(TOP_DIR)/6_route.odb FORCE
-	$(call stamp_recipe,flow/top/eco.tcl flow/top/nets.tcl flow/top/clock_split.tcl $(TOP_COMMON_FILES) $< $(TOP_DIR)/6_route.spef,$(TOP_COMMON) SIGNAL_LAYERS CLOCK_LAYERS CLOCK_SPLIT_UM SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN ECO_REPAIR_TNS MAX_UTILIZATION FILL_CELLS)
+	$(call stamp_recipe,flow/top/eco.tcl flow/top/nets.tcl $(TOP_COMMON_FILES) $< $(TOP_DIR)/6_route.spef,$(TOP_COMMON) SIGNAL_LAYERS CLOCK_LAYERS ECO_VT ECO_ROUNDS HOLD_SETUP_SPARE_PS SETUP_MARGIN HOLD_MARGIN)
 
-$(TOP_STAMPS)/finish.stamp: $(TOP_DIR)/6_route.odb FORCE
-	$(call stamp_recipe,flow/top/finish.tcl flow/top/nets.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) FILL_CELLS)
+$(TOP_STAMPS)/finish.stamp: $(TOP_DIR)/6_eco.odb FORCE
+	$(call stamp_recipe,flow/top/finish.tcl flow/top/nets.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) ECO_VT FILL_CELLS)
 
 # Stages
 $(TOP_DIR)/synth.v: $(TOP_STAMPS)/synth.stamp

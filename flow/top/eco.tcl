@@ -2,10 +2,19 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/top/nets.tcl
-source $::env(FLOW_DIR)/top/clock_split.tcl
 
+# Read the SLVT views as well
+# The repair swaps cells to SLVT, whose layout differs from LVT and RVT only in the threshold
+# implant layers, so the route stays as it is.
+set ::env(VT_LIST) [concat $::env(VT_LIST) $::env(ECO_VT)]
 set ::clock_tree_built 1
 load_stage $build_dir/6_route.odb {SS FF}
+foreach vt $::env(ECO_VT) {
+  set lef [cell_lef $vt]
+  if {[[ord::get_db] findLib [file rootname [file tail $lef]]] eq "NULL"} {
+    read_lef $lef
+  }
+}
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 
@@ -15,156 +24,179 @@ foreach scene [sta::scenes] {
 }
 report_stage 6_eco_before_repair
 
-# Take the decap out, so that repair buffers find free sites
-# Decap goes back into the gaps before the route is mended.
-set decap_masters {}
-foreach inst [$block getInsts] {
-  if {[string match DECAP_* [$inst getName]]} {
-    dict set decap_masters [[$inst getMaster] getName] 1
-    odb::dbInst_destroy $inst
-  }
-}
-
-# Note each cell's master and place, and each net's pins, to find what the repair changes
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
+# Note each cell's master
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
-set pins_before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  dict set pins_before [$net getName] [net_pins $net]
-}
+
+# Start the global router's bookkeeping, which every master swap calls into
 global_route -start_incremental
 
-# Give far clock sinks a leaf buffer of their own
-# On run 9 a scan tail flop at the south edge hung 76 um from its leaf buffer, with 135 ps of
-# clock slew at TT and 76 ps of port skew.
-split_far_clock_sinks $::env(CLOCK_SPLIT_UM) clkbuf_eco_split
-
-# Repair slew, then setup, then hold, on the extracted wires
-repair_design -slew_margin $::env(SLEW_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) \
-  -max_utilization $::env(MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
-
-# Legalize new and resized cells only
-# Every cell that kept its master is locked, so that the routed cells stay where they are.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Swap the scan enable tree to SLVT
+# Its buffers are do-not-touch, and on run 9 its 450 ps from the pin to the clock gates' test
+# enables were the worst functional paths after repair.
+proc scan_enable_buffers {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+      lappend buffers {*}[scan_enable_buffers [[$inst findITerm Y] getNet]]
+    }
   }
+  return $buffers
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+set tree_swaps 0
+foreach inst [scan_enable_buffers [[$block findBTerm scan_en] getNet]] {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_(L|R)$} $name _ASAP7_75t_SL fast_name]} continue
+  set fast [[ord::get_db] findMaster $fast_name]
+  if {$fast eq "NULL"} {
+    fail "no SLVT master $fast_name for [$inst getName]"
+  }
+  set touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $fast
+  $inst setDoNotTouch $touch
+  incr tree_swaps
 }
-check_placement -verbose
+puts "eco: $tree_swaps scan enable buffers swapped to SLVT"
 
-# List the nets whose pins changed or moved
-set touched {}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
-    incr resized
-  } else {
-    incr added
+# Swap every cell on each failing setup path to SLVT, path by path
+# The resizer's own threshold swap drops the wires of every net that it touches, so the swaps
+# are made here. Clock buffers and clock gates keep their flavour, so that the tree's arrivals
+# stay as built.
+proc fast_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {[string match ICG* $name] || ![regsub {_ASAP7_75t_(L|R)$} $name _ASAP7_75t_SL fast_name]} {
+    return NULL
   }
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return NULL
     }
   }
+  return [[ord::get_db] findMaster $fast_name]
 }
 
-# Nets that are new or gained or lost a pin
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set touched $name $net
+# List the cells on the given paths, before any of them changes the timing graph
+proc path_instances {ends} {
+  set instances {}
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} continue
+      set inst [$iterm getInst]
+      if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+      dict set instances [$inst getName] $inst
+    }
+  }
+  return [dict values $instances]
+}
+for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $::env(SETUP_MARGIN)]
+  set round_swaps 0
+  foreach inst [path_instances $ends] {
+    set fast [fast_master $inst]
+    if {$fast eq "NULL"} continue
+    $inst swapMaster $fast
+    incr round_swaps
+  }
+  puts [format "eco: round %d, %d failing endpoints, %d cells swapped, setup WNS now %.1f ps" \
+    $round [llength $ends] $round_swaps [expr {1e12 * [sta::worst_slack_cmd max]}]]
+  if {!$round_swaps} break
+}
+
+# Slow the cells of hold paths under the margin that have setup slack to spare
+# A hold path's cells that are faster than RVT go to RVT where every pin of the cell keeps at
+# least HOLD_SETUP_SPARE_PS of setup slack. Clock buffers and clock gates keep their flavour.
+proc slow_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {[string match ICG* $name] || ![regsub {_ASAP7_75t_(L|SL)$} $name _ASAP7_75t_R slow_name]} {
+    return NULL
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return NULL
+    }
+  }
+  return [[ord::get_db] findMaster $slow_name]
+}
+proc setup_spare {inst} {
+  set spare 1e30
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} continue
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack ne "" && $slack < $spare} {
+      set spare $slack
+    }
+  }
+  return $spare
+}
+set slowed 0
+set hold_ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max $::env(HOLD_MARGIN)]
+set candidates {}
+foreach inst [path_instances $hold_ends] {
+  set slow [slow_master $inst]
+  if {$slow ne "NULL" && [setup_spare $inst] >= $::env(HOLD_SETUP_SPARE_PS)} {
+    lappend candidates [list $inst $slow]
   }
 }
-puts "eco: $added cells added, $resized resized or moved, [dict size $touched] nets to route again"
-
-# Drop the touched nets' wires and route them again
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+foreach candidate $candidates {
+  lassign $candidate inst slow
+  $inst swapMaster $slow
+  incr slowed
 }
-global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion.rpt
+puts [format "eco: %d hold endpoints under the margin, %d cells on their paths slowed to RVT, hold WNS now %.1f ps" \
+  [llength $hold_ends] $slowed [expr {1e12 * [sta::worst_slack_cmd min]}]]
 
-# Put decap back into the free sites
-filler_placement -prefix DECAP_ [concat [dict keys $decap_masters] $::env(FILL_CELLS)]
+# Check that every change is a swap to another threshold flavour of the same cell
+# Only such a swap keeps the route valid.
+set swapped 0
 foreach inst [$block getInsts] {
-  if {[string match DECAP_* [$inst getName]] && [[$inst getMaster] getName] in $::env(FILL_CELLS)} {
-    odb::dbInst_destroy $inst
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    fail "the repair added $name, which has no route"
   }
-}
-global_connect
-check_placement -verbose
-
-# Mend the route
-set route_drc $report_dir/6_eco_drc.rpt
-file delete -force $route_drc
-detailed_route -output_drc $route_drc -drc_report_iter_step 1 -verbose 1
-
-# Count the router's markers, and the nets left without wires
-set markers 0
-if {[file exists $route_drc]} {
-  set handle [open $route_drc]
-  foreach line [split [read $handle] \n] {
-    if {[string match "*violation type*" $line]} {
-      incr markers
-    }
+  set old [dict get $before $name]
+  set new [[$inst getMaster] getName]
+  if {$old eq $new} continue
+  if {[regsub {_ASAP7_75t_(L|R|SL)$} $old ""] ne [regsub {_ASAP7_75t_(L|R|SL)$} $new ""]} {
+    fail "$name changed from $old to $new, which is not the same cell"
   }
-  close $handle
+  incr swapped
 }
-set unrouted {}
+if {[llength [$block getInsts]] != [dict size $before]} {
+  fail "the repair removed cells"
+}
+puts "eco: $swapped cells swapped to another threshold"
+
+# Check the route, which no swap may have touched
+set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   if {[$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
+    incr unrouted
   }
 }
-set handle [open $report_dir/6_eco.summary.rpt w]
-puts $handle "cells_added $added"
-puts $handle "cells_resized_or_moved $resized"
-puts $handle "nets_rerouted [dict size $touched]"
-puts $handle "drc_markers $markers"
-puts $handle "unrouted_nets [llength $unrouted]"
-close $handle
-puts [exec cat $report_dir/6_eco.summary.rpt]
-if {$markers || [llength $unrouted]} {
-  save_stage 6_eco_failed
-  fail "the repair's route left $markers DRC markers and [llength $unrouted] unrouted nets ([lrange $unrouted 0 9])"
+if {$unrouted} {
+  fail "$unrouted nets have no wire after the repair"
 }
+set handle [open $report_dir/6_eco.summary.rpt w]
+puts $handle "scan_enable_buffers_swapped $tree_swaps"
+puts $handle "cells_swapped $swapped"
+puts $handle "hold_cells_slowed $slowed"
+close $handle
 save_stage 6_eco
 
-# Time with extracted parasitics
-extract_stage_parasitics 6_eco
+# Time with the route's parasitics, which the swaps leave as they were
 report_stage 6_eco
 report_cell_mix 6_eco
 report_clock_latencies 6_eco

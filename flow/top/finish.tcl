@@ -3,8 +3,10 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/top/nets.tcl
 
+# Read the views of the flavour that the routed repair swaps in
+set ::env(VT_LIST) [concat $::env(VT_LIST) $::env(ECO_VT)]
 set ::clock_tree_built 1
-load_stage $build_dir/6_route.odb {SS FF}
+load_stage $build_dir/6_eco.odb {SS FF}
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
