@@ -113,6 +113,7 @@ TOP_VT_TAGS := L R
 $(TOP_DIR)/%: export DECAP_CELLS := $(foreach vt,$(TOP_VT_TAGS),$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(vt)))
 $(TOP_DIR)/%: export FILL_CELLS := $(foreach vt,$(TOP_VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 TOP_LAYOUT_VT_TAGS := $(TOP_VT_TAGS) SL
+$(TOP_DIR)/%: export FINISH_FILL_CELLS := $(foreach vt,$(TOP_LAYOUT_VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(TOP_LAYOUT_VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(SLICE_VIEWS)/gsu_slice.lef
@@ -152,7 +153,7 @@ $(TOP_STAMPS)/eco.stamp: $(TOP_DIR)/6_route.odb FORCE
 	$(call stamp_recipe,flow/top/eco.tcl flow/top/nets.tcl $(TOP_COMMON_FILES) $< $(TOP_DIR)/6_route.spef,$(TOP_COMMON) SIGNAL_LAYERS CLOCK_LAYERS ECO_VT ECO_ROUNDS HOLD_SETUP_SPARE_PS SETUP_MARGIN HOLD_MARGIN)
 
 $(TOP_STAMPS)/finish.stamp: $(TOP_DIR)/6_eco.odb FORCE
-	$(call stamp_recipe,flow/top/finish.tcl flow/top/nets.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) ECO_VT FILL_CELLS)
+	$(call stamp_recipe,flow/top/finish.tcl flow/top/nets.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) ECO_VT FINISH_FILL_CELLS)
 
 # Stages
 $(TOP_DIR)/synth.v: $(TOP_STAMPS)/synth.stamp

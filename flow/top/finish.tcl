@@ -16,7 +16,8 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Fill every free site of every row
-filler_placement -prefix FILLER_ $::env(FILL_CELLS)
+# The filler must match the implant of its neighbours, so the repair's flavour has its own.
+filler_placement -prefix FILLER_ $::env(FINISH_FILL_CELLS)
 check_placement -verbose
 
 # Check that no site is left empty
