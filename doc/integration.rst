@@ -122,19 +122,22 @@ For the analysis each ``fakeram_256x128`` draws 4 mW and each
 Status
 ------
 
-Sign-off has not been run yet, so nothing in this block is signed off.
-When it runs, sign-off judges each level: the testbench on RTL and
-netlists, coverage and mutants, equivalence, clock-domain crossings,
-setup and hold in both modes at the slow and fast corners with extracted
-parasitics and 5% OCV, port budgets and skew at port registers, slew,
-capacitance and fanout, placement, routing, antennas, the power grid
-and static IR drop, and DRC and LVS.
+The block is not signed off. Sign-off judges each level: the testbench
+on RTL and netlists, coverage and mutants, equivalence, clock-domain
+crossings, setup and hold in both modes at the slow and fast corners
+with extracted parasitics and 5% OCV, port budgets and skew at port
+registers, slew, capacitance and fanout, placement, routing, antennas,
+the power grid and static IR drop, and DRC and LVS. The slice passes all
+of it (run 4). The top (run 11) passes DRC, LVS and hold, and misses
+setup by 10.0 ps on ``scan_en`` into the column-3 slices, the port skew
+at one scan tail flop, the clock pin slew behind its clock gates and its
+2% share of IR drop (2.0% on VSS). The README's table and signoff/pending
+give the figures.
 
 Sign-off does not judge flat timing across the two levels or whether the
 budgets of the levels match. The project's own scripts cover these,
 together with insertion delay and skew to every slice register, the
 fixed lane latencies of every slice, scan shift through every chain, a
 four-state simulation after reset, utilization, channel widths and the
-SLVT share. None of these scripts has been run on a routed block yet.
-The slice has been taken through global route once (run 1). The top has
-not been placed.
+SLVT share. On the routed top of run 11 all of them pass except flat
+hold at FF on input ports and the slice's utilization (48.6%).

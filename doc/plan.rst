@@ -455,56 +455,56 @@ The 500 ps of the reset and scan ports are the top's 300 ps and up to
      - 3
      - 1 cycles each way
      - 1 cycles each way
-     - +12.1 ps setup, +16.6 ps hold
+     - +70.3 ps setup, +2.1 ps hold
    * - ``u_slice_r0_c1``
      - ``u_slice_r0_c0``
      - 1
      - 2
      - 2 cycles each way
      - 2 cycles each way
-     - +174.5 ps setup, +101.8 ps hold
+     - +180.8 ps setup, +106.6 ps hold
    * - ``u_slice_r0_c2``
      - ``u_slice_r0_c0``, ``u_slice_r0_c1``
      - 2
      - 1
      - 3 cycles each way
      - 3 cycles each way
-     - +140.3 ps setup, +81.9 ps hold
+     - +136.4 ps setup, +78.9 ps hold
    * - ``u_slice_r0_c3``
      - ``u_slice_r0_c0``, ``u_slice_r0_c1``, ``u_slice_r0_c2``
      - 3
      - 0
      - 4 cycles each way
      - 4 cycles each way
-     - +177.1 ps setup, +113.0 ps hold
+     - +181.1 ps setup, +115.6 ps hold
    * - ``u_slice_r1_c0``
      - none
      - 0
      - 3
      - 1 cycles each way
      - 1 cycles each way
-     - -27.7 ps setup, +40.2 ps hold
+     - +42.5 ps setup, +51.0 ps hold
    * - ``u_slice_r1_c1``
      - ``u_slice_r1_c0``
      - 1
      - 2
      - 2 cycles each way
      - 2 cycles each way
-     - +174.3 ps setup, +101.6 ps hold
+     - +181.3 ps setup, +107.1 ps hold
    * - ``u_slice_r1_c2``
      - ``u_slice_r1_c0``, ``u_slice_r1_c1``
      - 2
      - 1
      - 3 cycles each way
      - 3 cycles each way
-     - +140.5 ps setup, +82.0 ps hold
+     - +136.2 ps setup, +78.5 ps hold
    * - ``u_slice_r1_c3``
      - ``u_slice_r1_c0``, ``u_slice_r1_c1``, ``u_slice_r1_c2``
      - 3
      - 0
      - 4 cycles each way
      - 4 cycles each way
-     - +176.9 ps setup, +112.9 ps hold
+     - +180.7 ps setup, +115.5 ps hold
 
 Every lane uses M6 for its pins and for the straight crossing of each
 channel, and M1 to M6 inside a slice, where it crosses the SRAM columns
@@ -514,10 +514,10 @@ at the clock edges. The result and result credit paths use the same
 stations, but no simulation measures their latency yet. The flat timing
 slack is the worst of each slice's west lanes (rows in, credits out,
 results out, result credits in), setup at SS and hold at FF, from
-``make flat-timing`` on the routed top of run 9 with both levels'
-extracted parasitics. The same run reads -14.9 ps of setup on
-``scan_en`` into the column-0 slices and -26.6 ps into the column-3
-slices, and +38.9 ps or more at columns 1 and 2.
+``make flat-timing`` on the routed top of run 11 with both levels'
+extracted parasitics. The same run reads +20.2 ps of setup on the
+control inputs (``rst_n``, ``scan_en``, scan inputs) of the column-0
+slices, +8.4 ps at column 3 and +65.6 ps or more at columns 1 and 2.
 
 Layers and power
 ----------------
@@ -540,6 +540,15 @@ comes within 0.3 um of a slice's M5 pins (clock, reset and scan), so each
 of them can be reached without crossing a supply shape. Where an M5 strap
 touches that band, the whole strap goes from one row of slices to the
 other, and the neighbouring straps, 5.4 um away, feed the channel cells.
+
+The via stacks that skip layers use a 0.114 um cut pitch, which keeps
+V6, V7 and V8 cuts at their spacing, with at most four rows (M5 to M8)
+or four columns (M6 to M9). The intermediate M6 and M7 pads then stay
+under the 640 nm maximum width that their direction allows, where a
+stack the size of a 1.6 um strap crossing would break it. Each stack onto
+a slice pin has 12 cuts a layer. With the wider stacks of run 9 (68 cuts)
+the top's drop was 1.77%; with these it is 2.0% on VSS, inside a slice
+(run 11), which is the top's whole share.
 
 The unit is fed from the accelerator's bump array, with VDD and VSS
 points each on a 50 um pitch over 16 um pads. These points are the
@@ -606,18 +615,18 @@ the clock pin at the middle of the centre-channel edge.
      - 262.0 ps mean at SS (242.9 to 278.4 ps with the SRAMs), run 4
    * - Total to every flop and SRAM of every slice
      - about 550 ps, at most 600 ps
-     - 469.8 to 535.6 ps at SS, flat over the routed top, run 9
+     - 433.8 to 505.1 ps at SS, flat over the routed top, run 11
    * - Skew over all slice flops and SRAMs
      - under 100 ps
-     - 65.8 ps at SS, flat over the routed top, run 9
+     - 71.3 ps at SS, flat over the routed top, run 11
 
 The 600 ps cap matches the neighbours' trees, which run off the same
 root. The slice pins came out about 60 ps later than budgeted because
 the top's own registers, spread over the 279 um strip, needed a deeper
-tree, and the slice's share shrank to match. The totals of run 9 are
+tree, and the slice's share shrank to match. The totals of run 11 are
 measured flat over both routed levels with their extracted parasitics
-(``make insertion-skew``). The 50 ps under the cap covers the spread between slices and
-corners. The slice figures are taken after global route, and those of
+(``make insertion-skew``). The 95 ps left under the cap covers the
+spread between slices and corners. The slice figures are taken after global route, and those of
 the SRAMs rest on their typical-only Liberty.
 
 The top's own registers are balanced to the slice registers, at about
@@ -695,6 +704,16 @@ In run 1 every path of the slice that missed after global route started
 at ``scan_en``, which the slice keeps free in ``func``, and ended at a
 scan-enable pin of a flop or a clock gate (-10.7 ps). The functional
 paths met timing.
+
+The top shows the same pattern. Its routed repair (``make top-eco``)
+swaps cells to SLVT on the routed database, since the ASAP7 flavours of
+a cell differ only in their implant layers and the route stands. It
+swaps the whole ``scan_en`` tree and every data cell of each failing
+path, and slows to RVT the cells of short hold paths that have 100 ps of
+setup to spare. In run 11 that took setup from -100.3 to -0.2 ps in the
+flow's timing with 3,345 cells (5.2% of the top), and sign-off left
+-10.0 ps only on ``scan_en`` into the column-3 slices, at the far end of
+the repeated trunk along the centre channel.
 
 Reset
 -----
@@ -844,7 +863,9 @@ Cell mix
 
 SLVT cells are at most 28% of the cells in each slice, in the top and
 overall. Both synthesis runs use LVT and RVT cells only (the slice in
-run 1 has 35% LVT and 65% RVT).
+run 1 has 35% LVT and 65% RVT). The top's routed repair then swaps cells
+to SLVT, which gives 6.4% of the top's cells and 1.93% overall (run 11,
+``make slvt-share``).
 
 Measured size
 -------------

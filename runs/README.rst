@@ -130,3 +130,25 @@ standard-cell area in um2 without fill. A dash means the stage was not reached.
      - ``-``
      - 8,250
      - `010_top_gates_without_tree.rst`
+   * - 11
+     - gsu
+     - 5805336
+     - GDS and sign-off (all groups)
+     - +0.6
+     - 0
+     - +3.5
+     - 0
+     - 0 (router), deck clean on 308 windows
+     - 8,237
+     - `011_top_make_build.rst`
+   * - 12
+     - gsu
+     - c7fd8ff (trials by hand on run 9)
+     - routed repair (trial A not routed)
+     - -24.2 (B), -66.1 (A)
+     - -1,898 (B), -82,836 (A)
+     - +1.1 (B)
+     - ``-``
+     - ``-``
+     - 8,460 (run 9)
+     - `012_top_routed_repair_trial.rst`

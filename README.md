@@ -12,7 +12,7 @@ owning 512 groups in four SRAM macros.
 
 ![Routed top level: the strip on the west edge and eight slices in two rows](doc/images/gsu_final.png)
 
-The picture is the routed top of run 9, cells in brown and slices in blue
+The picture is the routed top of run 11, cells in brown and slices in blue
 (`make doc-images`). The
 specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and hand-off is described in
@@ -21,21 +21,18 @@ specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 ## Status
 
 The design is **not signed off**. Both levels are built at full size from
-the RTL, which is frozen (see below), and both are routed to GDS. The
-slice's whole `signoff run` (run 4) passes every check that has something
-to judge. The top (run 9) routes with no violation, and its `signoff run`
-over the layout, timing and logic checks passes 16 of them, routing, IR
-drop, equivalence and the RTL match among them, but misses setup by
--145.3 ps at SS, hold by -4.7 ps on two scan inputs, the port register
-skew and clock pin slew at the scan tail flops, and the slew limit on 71
-pins. LVS and gatesim also pass at the top. Its DRC fails only in the
-power grid, on via spacing in the M5-M8 and M6-M9 stacks and on stack
-pads wider than M6 and M7 allow. Run 9 was carried
-by hand from run 7's global route with the grid fix applied, so `make`
-has not yet built the top to GDS from the committed files, which since
-commit 736ecc0 also build the clock gates without a tree (-78.0 ps at
-global route in the trial of run 10). The figures below come from commit
-736ecc0 and the runs that they name; runs/ has the records.
+the RTL, which is frozen (see below), and `make` builds both to GDS from
+the committed files. The slice's whole `signoff run` (run 4) passes every
+check that has something to judge. The top (run 11) routes with no
+violation, its routed repair swaps 3,345 cells to another threshold
+flavour without a new route, and its `signoff run` passes DRC, LVS,
+gatesim and 15 of the layout, timing and logic checks, equivalence and
+the RTL match among them. It misses setup by -10.0 ps at SS on the two
+`scan_en` pins of the column-3 slices, the port register skew (62.2 ps
+against 44.4 ps) at a scan tail flop, the 60 ps clock pin slew at TT on
+816 register clock pins, the worst behind a clock gate, and its 2% share of IR drop (2.0% on
+VSS). Hold passes at every corner. The figures below come from commit
+5805336 and the runs that they name; runs/ has the records.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -43,19 +40,19 @@ global route in the trial of run 10). The figures below come from commit
 | Router to slice queue, credit return | at most 4 cycles | C + 1 cycles (1 to 4) in all eight slices | `make sim-latency` |
 | Slice setup at SS, 888.889 ps | slack >= 0 | +19.3 ps (sign-off, extracted, both modes) | run 4 |
 | Slice hold at FF | slack >= 0 | +11.7 ps (sign-off) | run 4 |
-| Top setup at SS | slack >= 0 | -145.3 ps (sign-off, extracted, run 9); -78.0 ps at global route (run 10 trial) | runs 9 and 10 |
-| Top hold at FF | slack >= 0 | -3.3 ps at FF and -4.7 ps at SS, on scan inputs only (sign-off, run 9) | run 9 |
-| Global route overflow | none | 0 (slice, top) | runs 4, 7 and 10 |
+| Top setup at SS | slack >= 0 | -10.0 ps on 2 endpoints, `scan_en` into the column-3 slices (sign-off, extracted); +0.6 ps in the flow's own timing | run 11 |
+| Top hold at FF | slack >= 0 | +3.5 ps, passes at every corner (sign-off) | run 11 |
+| Global route overflow | none | 0 (slice, top) | runs 4 and 11 |
 | Slice DRC and LVS | clean | pass (sign-off) | run 4 |
-| Top DRC and LVS | clean | LVS passes; DRC fails in the power grid only (V6 and V8 cut spacing, M6 and M7 pad width), signal routing clean | run 9 |
+| Top DRC and LVS | clean | pass (sign-off; the deck on 308 of 1,540 windows) | run 11 |
 | Slice utilization | 48% | 48.6%, over by 0.6 points | run 4, `make slice-utilization` |
-| Plain channels between slices | at most 12 um | 10.422 um, centre 11.836 um | run 9, `make channel-widths` |
+| Plain channels between slices | at most 12 um | 10.422 um, centre 11.836 um | run 11, `make channel-widths` |
 | Cells | about 182,000 | 166,266 at synthesis (8 x 14,906 + 47,018) | runs 1 and 2 |
-| SLVT share | at most 28% | 0.30% overall | run 9, `make slvt-share` |
-| Insertion delay, skew | at most 600 ps, under 100 ps | 469.8 to 535.6 ps over every slice flop and SRAM, 65.8 ps skew (SS, flat, extracted); the top's own registers 520.2 to 617.7 ps | run 9, `make insertion-skew` |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52%, top 1.77% (sign-off with bump sources) | runs 4 and 9 |
-| Flat timing across both levels | closes | -145.3 ps setup and -31.8 ps hold at SS, -29.8 ps hold at FF; one lane misses setup by -27.7 ps, `scan_en` into the slices by up to -26.6 ps | run 9, `make flat-timing` |
-| Power | none set | 286.5 mW, most of it in the slices (sign-off) | run 9 |
+| SLVT share | at most 28% | 1.93% overall, 6.40% of the top's cells, 0.40% of the slice's | run 11, `make slvt-share` |
+| Insertion delay, skew | at most 600 ps, under 100 ps | 433.8 to 505.1 ps over every slice flop and SRAM, 71.3 ps skew (SS, flat, extracted); the top's own registers 478.6 to 564.8 ps | run 11, `make insertion-skew` |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52%; top 2.0% on VSS, at its limit and failed (sign-off with bump sources) | runs 4 and 11 |
+| Flat timing across both levels | closes | +4.7 ps setup and +3.7 ps hold at SS; -9.0 ps hold at FF on input ports only; every lane and credit boundary passes | run 11, `make flat-timing` |
+| Power | none set | 284.4 mW, most of it in the slices (sign-off) | run 11 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 (slice), 30 of 30 and 18 of 20 (top) | `make ci` at ff0d500 |
 | Coverage | 90% lines and branches | 100% and 98.9% (slice), 99.6% and 98.7% (top) | `make ci` at ff0d500 |
 
@@ -65,22 +62,25 @@ or a failing test, recorded in runs/.
 
 ### Open
 
-- The top misses setup by -145.3 ps at SS (run 9, 8,263 endpoints), with
-  the clock gates' enables and register paths in the strip worst. Its
-  flat timing adds `scan_en` into the slices (-14.9 to -26.6 ps) and one
-  credit lane (-27.7 ps). Run 10's clock gates without a tree gained 24 ps
-  at global route and have not been detailed routed.
-- Hold misses by -4.7 ps on two scan inputs in the top's own timing and by
-  up to -31.8 ps in flat timing; no hold fix on the routed top has run.
-- The scan tail flops next to the `scan_out` pins are clocked up to 75.9 ps
-  from the mean clock arrival of the port registers (44.4 ps allowed), with
-  135.0 ps of clock pin slew at TT (60 ps allowed), and 71 pins exceed the
-  320 ps slew limit.
-- The top's DRC fails in the power grid: the via arrays of the M5-M8 and
-  M6-M9 stacks break the V6 and V8 cut spacing (38,072 and 120,573
-  markers on a fifth of the die), and their M6 and M7 pads are wider than
-  640 nm where they meet the 1.6 um M8 and M9 straps. `make` has not built
-  the top to GDS from the committed files.
+- The top misses setup by -10.0 ps at SS on the `scan_en` pins of the two
+  column-3 slices (run 11). The scan enable tree is already SLVT, so the
+  rest needs a shorter trunk along the centre channel. Every other
+  endpoint passes.
+- The scan tail flop `_79594_` is clocked 62.2 ps from the mean clock
+  arrival of the port registers (44.4 ps allowed), on a leaf of the strip's
+  tree whose sinks spread over 135 um. A split of such leaves was tried
+  on the routed top (run 12, trial A) and belongs in the clock tree stage.
+- 816 register clock pins see more than the 60 ps clock slew at TT (114.7
+  ps at most, at a register of an ICGx4 with 17 sinks). Since run 10 each
+  clock gate drives its 20 registers without a tree.
+- The top's IR drop on VSS is 2.0%, at its 2% share, inside a slice: the
+  via stacks onto the slices were narrowed to 12 cuts a layer to meet the
+  deck's spacing and pad width (run 9, with 68, read 1.77%).
+- Flat timing misses hold by -9.0 ps at FF on input ports
+  (`s_axis_tdata`, scan inputs), whose budget it counts from the flat
+  mean clock arrival.
+- The top's DRC ran on 308 of the die's 1,540 windows, the sample that
+  sign-off draws by default.
 - The slice's final netlist still lists its fill, decap and tap cells,
   which the top's finishing stage now removes from its own netlist.
 - The slice's utilization is 48.6% against 48%, raised by the hold buffers
@@ -111,12 +111,13 @@ or a failing test, recorded in runs/.
 - The scan shift simulation (`make scan-shift-slice`, `scan-shift-top`):
   both slice chains (1,979 and 1,980 flops) of the routed slice and all
   sixteen chains of the top shift a random pattern correctly, on the placed
-  top of run 5 and on the routed top of run 9.
+  top of run 5 and on the routed tops of runs 9 and 11.
 - Insertion delay and skew over every slice flop and SRAM, flat over the
-  routed top of run 9: 469.8 to 535.6 ps with 65.8 ps of skew, under the
+  routed top of run 11: 433.8 to 505.1 ps with 71.3 ps of skew, under the
   600 ps cap and the 100 ps limit. Channel widths and the SLVT share meet
-  their targets on the same layout, and the top's IR drop (1.77%) is
-  within its 2% share.
+  their targets on the same layout.
+- The top's DRC, LVS and gatesim (run 11), its hold at every corner and its
+  slew limit, which run 9 missed on 71 pins.
 - The slice's gatesim from random starts: the slice bench started its
   clock by assignment, so a random start could drop it at time 0; it now
   starts low in its declaration.
@@ -140,7 +141,7 @@ targets:
 | `make sim` | own simulations (latency, rate, four-state) |
 | `make sim-dropped-saturation` | dropped-count saturation at 2^32 - 1 |
 | `make slice-place`, `slice-grt`, `slice-droute`, `slice-gds`, `slice-abstract` | slice flow stages |
-| `make top-place`, `top-grt`, `top-droute`, `top-final`, `top-gds` | top flow stages |
+| `make top-place`, `top-grt`, `top-droute`, `top-eco`, `top-final`, `top-gds` | top flow stages (`top-eco` is the routed repair) |
 | `make scan-shift-slice`, `scan-shift-top` | scan shift through every chain |
 | `make flat-timing`, `insertion-skew` | flat timing and clock insertion over both levels |
 | `make slice-utilization`, `channel-widths`, `slvt-share` | target checks that sign-off does not make |
