@@ -157,3 +157,5 @@ every slice passes; the thinnest are the results of ``u_slice_r0_c0`` at
 ``make channel-widths`` 11.836 um at most, ``make slvt-share`` 1.93%
 overall (6.40% of the top's cells), and ``make scan-shift-top`` shifted
 all sixteen chains of the final netlist: all pass.
+``make handoff`` then wrote and listed all 18 hand-off views from run 11
+(the merged GDS check finds the slice's layout in all eight places).

@@ -118,6 +118,7 @@ or a failing test, recorded in runs/.
   their targets on the same layout.
 - The top's DRC, LVS and gatesim (run 11), its hold at every corner and its
   slew limit, which run 9 missed on 71 pins.
+- The hand-off views (`make handoff`), all 18 written from run 11.
 - The slice's gatesim from random starts: the slice bench started its
   clock by assignment, so a random start could drop it at time 0; it now
   starts low in its declaration.
