@@ -152,3 +152,14 @@ standard-cell area in um2 without fill. A dash means the stage was not reached.
      - ``-``
      - 8,460 (run 9)
      - `012_top_routed_repair_trial.rst`
+   * - 13
+     - gsu
+     - c611492 (trials by hand on run 11, not kept)
+     - global route
+     - -76.4 (clock split), -64.2 (gate enable branch)
+     - -348,245, -349,007
+     - +5.6, +0.8
+     - 0
+     - ``-``
+     - ``-``
+     - `013_top_clock_trials.rst`

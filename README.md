@@ -68,11 +68,14 @@ or a failing test, recorded in runs/.
   endpoint passes.
 - The scan tail flop `_79594_` is clocked 62.2 ps from the mean clock
   arrival of the port registers (44.4 ps allowed), on a leaf of the strip's
-  tree whose sinks spread over 135 um. A split of such leaves was tried
-  on the routed top (run 12, trial A) and belongs in the clock tree stage.
+  tree whose sinks spread over 135 um. Splitting that leaf at the clock
+  tree stage made its arrival later (run 13), so the tail flops at the
+  south edge need a branch of the strip's tree that reaches them.
 - 816 register clock pins see more than the 60 ps clock slew at TT (114.7
   ps at most, at a register of an ICGx4 with 17 sinks). Since run 10 each
-  clock gate drives its 20 registers without a tree.
+  clock gate drives its 20 registers without a tree. On run 11's wires
+  ICGx8DC gates would leave 91 pins over, and some gate copies have
+  registers 70 to 82 um away (run 13).
 - The top's IR drop on VSS is 2.0%, at its 2% share, inside a slice: the
   via stacks onto the slices were narrowed to 12 cuts a layer to meet the
   deck's spacing and pad width (run 9, with 68, read 1.77%).
