@@ -30,9 +30,10 @@ gatesim and 15 of the layout, timing and logic checks, equivalence and
 the RTL match among them. It misses setup by -10.0 ps at SS on the two
 `scan_en` pins of the column-3 slices, the port register skew (62.2 ps
 against 44.4 ps) at a scan tail flop, the 60 ps clock pin slew at TT on
-816 register clock pins, the worst behind a clock gate, and its 2% share of IR drop (2.0% on
-VSS). Hold passes at every corner. The figures below come from commit
-5805336 and the runs that they name; runs/ has the records.
+816 register clock pins, the worst behind a clock gate, and its 2% share
+of IR drop (2.0% on VSS). Hold passes at every corner. The figures below
+come from commit 5805336 and the runs that they name; runs/ has the
+records.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -78,7 +79,9 @@ or a failing test, recorded in runs/.
   registers 70 to 82 um away (run 13).
 - The top's IR drop on VSS is 2.0%, at its 2% share, inside a slice: the
   via stacks onto the slices were narrowed to 12 cuts a layer to meet the
-  deck's spacing and pad width (run 9, with 68, read 1.77%).
+  deck's spacing and pad width (run 9, with 68, read 1.77%). The slices'
+  own nodes dropped 13.7 mV on VDD against 11.3 mV in run 9. A closer M9
+  pitch, with more stacks on every slice, has not been tried.
 - Flat timing misses hold by -9.0 ps at FF on input ports
   (`s_axis_tdata`, scan inputs), whose budget it counts from the flat
   mean clock arrival.
