@@ -159,3 +159,9 @@ overall (6.40% of the top's cells), and ``make scan-shift-top`` shifted
 all sixteen chains of the final netlist: all pass.
 ``make handoff`` then wrote and listed all 18 hand-off views from run 11
 (the merged GDS check finds the slice's layout in all eight places).
+
+At commit 2f93e27 the slice's whole ``signoff run`` gave SIGNOFF PASS (28
+checks) on run 4's layout, and the top's whole run, with ``--record``,
+gave SIGNOFF OPEN: 26 checks passed, among them the slice's verdict, and
+slack, clocks and IR drop stayed open on their pending rows. That run
+wrote the top's 14 figures to ``runs/signoff.csv``.

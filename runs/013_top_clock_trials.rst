@@ -3,7 +3,7 @@ Run 13: clock trials for slew and port skew
 
 Run 11 fails two clock items in sign-off: 816 register clock pins over
 the 60 ps slew limit at TT (114.7 ps at worst) and 62.2 ps of port skew
-at the scan tail flop ``_79594_``. Three trials looked for the cause and
+at the scan tail flop ``_79594_``. Four trials looked for the cause and
 a fix. None was detailed routed, and none is in the committed flow.
 
 Clock pin slew at TT was read with OpenSTA in a session of its own,
@@ -80,10 +80,21 @@ reaches the south edge, or a place nearer the other registers. The
 clock layers for the gates' nets and the gate splits cut the slew misses
 by a third and cost 11 ps of setup at global route.
 
+Larger gates at the clock tree
+------------------------------
+
+A third trial (``build/gsu_t3``) ran the clock tree stage as the second
+did, with the gates' outputs on the clock layers, but with ICGx8DC in
+place of ICGx4 and no split. At global route 82 clock pins were over
+60 ps at TT (worst 97.1 ps, at ``_79594_``), against 553 for run 11, but
+setup fell to -103.2 ps with -506,793 ps TNS (run 11: -65.3 ps,
+-256,128 ps), the worst on the test enables of the larger gates, and
+hold at FF to -0.1 ps.
+
 Scan enable branch for the clock gates
 --------------------------------------
 
-The third trial (``build/gsu_t``, 4 threads from run 11's scan stage)
+The fourth trial (``build/gsu_t``, 4 threads from run 11's scan stage)
 gave the 527 clock gates' test enables a two-level branch of their own
 from the scan enable root (fanouts 16 and 8, 47 and 8 buffers) in place
 of the four levels of the register tree. Placement then read -17.2 ps

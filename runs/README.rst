@@ -156,9 +156,9 @@ standard-cell area in um2 without fill. A dash means the stage was not reached.
      - gsu
      - c611492 (trials by hand on run 11, not kept)
      - global route
-     - -76.4 (clock split), -64.2 (gate enable branch)
-     - -348,245, -349,007
-     - +5.6, +0.8
+     - -76.4 (clock split), -103.2 (ICGx8DC), -64.2 (gate enable branch)
+     - -348,245, -506,793, -349,007
+     - +5.6, -0.1, +0.8
      - 0
      - ``-``
      - ``-``

@@ -22,12 +22,13 @@ specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 
 The design is **not signed off**. Both levels are built at full size from
 the RTL, which is frozen (see below), and `make` builds both to GDS from
-the committed files. The slice's whole `signoff run` (run 4) passes every
-check that has something to judge. The top (run 11) routes with no
-violation, its routed repair swaps 3,345 cells to another threshold
-flavour without a new route, and its `signoff run` passes DRC, LVS,
-gatesim and 15 of the layout, timing and logic checks, equivalence and
-the RTL match among them. It misses setup by -10.0 ps at SS on the two
+the committed files. The slice is signed off: its whole `signoff run` on
+run 4's layout gives SIGNOFF PASS at commit 2f93e27. The top (run 11)
+routes with no violation, its routed repair swaps 3,345 cells to another
+threshold flavour without a new route, and its whole `signoff run` at
+the same commit gives SIGNOFF OPEN: 26 checks pass, DRC, LVS, gatesim,
+equivalence, the RTL match and the slice's own verdict among them, and
+three are open on signoff/pending. It misses setup by -10.0 ps at SS on the two
 `scan_en` pins of the column-3 slices, the port register skew (62.2 ps
 against 44.4 ps) at a scan tail flop, the 60 ps clock pin slew at TT on
 816 register clock pins, the worst behind a clock gate, and its 2% share
@@ -44,7 +45,7 @@ records.
 | Top setup at SS | slack >= 0 | -10.0 ps on 2 endpoints, `scan_en` into the column-3 slices (sign-off, extracted); +0.6 ps in the flow's own timing | run 11 |
 | Top hold at FF | slack >= 0 | +3.5 ps, passes at every corner (sign-off) | run 11 |
 | Global route overflow | none | 0 (slice, top) | runs 4 and 11 |
-| Slice DRC and LVS | clean | pass (sign-off) | run 4 |
+| Slice DRC and LVS | clean | pass (sign-off; the slice's whole run gives SIGNOFF PASS at 2f93e27) | run 4 |
 | Top DRC and LVS | clean | pass (sign-off; the deck on 308 of 1,540 windows) | run 11 |
 | Slice utilization | 48% | 48.6%, over by 0.6 points | run 4, `make slice-utilization` |
 | Plain channels between slices | at most 12 um | 10.422 um, centre 11.836 um | run 11, `make channel-widths` |
@@ -76,7 +77,8 @@ or a failing test, recorded in runs/.
   ps at most, at a register of an ICGx4 with 17 sinks). Since run 10 each
   clock gate drives its 20 registers without a tree. On run 11's wires
   ICGx8DC gates would leave 91 pins over, and some gate copies have
-  registers 70 to 82 um away (run 13).
+  registers 70 to 82 um away. Built into the clock tree, ICGx8DC left 82
+  pins over at global route but cost 38 ps of setup there (run 13).
 - The top's IR drop on VSS is 2.0%, at its 2% share, inside a slice: the
   via stacks onto the slices were narrowed to 12 cuts a layer to meet the
   deck's spacing and pad width (run 9, with 68, read 1.77%). The slices'
