@@ -45,6 +45,10 @@ set_output_delay {*}$outside -min 0 $egress_outputs
 set_input_delay {*}$outside -max 450 [get_ports m_axis_tready]
 set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
 
+# Hold scan enable low. It changes only between shift and capture, at the
+# tester clock, and the shift mode times it live.
+set_case_analysis 0 [get_ports scan_en]
+
 # Budget reset and scan, south edge
 set test_inputs [get_ports {rst_n scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 300 $test_inputs

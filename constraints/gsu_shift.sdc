@@ -8,9 +8,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Hold scan_en high, because this mode times only the shift through the chains.
-set_case_analysis 1 [get_ports scan_en]
-
 # Derate for on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

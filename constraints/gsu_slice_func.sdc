@@ -35,6 +35,14 @@ if {![info exists ::timing_model_view] || !$::timing_model_view} {
 set_load 5 $lane_outputs
 set_load 5 $control_outputs
 
+# Hold scan enable low. It changes only between shift and capture, at the
+# tester clock, and the shift mode times it live. The scan inputs keep their
+# unconditional hold check, so the shift paths are still repaired for hold.
+# The timing views keep the enable's arcs, which the top's shift mode reads.
+if {![info exists ::timing_model_view] || !$::timing_model_view} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # Port budgets against the mean register clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -48,8 +56,6 @@ set_input_delay {*}$outside -min 0 $lane_inputs
 set_output_delay {*}$outside -max 460 $lane_outputs
 set_output_delay {*}$outside -min 0 $lane_outputs
 
-# Scan enable stays free in this mode, so that the flow repairs hold on the
-# shift paths as well.
 # Reset, scan enable and scan data come from the top's ports and reset register,
 # with 300 ps outside the top and up to 200 ps of route along the centre channel,
 # so the slice keeps 359 ps.

@@ -11,7 +11,7 @@ export FLOW_DIR := $(CURDIR)/flow
 export TMPDIR := /tmp
 
 # Pin the thread count so that runs repeat exactly
-THREADS := 4
+THREADS := 8
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS := yosys
 PYTHON := python3

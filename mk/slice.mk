@@ -24,8 +24,10 @@ $(SLICE_DIR)/%: export SYNTH_VT_LIST := LVT RVT
 $(SLICE_DIR)/%: export CLOCK_PERIOD := 888.889
 
 # Floorplan
-$(SLICE_DIR)/%: export CORE_UTILIZATION := 48
-$(SLICE_DIR)/%: export CELL_GROWTH := 1.15
+# Run 4 grew the floorplan's cell area by a factor of 1.20 up to the routed layout, with its clock
+# tree, hold buffers and repair, and ended at 48.57%. The target sits inside the 47% to 48% window.
+$(SLICE_DIR)/%: export CORE_UTILIZATION := 47.5
+$(SLICE_DIR)/%: export CELL_GROWTH := 1.20
 $(SLICE_DIR)/%: export CORE_MARGIN_X := 0.972
 $(SLICE_DIR)/%: export CORE_MARGIN_Y := 1.08
 $(SLICE_DIR)/%: export MACRO_HALO := 2.0

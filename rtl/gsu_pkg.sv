@@ -3,7 +3,7 @@
 package gsu_pkg;
 
   // slice queue, accepted range 6 to 12
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 12;
 
   // result buffer entries per slice at the merge
   localparam int RESULT_DEPTH = 4;

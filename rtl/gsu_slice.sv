@@ -71,7 +71,6 @@ module gsu_slice
   logic                   data_saturated;
 
   logic                   carry_valid;
-  logic                   sum_valid;
   logic                   push;
   logic                   push_last;
   logic [RECORD_BITS-1:0] push_record;
@@ -192,7 +191,6 @@ module gsu_slice
     .data_overflow (data_overflow),
     .data_saturated(data_saturated),
     .carry_valid   (carry_valid),
-    .sum_valid     (sum_valid),
     .push          (push),
     .push_last     (push_last),
     .push_record   (push_record),
@@ -204,7 +202,9 @@ module gsu_slice
   );
 
   // count groups held or still in the sweep
-  assign groups_reserved = 4'(occupancy) + 4'(read_valid && read_report) + 4'(memory_valid && read_report) + 4'(data_valid && data_report) + 4'(carry_valid) + 4'(sum_valid) + 4'(push);
+  // The sweep issues on every second cycle and this count is read only on issue slots. The read,
+  // data and sum stages then hold nothing, so only the memory and carry stages and the push count.
+  assign groups_reserved = 4'(occupancy) + 4'(memory_valid && read_report) + 4'(carry_valid) + 4'(push);
 
   slice_result #(
     .GROUPS(GROUPS)

@@ -20,7 +20,6 @@ module slice_sweep
 
   // stage occupancy
   output logic                   carry_valid,
-  output logic                   sum_valid,
 
   // group toward the result buffer
   output logic                   push,
@@ -58,6 +57,7 @@ module slice_sweep
   logic [SUM_BITS-CHUNK_BITS-1:0] low_sum;
   logic [TOP_BITS-1:0]    top_sum;
 
+  logic                   sum_valid;
   logic                   sum_clock;
   logic [SUM_BITS-CHUNK_BITS-1:0] sum_low;
   logic [TOP_BITS-1:0]    sum_top;

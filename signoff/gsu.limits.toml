@@ -63,3 +63,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_min_rows_per_kcycle"
 min = 3960
+
+# Outline of the top: eight slices at the outline above, channels of about 10.4 um (centre 11.8 um),
+# and the strip on the west edge, with a 279.45 um height.
+[[goal]]
+figure = "die_area_um2"
+max = 165000

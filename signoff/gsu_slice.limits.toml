@@ -25,3 +25,11 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at the specified 48% slice utilization, at QUEUE_DEPTH 12.
+# Estimate: 7,128 um2 of cells, taps and macros in the core at depth 8 (48.57% of 14,676.7 um2),
+# plus about 340 um2 for four more 141-bit queue entries, over 47% to 48% of the core,
+# with the fixed core height of 131.49 um and the die margins of 1.944 um and 2.16 um.
+[[goal]]
+figure = "die_area_um2"
+max = 16400
