@@ -117,27 +117,15 @@ proc sram_arrival {iterm} {
   return [expr {1e12 * [dict get [lindex [dict values $arrivals] 0] SS]}]
 }
 
-set chains {}
-set index 0
-foreach entry $sram_clocks {
-  lassign $entry iterm old_net
-  set inst [$iterm getInst]
-  set pin_box [$iterm getBBox]
-  set inst_box [$inst getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  if {$x > ([$inst_box xMin] + [$inst_box xMax]) / 2} {
-    set x [expr {[$inst_box xMax] + $offset}]
-  } else {
-    set x [expr {[$inst_box xMin] - $offset - [$driver_master getWidth]}]
-  }
-
-  # Choose the net and the chain length, looking further out where no net is near
+# Choose the source net and the chain length, looking further out where no net is near
+proc choose_sram_source {x y skip} {
+  global candidates reach mean step driver_delay dbu
   set best {}
   set limit $reach
   while {$best eq "" && $limit < 4 * $reach} {
     foreach candidate $candidates {
       lassign $candidate net points arrival
+      if {$net in $skip} continue
       set length {}
       foreach point $points {
         set distance [expr {double(abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)) / $dbu}]
@@ -156,12 +144,31 @@ foreach entry $sram_clocks {
     }
     set limit [expr {2 * $limit}]
   }
+  return $best
+}
+
+set chains {}
+set index 0
+foreach entry $sram_clocks {
+  lassign $entry iterm old_net
+  set inst [$iterm getInst]
+  set pin_box [$iterm getBBox]
+  set inst_box [$inst getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {$x > ([$inst_box xMin] + [$inst_box xMax]) / 2} {
+    set x [expr {[$inst_box xMax] + $offset}]
+  } else {
+    set x [expr {[$inst_box xMin] - $offset - [$driver_master getWidth]}]
+  }
+
+  set best [choose_sram_source $x $y {}]
   if {$best eq ""} {
     fail "no ungated clock net within [expr {4 * $reach}] um of [$inst getName]"
   }
   lassign $best net cost length extra
   build_sram_chain $index $iterm $net $x $y $extra
-  lappend chains [list $index $iterm $net $x $y $extra]
+  lappend chains [list $index $iterm $net $x $y $extra [list $net]]
   puts [format "sram clock: %s on %s through %d delay buffers, %.1f um away" [$inst getName] [$net getName] \
     $extra $length]
   incr index
@@ -178,18 +185,32 @@ for {set round 0} {$round < $::env(SRAM_CLOCK_ROUNDS)} {incr round} {
   set changed 0
   set trimmed {}
   foreach chain $chains {
-    lassign $chain index iterm net x y extra
+    lassign $chain index iterm net x y extra tried
     set error [expr {[sram_arrival $iterm] - $mean}]
-    set wanted [expr {max(0, $extra - round($error / $step))}]
+    set wanted [expr {$extra - round($error / $step)}]
     puts [format "sram clock: round %d %s %+.1f ps from the mean with %d delay buffers" $round \
       [[$iterm getInst] getName] $error $extra]
-    if {$wanted != $extra} {
+
+    # Move a chain that is late with no delay buffer left to take out to the next best net
+    if {$wanted < 0} {
+      set best [choose_sram_source $x $y $tried]
+      if {$best ne ""} {
+        remove_sram_chain $index $iterm $extra
+        lassign $best net cost length wanted
+        lappend tried $net
+        build_sram_chain $index $iterm $net $x $y $wanted
+        puts [format "sram clock: %s moved to %s through %d delay buffers, %.1f um away" \
+          [[$iterm getInst] getName] [$net getName] $wanted $length]
+        set extra $wanted
+        incr changed
+      }
+    } elseif {$wanted != $extra} {
       remove_sram_chain $index $iterm $extra
       build_sram_chain $index $iterm $net $x $y $wanted
       set extra $wanted
       incr changed
     }
-    lappend trimmed [list $index $iterm $net $x $y $extra]
+    lappend trimmed [list $index $iterm $net $x $y $extra $tried]
   }
   set chains $trimmed
   if {!$changed} break
