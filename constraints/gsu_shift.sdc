@@ -28,8 +28,14 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the top's registers.
+# Flat timing also sees the slices' registers, so it names the pin that the
+# top's own registers give.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+if {[info exists ::port_reference_pin]} {
+  set outside [list -clock clk -reference_pin [get_pins $::port_reference_pin]]
+} else {
+  set outside [at_mean_arrival clk]
+}
 
 # Budget every port for the tester
 set tester_inputs [all_inputs -no_clocks]

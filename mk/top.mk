@@ -44,8 +44,11 @@ $(TOP_DIR)/%: export STRIP_GAP := 10
 $(TOP_DIR)/%: export PDN_M5_PITCH := 5.4
 $(TOP_DIR)/%: export PDN_M6_PITCH := 5.4
 $(TOP_DIR)/%: export PDN_M8_PITCH := 10.8
-$(TOP_DIR)/%: export PDN_M9_PITCH := 8.0
-$(TOP_DIR)/%: export PDN_M9_OFFSET := 2.0
+# The grid takes the least M9 pitch in this range that keeps its straps clear of the slice pin
+# ends. Below 5.2 um the straps would stand closer than the 1 um that the deck asks of them.
+$(TOP_DIR)/%: export PDN_M9_MIN_PITCH := 5.6
+$(TOP_DIR)/%: export PDN_M9_MAX_PITCH := 8.0
+$(TOP_DIR)/%: export PDN_M9_END_CLEARANCE := 0.25
 $(TOP_DIR)/%: export BUMP_PITCH := 50
 $(TOP_DIR)/%: export BUMP_PAD := 16
 
@@ -132,7 +135,7 @@ $(TOP_STAMPS)/floorplan.stamp: $(TOP_DIR)/synth.v FORCE
 	$(call stamp_recipe,flow/top/floorplan.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) STRIP_UTILIZATION CELL_GROWTH TAP_CELL TAP_DISTANCE)
 
 $(TOP_STAMPS)/pdn.stamp: $(TOP_DIR)/2_1_floorplan.odb FORCE
-	$(call stamp_recipe,flow/top/pdn.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) STRIP_GAP PDN_M5_PITCH PDN_M6_PITCH PDN_M8_PITCH PDN_M9_PITCH PDN_M9_OFFSET)
+	$(call stamp_recipe,flow/top/pdn.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) STRIP_GAP PDN_M5_PITCH PDN_M6_PITCH PDN_M8_PITCH PDN_M9_MIN_PITCH PDN_M9_MAX_PITCH PDN_M9_END_CLEARANCE)
 
 $(TOP_STAMPS)/scan.stamp: $(TOP_DIR)/2_2_pdn.odb FORCE
 	$(call stamp_recipe,flow/scan_swap.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) SCAN_INPUT SCAN_OUTPUT)
@@ -199,8 +202,19 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_GDS) flow/top/stream_gds.py
 	  -rd blocks="gsu_slice=$(SLICE_GDS)" -rd empty="$(TOP_BLACK_BOXES)" -rd out=$@)
 
 # Source points for the sign-off's drop analysis, one set under each bump
-$(TOP_DIR)/bumps.toml: $(TOP_DIR)/2_2_pdn.odb flow/top/bumps.tcl
+$(TOP_STAMPS)/bumps.stamp: $(TOP_DIR)/2_2_pdn.odb FORCE
+	$(call stamp_recipe,flow/top/bumps.tcl flow/common.tcl $<,BUMP_PITCH BUMP_PAD)
+
+$(TOP_DIR)/bumps.toml: $(TOP_STAMPS)/bumps.stamp
 	$(call run_logged,$(TOP_LOGS)/bumps.log,$(TOP_OPENROAD) flow/top/bumps.tcl)
+
+# Copy the sources into the sign-off configuration, or fail where the committed ones differ
+.PHONY: bump-sources check-bumps
+bump-sources: $(TOP_DIR)/bumps.toml
+	$(PYTHON) scripts/power_sources.py write signoff/gsu.toml $<
+
+check-bumps: $(TOP_DIR)/bumps.toml
+	$(PYTHON) scripts/power_sources.py check signoff/gsu.toml $<
 
 # Layout pictures
 $(TOP_DIR)/top_place.png: $(TOP_DIR)/3_place.odb flow/top/image.tcl flow/top/image.py

@@ -33,37 +33,6 @@ foreach inst [$block getInsts] {
 # Start the global router's bookkeeping, which every master swap calls into
 global_route -start_incremental
 
-# Swap the scan enable tree to SLVT
-# Its buffers are do-not-touch, and on run 9 its 450 ps from the pin to the clock gates' test
-# enables were the worst functional paths after repair.
-proc scan_enable_buffers {net} {
-  set buffers {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      lappend buffers $inst
-      lappend buffers {*}[scan_enable_buffers [[$inst findITerm Y] getNet]]
-    }
-  }
-  return $buffers
-}
-set tree_swaps 0
-foreach inst [scan_enable_buffers [[$block findBTerm scan_en] getNet]] {
-  set name [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_(L|R)$} $name _ASAP7_75t_SL fast_name]} continue
-  set fast [[ord::get_db] findMaster $fast_name]
-  if {$fast eq "NULL"} {
-    fail "no SLVT master $fast_name for [$inst getName]"
-  }
-  set touch [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $inst swapMaster $fast
-  $inst setDoNotTouch $touch
-  incr tree_swaps
-}
-puts "eco: $tree_swaps scan enable buffers swapped to SLVT"
-
 # Swap every cell on each failing setup path to SLVT, path by path
 # The resizer's own threshold swap drops the wires of every net that it touches, so the swaps
 # are made here. Clock buffers and clock gates keep their flavour, so that the tree's arrivals
@@ -190,7 +159,6 @@ if {$unrouted} {
   fail "$unrouted nets have no wire after the repair"
 }
 set handle [open $report_dir/6_eco.summary.rpt w]
-puts $handle "scan_enable_buffers_swapped $tree_swaps"
 puts $handle "cells_swapped $swapped"
 puts $handle "hold_cells_slowed $slowed"
 close $handle

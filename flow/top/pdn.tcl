@@ -53,26 +53,27 @@ foreach left [concat [list $strip_right] [lrange $rights 0 end-1]] right $lefts 
 # must not cross the pin in either slice orientation. The offset with the widest clearance wins.
 set m8_pitch $::env(PDN_M8_PITCH)
 set m8_width 1.6
-set bands {}
+set pins {}
 foreach inst $slices {
+  set box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || !([[$iterm getMTerm] getSigType] in {POWER GROUND})} continue
     foreach mpin [[$iterm getMTerm] getMPins] {
       foreach geometry [$mpin getGeometry] {
         if {[[$geometry getTechLayer] getName] ne "M6"} continue
-        set bottom [[$inst getBBox] yMin]
-        set top [[$inst getBBox] yMax]
+        set x0 [expr {[$box xMin] + [$geometry xMin]}]
+        set x1 [expr {[$box xMin] + [$geometry xMax]}]
         switch [$inst getOrient] {
-          R0 { lappend bands [list [$net getName] [expr {$bottom + [$geometry yMin]}] [expr {$bottom + [$geometry yMax]}]] }
-          MX { lappend bands [list [$net getName] [expr {$top - [$geometry yMax]}] [expr {$top - [$geometry yMin]}]] }
+          R0 { lappend pins [list [$net getName] $x0 $x1 [expr {[$box yMin] + [$geometry yMin]}] [expr {[$box yMin] + [$geometry yMax]}]] }
+          MX { lappend pins [list [$net getName] $x0 $x1 [expr {[$box yMax] - [$geometry yMax]}] [expr {[$box yMax] - [$geometry yMin]}]] }
           default { fail "[$inst getName] stands [$inst getOrient], not R0 or MX" }
         }
       }
     }
   }
 }
-set bands [lsort -unique $bands]
+set bands [lsort -unique [lmap pin $pins {lassign $pin net x0 x1 y0 y1; list $net $y0 $y1}]]
 set pitch_dbu [expr {round($m8_pitch * $dbu)}]
 set width_dbu [expr {round($m8_width * $dbu)}]
 set best_offset -1
@@ -99,15 +100,56 @@ if {$best_clearance < round(0.1 * $dbu)} {
   fail "no M8 offset clears the slices' M6 pins"
 }
 
+# Choose the M9 pitch and offset clear of the slices' pin ends
+# An M9 strap over the end of a slice pin of its net gets a partial via stack or none. The pin
+# ends repeat with the slice columns, so only some pitches leave room between them: the least
+# pitch in the range whose best offset keeps every strap PDN_M9_END_CLEARANCE from the pin ends
+# of its net wins. Both orientations share the ends, since MX mirrors the slices in y only.
+set m9_width 1.6
+set width_dbu [expr {round($m9_width * $dbu)}]
+set step [expr {round(0.01 * $dbu)}]
+set ends [lsort -unique [concat {*}[lmap pin $pins {lassign $pin net x0 x1; list [list $net $x0] [list $net $x1]}]]]
+set m9_pitch 0
+for {set pitch_dbu [expr {round($::env(PDN_M9_MIN_PITCH) * $dbu)}]} {$pitch_dbu <= round($::env(PDN_M9_MAX_PITCH) * $dbu)} {incr pitch_dbu [expr {2 * $step}]} {
+  set best_offset -1
+  set best_clearance [expr {-$pitch_dbu}]
+  for {set offset 0} {$offset < $pitch_dbu} {incr offset $step} {
+    set clearance $pitch_dbu
+    foreach end $ends {
+      lassign $end net x
+      # The offset is the centre of the first VSS strap, and VDD straps lie half a pitch later
+      set phase [expr {($x - ($net eq "VDD" ? $offset + $pitch_dbu / 2 : $offset)) % $pitch_dbu}]
+      set clearance [expr {min($clearance, min($phase, $pitch_dbu - $phase) - $width_dbu / 2)}]
+    }
+    if {$clearance > $best_clearance} {
+      set best_clearance $clearance
+      set best_offset $offset
+    }
+  }
+  if {$best_clearance >= round($::env(PDN_M9_END_CLEARANCE) * $dbu)} {
+    set m9_pitch [expr {double($pitch_dbu) / $dbu}]
+    set m9_offset [expr {double($best_offset) / $dbu}]
+    break
+  }
+}
+if {!$m9_pitch} {
+  fail "no M9 pitch from $::env(PDN_M9_MIN_PITCH) to $::env(PDN_M9_MAX_PITCH) um clears the slices' [llength $ends] pin ends"
+}
+puts [format "pdn: %d slice pin ends, M9 pitch %.2f um at offset %.3f um with %.3f um clearance" [llength $ends] $m9_pitch $m9_offset [expr {double($best_clearance) / $dbu}]]
+
+# Keep the M9 straps 1 um apart, as the deck asks of metal this wide
+if {$m9_pitch / 2 - $m9_width < 1.0} {
+  fail "M9 straps at a $m9_pitch um pitch stand closer than 1 um"
+}
+
 # Build the rails, straps and mesh
-set m9_pitch $::env(PDN_M9_PITCH)
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) -offset 0.513
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] -pitch $m8_pitch -offset $m8_offset -starts_with GROUND -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$m9_pitch / 2 - 1.6}] -pitch $m9_pitch -offset $::env(PDN_M9_OFFSET) -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] -pitch $m9_pitch -offset $m9_offset -starts_with GROUND -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -158,16 +200,20 @@ add_pdn_connect -grid slice -layers {M6 M9} -cut_pitch 0.114 -max_columns 4
 pdngen
 
 # Check a via stack at every crossing of a slice pin and an M9 strap of its net
-set stacks {}
+# A crossing counts wherever a strap overlaps a pin, so a strap over a pin end needs its stack too.
+# Each stack has one via on each of V6, V7 and V8, centred on the crossing.
+set cuts {}
 set straps {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} {
         set via [$box getBlockVia]
-        if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M6" && [[$via getTopLayer] getName] eq "M7"} {
-          dict set stacks $net,[expr {([$box xMin] + [$box xMax]) / 2}],[expr {([$box yMin] + [$box yMax]) / 2}] 1
-        }
+        if {$via eq "NULL"} continue
+        set bottom [[$via getBottomLayer] getName]
+        if {!($bottom in {M6 M7 M8})} continue
+        set params [$via getViaParams]
+        dict set cuts $net,[expr {([$box xMin] + [$box xMax]) / 2}],[expr {([$box yMin] + [$box yMax]) / 2}],$bottom [expr {[$params getNumCutRows] * [$params getNumCutCols]}]
       } elseif {[[$box getTechLayer] getName] eq "M9"} {
         lappend straps [list $net [$box xMin] [$box xMax]]
       }
@@ -177,23 +223,26 @@ foreach net {VDD VSS} {
 set straps [lsort -unique $straps]
 set crossings 0
 set missing {}
-foreach inst $slices {
-  set box [$inst getBBox]
+set fewest {M6 999 M7 999 M8 999}
+foreach pin $pins {
+  lassign $pin pin_net pin_x0 pin_x1 low high
   foreach strap $straps {
     lassign $strap net x0 x1
-    if {$x0 < [$box xMin] || $x1 > [$box xMax]} continue
-    foreach band $bands {
-      lassign $band band_net low high
-      if {$band_net ne $net || $low < [$box yMin] || $high > [$box yMax]} continue
-      incr crossings
-      set centre [list [expr {($x0 + $x1) / 2}] [expr {($low + $high) / 2}]]
-      if {![dict exists $stacks $net,[join $centre ,]]} {
+    if {$net ne $pin_net || $x1 <= $pin_x0 || $x0 >= $pin_x1} continue
+    incr crossings
+    set centre [list [expr {($x0 + $x1) / 2}] [expr {($low + $high) / 2}]]
+    foreach layer {M6 M7 M8} {
+      set key $net,[join $centre ,],$layer
+      if {![dict exists $cuts $key]} {
         lappend missing "$net at [lmap value $centre {expr {double($value) / $dbu}}]"
+        break
       }
+      dict set fewest $layer [expr {min([dict get $fewest $layer], [dict get $cuts $key])}]
     }
   }
 }
-puts "pdn: $crossings slice pin crossings under M9, [llength $missing] without a via stack"
+puts "pdn: $crossings slice pin crossings under M9, [expr {$crossings / [llength $slices]}] a slice, [llength $missing] without a via stack"
+puts "pdn: fewest cuts in a stack [dict get $fewest M6] on V6, [dict get $fewest M7] on V7, [dict get $fewest M8] on V8"
 if {[llength $missing] || !$crossings} {
   fail "slice supply pins lack via stacks to the M9 straps: [lrange $missing 0 9]"
 }
