@@ -121,6 +121,16 @@ proc set_parasitics_model {} {
   set_wire_rc -clock -layer M5
 }
 
+# Repair slew, load and fanout on every net
+# The functional constraints hold scan_en at 0, and the resizer leaves a constant net alone, so
+# the scan enable tree is repaired with the case analysis lifted.
+proc repair_design_all_nets {args} {
+  set scan_enable [get_ports -quiet scan_en]
+  unset_case_analysis $scan_enable
+  repair_design {*}$args
+  set_case_analysis 0 $scan_enable
+}
+
 proc read_constraints {} {
   source $::env(SDC_FILE)
 }

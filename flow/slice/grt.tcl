@@ -14,6 +14,11 @@ global_route -congestion_report_file $report_dir/5_grt_congestion.rpt -allow_con
 estimate_parasitics -global_routing
 report_stage 5_grt_before_repair
 global_route -start_incremental
+
+# Repair slew on the routed wires
+# Placement repairs slew on estimated wires only, and the clock tree's repair adds load. Run 14
+# left a flop's 83-load net at 416 ps at FF, against the 320 ps limit.
+repair_design_all_nets -slew_margin $::env(SLEW_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
 # Check the SRAM inputs' hold with more margin than the rest, because their
 # long wires come out faster routed than estimated. The derate is dropped

@@ -21,7 +21,7 @@ save_stage 3_1_gpl
 
 # Repair slew, load and fanout
 estimate_parasitics -placement
-repair_design
+repair_design_all_nets
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_[vt_tag [lindex $::env(VT_LIST) 0]]/H
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_[vt_tag [lindex $::env(VT_LIST) 0]]/L
 

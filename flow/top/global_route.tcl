@@ -19,7 +19,7 @@ report_stage 5_grt_before_repair
 # Repair slew on the routed wires
 # Placement repairs slew on estimated wires only. On run 9, 71 pins, the clock gate enables
 # among them, ended over the 320 ps limit once extracted, so the margin covers that gap.
-repair_design -slew_margin $::env(SLEW_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+repair_design_all_nets -slew_margin $::env(SLEW_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement

@@ -198,7 +198,7 @@ save_stage 3_1_gpl
 # Repair slew, load and fanout
 # Each tied slice input gets a tie cell of its own beside its pin, in the channel it faces.
 estimate_parasitics -placement
-repair_design
+repair_design_all_nets
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_$first_vt/H
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_$first_vt/L
 
