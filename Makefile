@@ -15,6 +15,8 @@ help:
 	@echo "make bench        sign-off function checks of both levels (lock, design, bench)"
 	@echo "make model        Murphi models of the link and the record pipeline"
 	@echo "make slice-place  slice flow through placement"
+	@echo "make top-floorplan-check  top floorplan against mk/top.mk (after make top-floorplan)"
+	@echo "make check-selftest  own checks on bad inputs, each expected to fail"
 	@echo "make signoff      every level from RTL to GDS, then sign-off (hours)"
 
 # Sign-off function checks, each level in its own folder
@@ -39,12 +41,15 @@ ci-function:
 
 ci-own: model-test sim-xprop sim-latency
 
-# The top is synthesized against the slice views written from its global route, to keep CI short
+# The top is synthesized and floorplanned against the slice views written from its global
+# route, to keep CI short
 ci-flow: slice-place
 	$(SIGNOFF) run signoff/gsu_slice.toml --early build/gsu_slice/3_place.odb --out $(CI_DIR)/gsu_slice-early
 	$(MAKE) slice-abstract SLICE_ABSTRACT_SOURCE=5_grt
 	$(MAKE) top-synth SLICE_ABSTRACT_SOURCE=5_grt
 	$(SIGNOFF) run signoff/gsu.toml --early build/gsu/synth.v --out $(CI_DIR)/gsu-early
+	$(MAKE) top-floorplan
+	$(MAKE) top-floorplan-check
 
 .PHONY: ci ci-function ci-own ci-flow
 

@@ -16,15 +16,20 @@ ODB_PYTHON := openroad -python -no_splash
 # estimated from placement:
 #   make flat-timing FLAT_TOP_STAGE=4_cts
 FLAT_DIR := build/flat
+FLAT_TOP_DIR ?= build/gsu
+FLAT_SLICE_DIR ?= build/gsu_slice
 FLAT_TOP_STAGE ?= final
-FLAT_SLICE_NETLIST ?= build/gsu_slice/final.v
-FLAT_SLICE_SPEF ?= build/gsu_slice/final.spef
+FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_DIR)/final.v
+FLAT_SLICE_SPEF ?= $(FLAT_SLICE_DIR)/final.spef
+FLAT_SLICE_VIEWS ?= $(FLAT_SLICE_DIR)/abstract
 ifeq ($(FLAT_TOP_STAGE),final)
-FLAT_TOP_NETLIST := build/gsu/final.v
-FLAT_TOP_SPEF := build/gsu/final.spef
+FLAT_TOP_NETLIST := $(FLAT_TOP_DIR)/final.v
+FLAT_TOP_SPEF := $(FLAT_TOP_DIR)/final.spef
+FLAT_TOP_DB := $(FLAT_TOP_DIR)/final.odb
 else
 FLAT_TOP_NETLIST := $(FLAT_DIR)/trial/gsu.v
 FLAT_TOP_SPEF := $(FLAT_DIR)/trial/gsu.spef
+FLAT_TOP_DB := $(FLAT_DIR)/trial/gsu.odb
 endif
 FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF)
 FLAT_SESSIONS := SS_func FF_func SS_shift FF_shift
@@ -32,31 +37,39 @@ FLAT_STATUS := $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/status)
 
 # Write the trial views of the top, every time.
 # The database is not a prerequisite, so that this never starts the top's flow.
-$(FLAT_DIR)/trial/gsu.v $(FLAT_DIR)/trial/gsu.spef &: FORCE
-	@test -f build/gsu/$(FLAT_TOP_STAGE).odb || { echo "flat timing: FAIL, missing build/gsu/$(FLAT_TOP_STAGE).odb"; exit 1; }
+$(FLAT_DIR)/trial/gsu.v $(FLAT_DIR)/trial/gsu.spef $(FLAT_DIR)/trial/gsu.odb &: FORCE
+	@test -f $(FLAT_TOP_DIR)/$(FLAT_TOP_STAGE).odb || { echo "flat timing: FAIL, missing $(FLAT_TOP_DIR)/$(FLAT_TOP_STAGE).odb"; exit 1; }
 	$(call run_logged,$(FLAT_DIR)/trial/top_views.log,env DESIGN=gsu BUILD_DIR=$(abspath $(FLAT_DIR)/trial) \
-	  TOP_DIR=build/gsu FLAT_TOP_STAGE=$(FLAT_TOP_STAGE) FLAT_VIEW_DIR=$(FLAT_DIR)/trial MACROS= VT_LIST="LVT RVT SLVT" \
-	  EXTRA_LEFS=$(abspath build/gsu_slice/abstract/gsu_slice.lef) \
-	  EXTRA_LIBS=$(abspath build/gsu_slice/abstract)/gsu_slice_%CORNER%.lib \
+	  TOP_DIR=$(FLAT_TOP_DIR) FLAT_TOP_STAGE=$(FLAT_TOP_STAGE) FLAT_VIEW_DIR=$(FLAT_DIR)/trial MACROS= VT_LIST="LVT RVT SLVT" \
+	  EXTRA_LEFS=$(abspath $(FLAT_SLICE_VIEWS)/gsu_slice.lef) \
+	  EXTRA_LIBS=$(abspath $(FLAT_SLICE_VIEWS))/gsu_slice_%CORNER%.lib \
 	  SDC_FILE=$(abspath constraints/gsu_func.sdc) $(OPENROAD) flow/flat/top_views.tcl)
 
 # Time one corner and mode, every time, and keep its verdict.
-# A session that stops without a verdict fails here, and its status is left unwritten.
+# The port delays count from the register pin that the top's own constraints pick, with the
+# slices as blocks, as in the top's sign-off. A session that stops without a verdict fails
+# here, and its status is left unwritten.
 $(FLAT_DIR)/%/status: FORCE
 	@rm -f $@
 	@mkdir -p $(dir $@)
 	@echo "flat timing: $* started"
+	@env DESIGN=gsu BUILD_DIR=$(abspath $(FLAT_DIR)/$*) MACROS= VT_LIST="LVT RVT SLVT" \
+	  EXTRA_LIBS=$(abspath $(FLAT_SLICE_VIEWS))/gsu_slice_%CORNER%.lib \
+	  FLAT_CORNER=$(word 1,$(subst _, ,$*)) FLAT_OUT=$(FLAT_DIR)/$* FLAT_TOP_DB=$(FLAT_TOP_DB) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_SDC=constraints/gsu_$(word 2,$(subst _, ,$*)).sdc \
+	  $(OPENROAD) flow/flat/port_reference.tcl > $(FLAT_DIR)/$*/port_reference.log 2>&1 \
+	  || { tail -n 20 $(FLAT_DIR)/$*/port_reference.log; echo "flat timing: $* has no port reference, see $(FLAT_DIR)/$*/port_reference.log"; exit 1; }
 	@env FLAT_CORNER=$(word 1,$(subst _, ,$*)) FLAT_MODE=$(word 2,$(subst _, ,$*)) FLAT_OUT=$(FLAT_DIR)/$* \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
-	  FLAT_SDC=constraints/gsu_$(word 2,$(subst _, ,$*)).sdc \
+	  FLAT_SDC=constraints/gsu_$(word 2,$(subst _, ,$*)).sdc FLAT_PORT_REFERENCE=$(FLAT_DIR)/$*/port_reference.txt \
 	  $(STA) flow/flat/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1; \
 	  status=$$?; \
 	  grep -q "^flat_timing: \(PASS\|FAIL\) " $(FLAT_DIR)/$*.log || { tail -n 20 $(FLAT_DIR)/$*.log; echo "flat timing: $* stopped without a verdict, see $(FLAT_DIR)/$*.log"; exit 1; }; \
 	  echo $$status > $@; \
 	  echo "flat timing: $* done"
 
-.PHONY: flat-timing insertion-skew slice-utilization channel-widths slvt-share clock-path-slew
+.PHONY: flat-timing insertion-skew slice-utilization channel-widths slvt-share clock-path-slew top-floorplan-check
 
 # Print every session's figures and fail on any failed session
 flat-timing: $(filter $(FLAT_DIR)/%,$(FLAT_TOP_NETLIST))
@@ -86,20 +99,30 @@ MEASURE_DIR := build/measure
 MEASURE_SLICE_DB ?= build/gsu_slice/final.odb
 MEASURE_TOP_DB ?= build/gsu/final.odb
 
-slice-utilization:
+# The top's floorplan is checked against its settings after the grid and scan stages
+TOP_FLOORPLAN_DB ?= build/gsu/2_3_scan.odb
+
+# Run a measurement into its report
+# A run that ends without a verdict line fails, as when the database reader crashes.
+# $(1): verdict prefix, $(2): report, $(3): script and arguments
+define measure_layout
 	@mkdir -p $(MEASURE_DIR)
-	@set -o pipefail; $(ODB_PYTHON) scripts/measure_utilization.py --odb $(MEASURE_SLICE_DB) 2>&1 \
-	  | grep -v ORD-0039 | tee $(MEASURE_DIR)/slice_utilization.rpt
+	@set -o pipefail; $(ODB_PYTHON) $(3) 2>&1 | grep -v ORD-0039 | tee $(2); status=$$?; \
+	  grep -q "^$(1): \(PASS\|FAIL\)" $(2) || { echo "$(1): FAIL, stopped without a verdict"; exit 1; }; \
+	  exit $$status
+endef
+
+slice-utilization:
+	$(call measure_layout,utilization,$(MEASURE_DIR)/slice_utilization.rpt,scripts/measure_utilization.py --odb $(MEASURE_SLICE_DB))
 
 channel-widths:
-	@mkdir -p $(MEASURE_DIR)
-	@set -o pipefail; $(ODB_PYTHON) scripts/measure_channels.py --odb $(MEASURE_TOP_DB) 2>&1 \
-	  | grep -v ORD-0039 | tee $(MEASURE_DIR)/channel_widths.rpt
+	$(call measure_layout,channels,$(MEASURE_DIR)/channel_widths.rpt,scripts/measure_channels.py --odb $(MEASURE_TOP_DB))
 
 slvt-share:
-	@mkdir -p $(MEASURE_DIR)
-	@set -o pipefail; $(ODB_PYTHON) scripts/measure_slvt.py --slice $(MEASURE_SLICE_DB) --top $(MEASURE_TOP_DB) 2>&1 \
-	  | grep -v ORD-0039 | tee $(MEASURE_DIR)/slvt_share.rpt
+	$(call measure_layout,slvt,$(MEASURE_DIR)/slvt_share.rpt,scripts/measure_slvt.py --slice $(MEASURE_SLICE_DB) --top $(MEASURE_TOP_DB))
+
+top-floorplan-check:
+	$(call measure_layout,top floorplan,$(MEASURE_DIR)/top_floorplan.rpt,scripts/check_top_floorplan.py --odb $(TOP_FLOORPLAN_DB) --settings mk/top.mk)
 
 # Clock-path slew is measured only where an SDC limits it, and none does
 CLOCK_SLEW_SDCS ?= $(wildcard constraints/*.sdc)
@@ -147,5 +170,175 @@ define signoff_step
 	  echo "signoff: $(1) exit $$(cat $(SIGNOFF_DIR)/status/$(1))"
 
 endef
+
+# Own checks on bad inputs
+# Each case alters a copy of a check's input under build/checks/selftest, runs the check on it
+# and expects it to fail with the line given. A case whose check passes, or fails for another
+# reason, fails. The inputs are those that the checks read, and can be named as for the checks:
+#   make check-selftest MEASURE_SLICE_DB=build/gsu_slice_run4/final.odb
+# The simulations run on changed copies of the RTL and take most of the time.
+SELFTEST_DIR := build/checks/selftest
+SELFTEST_SLICE_PLACE ?= build/gsu_slice/3_place.odb
+SELFTEST_CASES := utilization-high utilization-low channels slvt insertion flat-timing top-floorplan \
+  slice-floorplan clock-path-slew scan-shift-slice scan-shift-top latency rate xprop
+
+.PHONY: check-selftest $(addprefix selftest-,$(SELFTEST_CASES))
+
+check-selftest:
+	@rm -rf $(SELFTEST_DIR)
+	@status=0; $(SUBMAKE) -k $(addprefix selftest-,$(SELFTEST_CASES)) || status=1; \
+	  if [ $$status = 0 ]; then echo "check selftest: PASS, every check failed on its bad input"; \
+	  else echo "check selftest: FAIL"; fi; \
+	  exit $$status
+
+# Write an altered copy of a database
+# $(1): database, $(2): copy, $(3): Tcl run on the loaded block ($$block)
+define selftest_alter
+	@test -f $(1) || { echo "check selftest: FAIL, missing $(1) to alter"; exit 1; }
+	@mkdir -p $(dir $(2))
+	@printf '%s\n' 'read_db $(1)' 'set block [ord::get_db_block]' '$(3)' 'write_db $(2)' > $(basename $(2))_alter.tcl
+	@$(OPENROAD) $(basename $(2))_alter.tcl > $(basename $(2))_alter.log 2>&1 \
+	  || { tail -n 5 $(basename $(2))_alter.log; echo "check selftest: FAIL, cannot write $(2)"; exit 1; }
+endef
+
+# Run a check on its bad input and expect it to fail with a line
+# $(1): case, $(2): expected line (extended regular expression), $(3): command
+define selftest_expect
+	@mkdir -p $(SELFTEST_DIR)
+	@echo "check selftest: $(1) started"
+	@( $(3) ) > $(SELFTEST_DIR)/$(1).log 2>&1; status=$$?; \
+	  line=$$(grep -m 1 -E -- '$(2)' $(SELFTEST_DIR)/$(1).log); \
+	  if [ $$status = 0 ]; then echo "check selftest: FAIL, $(1) passed on its bad input, see $(SELFTEST_DIR)/$(1).log"; exit 1; fi; \
+	  if [ -z "$$line" ]; then tail -n 5 $(SELFTEST_DIR)/$(1).log; \
+	    echo "check selftest: FAIL, $(1) failed without the line '$(2)', see $(SELFTEST_DIR)/$(1).log"; exit 1; fi; \
+	  echo "check selftest: $(1) failed as expected: $$line"
+endef
+
+# Add a third SRAM to the slice
+selftest-utilization-high:
+	$(call selftest_alter,$(MEASURE_SLICE_DB),$(SELFTEST_DIR)/utilization_high.odb,odb::dbInst_create $$block [[ord::get_db] findMaster fakeram_256x128] selftest_sram)
+	$(call selftest_expect,utilization-high,^utilization: FAIL utilization [0-9.]+% is above 48.0%,\
+	  $(SUBMAKE) slice-utilization MEASURE_SLICE_DB=$(SELFTEST_DIR)/utilization_high.odb MEASURE_DIR=$(SELFTEST_DIR)/utilization_high)
+
+# Remove the slice's scan flops
+selftest-utilization-low:
+	$(call selftest_alter,$(MEASURE_SLICE_DB),$(SELFTEST_DIR)/utilization_low.odb,foreach inst [$$block getInsts] { if {[string match SDFH* [[$$inst getMaster] getName]]} { odb::dbInst_destroy $$inst } })
+	$(call selftest_expect,utilization-low,^utilization: FAIL utilization [0-9.]+% is under 47.0%,\
+	  $(SUBMAKE) slice-utilization MEASURE_SLICE_DB=$(SELFTEST_DIR)/utilization_low.odb MEASURE_DIR=$(SELFTEST_DIR)/utilization_low)
+
+# Move one slice 3 um east
+selftest-channels:
+	$(call selftest_alter,$(TOP_FLOORPLAN_DB),$(SELFTEST_DIR)/channels.odb,set slice [$$block findInst u_slice_r0_c2]; $$slice setPlacementStatus PLACED; lassign [$$slice getLocation] x y; $$slice setLocation [expr {$$x + 3 * [$$block getDbUnitsPerMicron]}] $$y; $$slice setPlacementStatus FIRM)
+	$(call selftest_expect,channels,^channels: FAIL channel r0_c1 to r0_c2 is [0-9.]+ um. over 12 um,\
+	  $(SUBMAKE) channel-widths MEASURE_TOP_DB=$(SELFTEST_DIR)/channels.odb MEASURE_DIR=$(SELFTEST_DIR)/channels)
+
+# Turn every LVT and RVT cell of the slice into its SLVT twin
+selftest-slvt:
+	$(call selftest_alter,$(MEASURE_SLICE_DB),$(SELFTEST_DIR)/slvt.odb,foreach inst [$$block getInsts] { if {[regsub {_ASAP7_75t_[LR]$$} [[$$inst getMaster] getName] _ASAP7_75t_SL name]} { set master [[ord::get_db] findMaster $$name]; if {$$master ne "NULL"} { $$inst swapMaster $$master } } })
+	$(call selftest_expect,slvt,^slvt: FAIL SLVT is [0-9.]+% of the slice.s cells. over 28%,\
+	  $(SUBMAKE) slvt-share MEASURE_SLICE_DB=$(SELFTEST_DIR)/slvt.odb MEASURE_TOP_DB=$(TOP_FLOORPLAN_DB) MEASURE_DIR=$(SELFTEST_DIR)/slvt)
+
+# Move the first slice sink of the slow list to 700 ps
+selftest-insertion:
+	@test -f $(FLAT_DIR)/SS_shift/clock_arrivals.txt || { echo "check selftest: FAIL, missing $(FLAT_DIR)/SS_shift/clock_arrivals.txt"; exit 1; }
+	@mkdir -p $(SELFTEST_DIR)/insertion/SS_shift $(SELFTEST_DIR)/insertion/FF_shift
+	@awk '!done && $$1 ~ /^u_slice_r/ { $$3 = "700.0"; done = 1 } { print }' $(FLAT_DIR)/SS_shift/clock_arrivals.txt \
+	  > $(SELFTEST_DIR)/insertion/SS_shift/clock_arrivals.txt
+	@cp $(FLAT_DIR)/FF_shift/clock_arrivals.txt $(SELFTEST_DIR)/insertion/FF_shift/
+	$(call selftest_expect,insertion,^insertion: FAIL 1 slice sinks are over 600 ps,\
+	  $(SUBMAKE) insertion-skew FLAT_DIR=$(SELFTEST_DIR)/insertion)
+
+# Name a slice SPEF that does not exist
+selftest-flat-timing:
+	$(call selftest_expect,flat-timing,flat_timing: ERROR missing input .*/missing\.spef,\
+	  $(SUBMAKE) flat-timing FLAT_DIR=$(SELFTEST_DIR)/flat FLAT_SLICE_SPEF=$(SELFTEST_DIR)/missing.spef)
+
+# Turn a slice of row 1 to R0
+selftest-top-floorplan:
+	$(call selftest_alter,$(TOP_FLOORPLAN_DB),$(SELFTEST_DIR)/top_floorplan.odb,set slice [$$block findInst u_slice_r1_c0]; $$slice setPlacementStatus PLACED; $$slice setOrient R0; $$slice setPlacementStatus FIRM)
+	$(call selftest_expect,top-floorplan,^top floorplan: FAIL u_slice_r1_c0 is R0. planned MX,\
+	  $(SUBMAKE) top-floorplan-check TOP_FLOORPLAN_DB=$(SELFTEST_DIR)/top_floorplan.odb MEASURE_DIR=$(SELFTEST_DIR)/top_floorplan)
+
+# Let the slice route signals on M7
+selftest-slice-floorplan:
+	@mkdir -p $(SELFTEST_DIR)
+	@sed 's/export SIGNAL_LAYERS := .*/export SIGNAL_LAYERS := M2-M7/' mk/slice.mk > $(SELFTEST_DIR)/slice_layers.mk
+	$(call selftest_expect,slice-floorplan,^FAIL SIGNAL_LAYERS M2-M7 leaves M1 to M6,\
+	  $(ODB_PYTHON) scripts/check_floorplan.py --odb $(SELFTEST_SLICE_PLACE) --settings $(SELFTEST_DIR)/slice_layers.mk)
+
+# Limit clock-path slew in a copy of the functional constraints
+selftest-clock-path-slew:
+	@mkdir -p $(SELFTEST_DIR)
+	@cp constraints/gsu_func.sdc $(SELFTEST_DIR)/clock_slew.sdc
+	@echo "set_max_transition -clock_path 0.060 [get_clocks clk]" >> $(SELFTEST_DIR)/clock_slew.sdc
+	$(call selftest_expect,clock-path-slew,^clock-path slew: FAIL. .*clock_slew.sdc limit clock-path slew,\
+	  $(SUBMAKE) clock-path-slew CLOCK_SLEW_SDCS=$(SELFTEST_DIR)/clock_slew.sdc)
+
+# Tie the scan input of the first flop in a netlist low
+# $(1): netlist, $(2): copy
+define selftest_cut_chain
+	@test -f $(1) || { echo "check selftest: FAIL, missing $(1)"; exit 1; }
+	@mkdir -p $(dir $(2))
+	@sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(1) > $(2)
+	@grep -q "\.SI(1'b0)" $(2) || { echo "check selftest: FAIL, no scan input to tie in $(1)"; exit 1; }
+endef
+
+selftest-scan-shift-slice:
+	$(call selftest_cut_chain,$(SCAN_SLICE_NETLIST),$(SELFTEST_DIR)/scan_slice_cut.v)
+	$(call selftest_expect,scan-shift-slice,^scan shift: FAIL. 1 of 2 slice chains failed,\
+	  $(SUBMAKE) scan-shift-slice SCAN_SLICE_NETLIST=$(SELFTEST_DIR)/scan_slice_cut.v SCAN_DIR=$(SELFTEST_DIR)/scan)
+
+selftest-scan-shift-top:
+	$(call selftest_cut_chain,$(SCAN_TOP_NETLIST),$(SELFTEST_DIR)/scan_top_cut.v)
+	$(call selftest_expect,scan-shift-top,^scan shift: FAIL. 1 of 16 top chains failed,\
+	  $(SUBMAKE) scan-shift-top SCAN_TOP_NETLIST=$(SELFTEST_DIR)/scan_top_cut.v SCAN_DIR=$(SELFTEST_DIR)/scan)
+
+# Copy the RTL, the benches and the tests, which find the RTL beside them
+# $(1): folder
+define selftest_tree
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@cp -r rtl tb tests $(1)/
+endef
+
+# Put three feedthrough stations in series wherever the slice has one
+# Two in series still leave depth 6 at 4,000 rows per 1,000 cycles, as the credit loop allows.
+# $(1): folder of the copy
+define selftest_stations
+	@sed -i 's/^module slice_station #(/module slice_station_stage #(/' $(1)/rtl/slice_station.sv
+	@grep -q "^module slice_station_stage" $(1)/rtl/slice_station.sv \
+	  || { echo "check selftest: FAIL, no module slice_station to rename in rtl/slice_station.sv"; exit 1; }
+	@printf '%s\n' 'module slice_station #(parameter int DATA_BITS = 64) (' \
+	  '  input logic clk, input logic reset, input logic scan_en, input logic in_valid,' \
+	  '  input logic [DATA_BITS-1:0] in_data, output logic out_valid, output logic [DATA_BITS-1:0] out_data);' \
+	  '  logic [3:0] valid;' '  logic [3:0][DATA_BITS-1:0] data;' \
+	  '  assign valid[0] = in_valid;' '  assign data[0] = in_data;' \
+	  '  for (genvar stage = 0; stage < 3; stage++) begin : g_stage' \
+	  '    slice_station_stage #(.DATA_BITS(DATA_BITS)) u_stage (.clk, .reset, .scan_en,' \
+	  '      .in_valid(valid[stage]), .in_data(data[stage]), .out_valid(valid[stage + 1]), .out_data(data[stage + 1]));' \
+	  '  end' '  assign out_valid = valid[3];' '  assign out_data = data[3];' \
+	  'endmodule' > $(1)/rtl/slice_station_series.sv
+endef
+
+selftest-latency:
+	$(call selftest_tree,$(SELFTEST_DIR)/latency_tree)
+	$(call selftest_stations,$(SELFTEST_DIR)/latency_tree)
+	$(call selftest_expect,latency,^latency: slice [0-9]+ row latency [0-9]+. expected,\
+	  $(PYTHON) $(SELFTEST_DIR)/latency_tree/tests/latency/run_latency.py)
+
+selftest-rate:
+	$(call selftest_tree,$(SELFTEST_DIR)/rate_tree)
+	$(call selftest_stations,$(SELFTEST_DIR)/rate_tree)
+	$(call selftest_expect,rate,rows per 1000 cycles. below 3960,\
+	  $(PYTHON) $(SELFTEST_DIR)/rate_tree/tests/rate/run_rate.py)
+
+# Take the reset out of the valid flags of every top register slice
+selftest-xprop:
+	$(call selftest_tree,$(SELFTEST_DIR)/xprop_tree)
+	@sed -i "0,/^    if (!reset_n) begin/s//    if (1'b0) begin/" $(SELFTEST_DIR)/xprop_tree/rtl/top_register_slice.sv
+	@! cmp -s rtl/top_register_slice.sv $(SELFTEST_DIR)/xprop_tree/rtl/top_register_slice.sv \
+	  || { echo "check selftest: FAIL, no reset to take out of rtl/top_register_slice.sv"; exit 1; }
+	$(call selftest_expect,xprop,^XPROP X cycle [0-9]+ m_axis_tvalid 0 is x,\
+	  $(PYTHON) $(SELFTEST_DIR)/xprop_tree/tests/xprop/run_xprop.py)
 
 .DEFAULT_GOAL := $(signoff_goal)

@@ -254,6 +254,10 @@ def main():
         sys.stdout.flush()
         os._exit(1)
 
+    if not os.path.isfile(args.odb):
+        print(f"FAIL missing database {args.odb}")
+        sys.stdout.flush()
+        os._exit(1)
     database = odb.dbDatabase.create()
     odb.read_db(database, args.odb)
     block = database.getChip().getBlock()

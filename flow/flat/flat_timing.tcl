@@ -42,7 +42,7 @@ foreach macro {fakeram_256x128 fakeram_256x64} {
   lappend liberty_files $platform_dir/lib/NLDM/$macro.lib
 }
 set design_files [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_SLICE_NETLIST) \
-  $::env(FLAT_SLICE_SPEF) $::env(FLAT_SDC)]
+  $::env(FLAT_SLICE_SPEF) $::env(FLAT_SDC) $::env(FLAT_PORT_REFERENCE)]
 foreach file [concat $liberty_files $design_files] {
   if {![file readable $file]} {
     fail_now "missing input $file"
@@ -141,8 +141,15 @@ dict for {level count} $unannotated {
 puts "flat_timing: drivers without loads left out: $unloaded"
 
 # Read the mode's constraints on the built tree
-# Func leaves scan_en free, as the sign-off of each level does, so the paths from
-# scan_en to the scan flops and clock gates are timed at the functional clock too.
+# The port delays count from the register pin that the top's constraints pick with the
+# slices as blocks. The mean over all registers here takes in the slices' too and lies earlier.
+set handle [open $::env(FLAT_PORT_REFERENCE)]
+set ::port_reference_pin [string trim [read $handle]]
+close $handle
+if {$::port_reference_pin eq "" || [get_pins -quiet $::port_reference_pin] eq ""} {
+  fail_now "port reference pin '$::port_reference_pin' from $::env(FLAT_PORT_REFERENCE) is not in the netlist"
+}
+puts "flat_timing: port delays against $::port_reference_pin"
 set ::clock_tree_built 1
 source $::env(FLAT_SDC)
 

@@ -22,9 +22,11 @@ foreach net [$block getNets] {
 }
 puts "nets renamed apart from instances: $renamed"
 
-# Write the netlist
+# Write the netlist, and the database that the port reference reads
 write_verilog $out_dir/gsu.v
 puts "wrote $out_dir/gsu.v from $stage"
+write_db $out_dir/gsu.odb
+puts "wrote $out_dir/gsu.odb from $stage"
 
 # Estimate wires from placement, since no stage before detailed route has extracted ones
 estimate_parasitics -placement -spef_file $out_dir/gsu.spef
