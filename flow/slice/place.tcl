@@ -20,10 +20,12 @@ source $::env(FLOW_DIR)/scan_enable_tree.tcl
 save_stage 3_1_gpl
 
 # Repair slew, load and fanout
-estimate_parasitics -placement
-repair_design_all_nets
+# The tie cells go in first: placed after the scan enable tree's repair, they read as
+# unconstrained endpoints.
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_[vt_tag [lindex $::env(VT_LIST) 0]]/H
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_[vt_tag [lindex $::env(VT_LIST) 0]]/L
+estimate_parasitics -placement
+repair_design_all_nets
 
 # Repair setup with ideal clocks
 detailed_placement

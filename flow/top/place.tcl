@@ -197,10 +197,12 @@ save_stage 3_1_gpl
 
 # Repair slew, load and fanout
 # Each tied slice input gets a tie cell of its own beside its pin, in the channel it faces.
-estimate_parasitics -placement
-repair_design_all_nets
+# The tie cells go in first: placed after the scan enable tree's repair, they read as
+# unconstrained endpoints.
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_$first_vt/H
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_$first_vt/L
+estimate_parasitics -placement
+repair_design_all_nets
 
 # Repair setup with ideal clocks
 detailed_placement
