@@ -127,6 +127,9 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# Split the slow leaves and refeed the late ones
+source $::env(FLOW_DIR)/top/clock_leaves.tcl
+
 # Measure the slice pins and the strip's registers (ps, slow corner)
 proc slice_pin_arrivals {} {
   global slice_pins
