@@ -10,7 +10,7 @@
     "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=random", "+test=same_record", "+test=query_rules", "+test=overflow", "+test=backpressure", "+test=reset", "+test=workload_spread", "+test=workload_pairs"]
+    "plusargs": ["+test=random", "+test=same_record", "+test=query_rules", "+test=overflow", "+test=backpressure", "+test=reset", "+test=workload_spread", "+test=workload_pairs", "+test=round_robin"]
   },
   "spec": "doc/interface.rst",
   "model": "model/gsu_model.py",

@@ -94,7 +94,7 @@ Top-level ports
      - Accepted
      - Meaning
    * - ``QUEUE_DEPTH``
-     - 8
+     - 12
      - 6 to 12
      - row queue entries per slice, and the router's credits per slice
    * - ``RESULT_DEPTH``
@@ -278,6 +278,11 @@ Ordering
 - Groups of different slices come in any order.
 - The trailer is the last beat of its close, and every beat of one
   close comes before any beat of the next.
+
+The merge takes the slices in turn, one whole group at a time, and
+starts each search at the slice after the one it served last. A slice
+whose next group is already whole at the merge therefore waits for at
+most seven groups, at most one from each other slice.
 
 Flow control
 ------------

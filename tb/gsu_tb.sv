@@ -314,6 +314,7 @@ module gsu_tb;
     end
     current_result = expected_results[slice].pop_front();
     groups_checked++;
+    note_group(slice);
     if (data != current_result.header)
       report_error($sformatf("close %0d header: expected %016h, seen %016h", head.close_id,
                              current_result.header, data));
@@ -348,7 +349,8 @@ module gsu_tb;
           ready_hold = m_axis_tready ? ready_random() % 6 : 20 + ready_random() % 180;
         end
       end
-      default: m_axis_tready = ~m_axis_tready;
+      3: m_axis_tready = ~m_axis_tready;
+      default: m_axis_tready = 1'b0;
     endcase
   end
 
@@ -612,6 +614,7 @@ module gsu_tb;
       "reset": run_reset();
       "workload_spread": run_workload(0);
       "workload_pairs": run_workload(1);
+      "round_robin": run_round_robin();
       default: finish_fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -327,6 +327,17 @@ task automatic run_same_record();
         beat_send();
       end
     end
+
+    // fill each slice's queue and holding entries with beats of four rows, then offer it one row a beat
+    for (int s = 0; s < SLICES; s++) begin
+      for (int b = 0; b < 16; b++) begin
+        beat_begin();
+        for (int k = 0; k < LANES; k++)
+          if (b < 4 || k == b % LANES)
+            beat_row(k, carry_value(), (k % 2 == 0) ? single[s][b % 2] : lower[s], 2'(random_below(4)), tag);
+        beat_send();
+      end
+    end
     send_flush(tag);
   end
 
@@ -682,4 +693,82 @@ task automatic run_workload(int pattern);
   $display("workload: %0d rows in %0d cycles", LANES * (WINDOW_END - WINDOW_START), end_edge - start_edge);
   $display("FIGURE rows_per_kcycle %0d", rows_per_kcycle);
   send_flush(tag);
+endtask
+
+// groups of other slices since each slice's last group, counted while round_robin watches
+localparam int OTHER_GROUPS_LIMIT = SLICES - 1;
+bit          fairness_active = 1'b0;
+int unsigned other_groups [SLICES];
+int unsigned other_groups_most = 0;
+
+// Count the groups that pass a slice with groups still to come. A slice that has just been served
+// may not have its next group whole at the merge yet, so the count only shows the bound under
+// steady contention, which run_round_robin sets up.
+function automatic void note_group(int slice);
+  if (!fairness_active)
+    return;
+  for (int s = 0; s < SLICES; s++) begin
+    if (s != slice && expected_results[s].size() != 0) begin
+      other_groups[s]++;
+      if (other_groups[s] > other_groups_most)
+        other_groups_most = other_groups[s];
+      if (other_groups[s] == OTHER_GROUPS_LIMIT + 1)
+        report_error($sformatf("slice %0d passed over for %0d groups of other slices, limit %0d", s,
+                               other_groups[s], OTHER_GROUPS_LIMIT));
+    end
+  end
+  other_groups[slice] = 0;
+endfunction
+
+// fill every slice's result buffer with m_axis_tready low, then release it
+// The last query holds its groups at the top records until every slice has swept, and then takes
+// beats in short bursts between long stalls, so that the trailer meets a full egress.
+task automatic run_round_robin();
+  localparam int RECORDS_USED = 16;
+  localparam int RESET_SWEEP_CYCLES = 1100;
+  logic [1:0] aggregates [3] = '{AGGREGATE_SUM, AGGREGATE_COUNT, AGGREGATE_SUM};
+  int first_records [3] = '{0, 0, RECORDS - RECORDS_USED};
+  int unsigned hold_cycles [3] = '{600, 600, 1400};
+  int unsigned release_modes [3] = '{0, 0, 2};
+  logic [17:0] tag;
+
+  // let the reset sweep finish, so the rows below are not held in the queues
+  valid_gap_percent = 0;
+  ready_mode = 4;
+  idle(RESET_SWEEP_CYCLES);
+
+  for (int query = 0; query < 3; query++) begin
+    tag = 18'(stimulus_random());
+    $display("round_robin: %s, records %0d to %0d in all %0d slices", aggregate_name(aggregates[query]),
+             first_records[query], first_records[query] + RECORDS_USED - 1, SLICES);
+    ready_mode = 4;
+    send_open(tag, aggregates[query]);
+    for (int record = first_records[query]; record < first_records[query] + RECORDS_USED; record++) begin
+      for (int half = 0; half < 2; half++) begin
+        beat_begin();
+        for (int k = 0; k < LANES; k++)
+          beat_row(k, random_value(), 12'(record * SLICES + half * LANES + k), 2'(random_below(4)), tag);
+        beat_send();
+      end
+    end
+    send_flush(tag);
+    idle(hold_cycles[query]);
+
+    // watch every group from the release on
+    for (int s = 0; s < SLICES; s++)
+      other_groups[s] = 0;
+    other_groups_most = 0;
+    fairness_active = 1'b1;
+    $display("round_robin: m_axis_tready released at edge %0d, ready pattern %0d", monitor_edges,
+             release_modes[query]);
+    ready_mode = release_modes[query];
+    wait_results();
+    fairness_active = 1'b0;
+    $display("round_robin: at most %0d groups of other slices between two groups of one slice, limit %0d",
+             other_groups_most, OTHER_GROUPS_LIMIT);
+    if (other_groups_most < OTHER_GROUPS_LIMIT)
+      report_error($sformatf("no full contention: a slice waited for at most %0d other groups, expected %0d",
+                             other_groups_most, OTHER_GROUPS_LIMIT));
+  end
+  ready_mode = 0;
 endtask
