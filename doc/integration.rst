@@ -2,142 +2,389 @@ Sucrose-GSU integration notes
 =============================
 
 Sucrose-GSU is one group-sum unit of the query accelerator, a hard
-block of about 550 x 279 um in ASAP7 that runs at 1.125 GHz (an
-estimate from synthesis until the top's floorplan has been run). It sits
-between the scan-and-filter engine, which feeds ``s_axis`` on its west
-edge, and the DMA engine, which takes ``m_axis`` on its north edge. The
-accelerator carries four such units, one per query pipeline. This note
-tells you what you need to place one, clock it, power it and close the
+block in ASAP7 that runs at 1.125 GHz. It sits between the
+scan-and-filter engine, which feeds ``s_axis`` on its west edge, and the
+DMA engine, which takes ``m_axis`` on its north edge. The accelerator
+carries four such units, one per query pipeline. This note tells you
+what you need to place one, clock it, power it, test it and close the
 paths to its neighbours. Port behaviour is in the Sucrose-GSU interface
-specification, and the structure and budgets in the Sucrose-GSU
-specification.
+specification, and the structure and its derivations are in the
+Sucrose-GSU specification.
 
-Hand-off views
---------------
+Figures name the run that made them. Run 11 is the last top built to GDS
+and run through sign-off, with run 4's slice, both at ``QUEUE_DEPTH`` 8.
+The build at commit 60cdfbc sets ``QUEUE_DEPTH`` to 12, so each slice
+queue holds 12 rows, and the slice is wider. Its figures are marked as
+pending until that build has been run.
 
-The Makefile will build the views of the top level ``gsu`` from a
-clean checkout. Its hand-off target and folder are not fixed yet, and
-none of the views has been built. The slice ``gsu_slice`` is internal
-to the block and is not handed off on its own.
+Outline and pins
+----------------
 
-.. list-table::
+.. list-table:: Outline
    :header-rows: 1
 
-   * - View
-     - Contents
-     - Status
-   * - GDS
-     - full layout, with the eight slices merged
-     - not yet built
-   * - LEF
-     - abstract with pins, routing obstructions and the M9 power straps
-     - not yet built
-   * - Liberty
-     - timing model of the block, ``func`` mode, slow and fast corners
-     - not yet built
-   * - Netlist
-     - Verilog of ``gsu`` and ``gsu_slice`` after routing
-     - not yet built
-   * - SPEF
-     - extracted parasitics of both levels
-     - not yet built
-   * - SDC
-     - constraints for ``func`` and ``shift``
-     - not yet built
+   * - Figure
+     - Run 11
+     - Build at commit 60cdfbc
+   * - Die, width x height
+     - 549.72 x 279.18 um
+     - FIGURE-PENDING
+   * - Slice, width x height
+     - 113.562 x 133.650 um (run 4)
+     - FIGURE-PENDING
+   * - Top strip along the west edge, width
+     - 48.762 um
+     - FIGURE-PENDING
+   * - ``clk`` pin, distance from the west edge
+     - 301.941 um
+     - FIGURE-PENDING
+   * - ``s_axis`` pins, distance from the south edge
+     - 105.66 to 167.68 um
+     - FIGURE-PENDING
 
-Every Liberty figure that involves an SRAM rests on the platform's
-typical-only SRAM model and is an estimate.
+The block's abstract obstructs M1 to M9 over the whole die, so no chip
+signal can be routed across it. Inside, signals use M2 to M7, and M8
+and M9 carry power only. Every signal pin sits on a die edge.
 
-Placement
----------
-
-The block uses signal layers M1 to M7 and power on M8 and M9 over its
-whole area, so no chip signal can be routed across it.
-
-.. list-table:: Pin sides
+.. list-table:: Pins
    :header-rows: 1
 
    * - Pins
+     - Count
      - Edge
+     - Layer
+     - Position in run 11
    * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tvalid``, ``s_axis_tready``
-     - west, over the full height
+     - 647
+     - west
+     - M4
+     - a 62 um band near the middle of the edge
    * - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
-     - north, over the top strip at the west corner
-   * - ``clk``, ``scan_en``
-     - south, at the channel between slice columns 1 and 2
+     - 67
+     - north, over the top strip
+     - M5
+     - 41.34 to 47.68 um from the west edge
    * - ``rst_n``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 33
      - south, under the top strip
+     - M5
+     - 44.60 to 47.68 um from the west edge
+   * - ``clk``
+     - 1
+     - south, at the channel between slice columns 1 and 2
+     - M5
+     - 301.941 um from the west edge
+   * - ``scan_en``
+     - 1
+     - south, beside ``clk``
+     - M5
+     - 2.4 um east of ``clk``
+   * - ``VDD``, ``VSS``
+     -
+     - M9 straps over the whole die
+     - M9
+     - see Power
 
-Clock and reset
----------------
+The pin placer was free to use the whole west edge for ``s_axis``, and
+in run 11 it gathered the pins into one band. Take their heights from
+the LEF of the build that you integrate.
+
+Clock
+-----
 
 ``clk`` is the only clock. It runs at 888.889 ps in ``func`` and 10 ns
-in ``shift``. Inside the block the tree reaches every flop and SRAM of
-every slice within 600 ps of the ``clk`` pin, with skew under 100 ps,
-and the top's own registers are balanced to the same arrival of about
-550 ps. This is an estimate until the top's tree is built. Inside one
-slice the tree measures 284.8 ps mean and 42.9 ps skew at SS after
-global route. You must clock the neighbouring engines from the same root
-with a matching insertion, because the port budgets count from the mean
-clock arrival at the block's port registers.
+in ``shift``, with 30 ps of setup and 8 ps of hold uncertainty and 5%
+on-chip variation. The pin is on the south edge. From there the tree
+rises in the channel between columns 1 and 2 to the centre channel and
+runs along it to the eight slice clock pins and west into the top strip.
+The top's own registers are balanced to the slice registers, not to the
+slice clock pins.
 
-``rst_n`` is active low and synchronous to ``clk``. The block has no
-reset synchronizer, so you must deliver a reset that is already timed to
-``clk``. One rising edge with ``rst_n`` low is enough. ``s_axis_tready``
-falls one edge after ``rst_n`` is first sampled low and rises three
-edges after ``rst_n`` is first sampled high. ``m_axis_tvalid`` falls two
-edges after ``rst_n`` is first sampled low. ``scan_en`` must be 0 in
-``func`` and 1 through a scan shift. The reset sequence and what the
-ports show around it are in the Sucrose-GSU interface specification,
-section Reset.
+.. list-table:: Clock insertion from the ``clk`` pin (run 11, flat, extracted, ``make insertion-skew``)
+   :header-rows: 1
+
+   * - Sinks
+     - SS
+     - FF
+     - Limit
+   * - Every flop and SRAM of every slice (31,704)
+     - 433.8 to 505.1 ps, skew 71.3 ps
+     - 264.0 to 318.9 ps, skew 54.9 ps
+     - at most 600 ps, skew under 100 ps
+   * - The top's own registers (9,435)
+     - 478.6 to 564.8 ps, skew 86.2 ps
+     - 307.4 to 381.5 ps, skew 74.1 ps
+     -
+
+Port budgets count from the mean clock arrival at the top's own
+registers, at each corner. You must clock the registers of your engines
+that face the block from the same root, with the same latency from it
+as that mean, because a budget counted from the ``clk`` pin would
+ignore both trees. Sign-off measures the mean and allows a register at
+a port to stand at most 44.4 ps from it.
+
+.. list-table:: Mean clock arrival at the top's registers, from the ``clk`` pin (sign-off)
+   :header-rows: 1
+
+   * - Corner
+     - Run 11
+     - Build at commit 60cdfbc
+   * - SS
+     - 502.6 ps
+     - FIGURE-PENDING
+   * - TT
+     - 388.5 ps
+     - FIGURE-PENDING
+   * - FF
+     - 322.4 ps
+     - FIGURE-PENDING
+
+In run 11 the scan tail flop ``_79594_`` is clocked 62.2 ps after the
+mean at SS, over the 44.4 ps allowed, and nine other port registers
+are over as well.
 
 Port budgets
 ------------
 
-Each port budget is the input or output delay that your side of the
-path may use, counted from the mean clock arrival at the block's port
-registers. The figures are derived in the Sucrose-GSU specification,
-section Port budgets, for ``s_axis``, for ``m_axis``, and for reset and
-scan in ``func``. Every port has a 3 ns budget in ``shift``. Minimum
-input delays are 0, so your hold margin is the block's own register
-hold and the 8 ps hold uncertainty.
+Each budget is the input or output delay that your side of the path
+may use, counted from the mean arrival above. Both streams are
+registered at the pins of the block on both sides of the handshake, so
+no path runs combinationally from an input to an output. The block is
+signed off with a ``BUFx4_ASAP7_75t_R`` driving every input, ``clk``
+included, and 5 fF on every output. The Liberty views are written
+without the driving cell.
 
-Both streams are registered at the pins of the block on both sides of
-the handshake, so no path runs combinationally from an input to an
-output.
+.. list-table:: Port budgets in ``func``
+   :header-rows: 1
+
+   * - Ports
+     - Input and output delay, max
+     - Left inside the block (858.9 ps - delay)
+   * - ``s_axis_*`` (west)
+     - 360 ps
+     - 498.9 ps
+   * - ``m_axis_*`` (north)
+     - 450 ps
+     - 408.9 ps
+   * - ``rst_n``, ``scan_in``, ``scan_out`` (south)
+     - 300 ps
+     - 558.9 ps
+   * - ``scan_en`` (south)
+     - held at 0
+     -
+
+Every port has 3,000 ps in ``shift``, ``scan_en`` included. Minimum
+delays are 0 ps, so your hold margin is the block's own register hold
+and the 8 ps hold uncertainty. The derivations are in the Sucrose-GSU
+specification, section Port budgets.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk``. The block has no
+reset synchronizer, so you must deliver a reset that is already timed
+to ``clk``. It is registered twice in the top and once more at the
+input of every slice, and every part of the block leaves reset on the
+same edge, three edges after the first edge at which ``rst_n`` is
+sampled high.
+
+One rising edge with ``rst_n`` low is enough, and a longer reset only
+delays the release. ``s_axis_tready`` falls one edge after ``rst_n`` is
+first sampled low and rises three edges after it is first sampled high.
+``m_axis_tvalid`` falls two edges after ``rst_n`` is first sampled low,
+possibly without a transfer. A reset discards every row and result in
+flight and ends an open query or close without a trailer.
+
+Reset does not clear the SRAMs. Each slice then sweeps its 512 records
+to zero, which takes about 1,030 cycles. Rows that you send meanwhile
+wait in the slice queues, and the stream stalls only once one slice
+holds 16 rows, its 12 queue entries at ``QUEUE_DEPTH`` 12 and the
+router's four slots. The timeline at the ports is in the Sucrose-GSU
+interface specification, section Reset.
+
+Scan
+----
+
+Every flop is a scan flop, and every clock gate takes ``scan_en`` as
+its test enable, so every register shifts. The block has sixteen
+chains, from ``scan_in[k]`` to ``scan_out[k]``. Chain k runs through a
+head of 588 or 589 of the top's flops, then through chain k mod 2 of
+slice k / 2 (integer division), and ends on one top flop placed next
+to the ``scan_out[k]`` pin. Slice s is ``u_slice_r{s/4}_c{s mod 4}``.
+
+.. list-table:: Scan chains (run 11 with run 4)
+   :header-rows: 1
+
+   * - Chains
+     - Slice
+     - Flops per chain
+   * - 0, 1
+     - ``u_slice_r0_c0``
+     - 2,568 and 2,570
+   * - 2, 3
+     - ``u_slice_r0_c1``
+     - 2,569 and 2,569
+   * - 4, 5
+     - ``u_slice_r0_c2``
+     - 2,569 and 2,570
+   * - 6, 7
+     - ``u_slice_r0_c3``
+     - 2,568 and 2,570
+   * - 8, 9
+     - ``u_slice_r1_c0``
+     - 2,569 and 2,569
+   * - 10, 11
+     - ``u_slice_r1_c1``
+     - 2,569 and 2,570
+   * - 12, 13
+     - ``u_slice_r1_c2``
+     - 2,568 and 2,570
+   * - 14, 15
+     - ``u_slice_r1_c3``
+     - 2,569 and 2,570
+
+The slice chains are 1,979 and 1,980 flops in run 4. The queue entries
+added at ``QUEUE_DEPTH`` 12 lengthen them, and the chain lengths of the
+build at commit 60cdfbc are FIGURE-PENDING.
+
+Each flop feeds its inverted output to the next scan input, so a chain
+with an odd number of flops delivers its pattern inverted. Shift at
+10 ns (100 MHz) with ``scan_en`` at 1.
+
+You must hold ``scan_en`` at 0 in functional operation and change it
+only while ``clk`` runs at the 10 ns test period, for shift and capture
+alike. Since commit 60cdfbc the ``func`` mode holds ``scan_en`` at 0 by
+case analysis, and only the ``shift`` mode times it, at 10 ns.
+
+``make scan-shift-top`` shifts a random pattern through all sixteen
+chains of the top netlist with the slice netlist in each of its eight
+copies. It passed on the routed top of run 11. The simulation has no
+delays, so it checks the order and length of the chains, and the
+``shift`` mode of sign-off checks their timing.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS, always on. The top's M8/M9
 mesh covers the die, and its vertical M9 straps are where you connect
-the supply. The grid is analysed with VDD and VSS bump points each on a
-50 um pitch over 16 um pads, as sources. The static drop from those
-points to any cell stays within 3% per rail, of which 2% is the top's
-share and 1% the slices'. The drop above the bumps is the chip's.
+the supply. In run 11 the straps are 1.6 um wide on an 8 um pitch per
+net, VSS at 2 + 8n um and VDD at 6 + 8n um from the west edge, and run
+the full height of the die. The M9 pitch of the build at commit 60cdfbc
+is FIGURE-PENDING. The LEF shows each strap as a pin only at the north
+and south die edges, with the rest of M9 under the obstruction, so take
+the whole straps from the GDS.
 
-For the analysis each ``fakeram_256x128`` draws 4 mW and each
-``fakeram_256x64`` 2.5 mW, 104 mW for the 32 macros.
+The grid is analysed with VDD and VSS bumps, each net on a 50 um pitch
+over 16 um pads, with the VSS array offset by half a pitch in x and y.
+Each M9 strap under a pad is fed at three points, which gives 330
+points for VDD and 255 for VSS in run 11. The drop above the bumps is
+the chip's.
+
+.. list-table:: Static IR drop, share of the 3% per rail
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured
+   * - Top
+     - 2%
+     - 2.0% (14 mV) on VSS and 1.95% on VDD (run 11, open at its limit)
+   * - Slice
+     - 1%
+     - 0.52% (3.6 mV) (run 4)
+
+For the power and IR-drop analyses each ``fakeram_256x128`` is taken to
+draw 4 mW and each ``fakeram_256x64`` 2.5 mW, which is 13 mW per slice
+and 104 mW for the 32 macros. These figures are assumed, so power and
+IR drop are estimates. Sign-off gives 284.4 mW at TT on the sustained
+workload for run 11, of which 268.8 mW is the eight slices at the
+33.6 mW of run 4 each.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels to ``build/handoff``
+with a manifest of sources and checksums. All 18 were written from run
+11 and run 4. The top's netlist and SPEF stop at the slice boundary, so
+you need the slice's with them to time the block flat. The views of the
+build at commit 60cdfbc have not been written yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Contents
+   * - GDS
+     - ``gsu.gds``, ``gsu_slice.gds``
+     - full layout, checked to hold the slice's layout in all eight places
+   * - LEF
+     - ``gsu.lef``, ``gsu_slice.lef``
+     - abstracts with pins and routing obstructions
+   * - Liberty
+     - ``gsu_SS.lib``, ``gsu_TT.lib``, ``gsu_FF.lib`` and the slice's three
+     - timing models in ``func``, one per corner
+   * - Netlist
+     - ``gsu.v``, ``gsu_slice.v``
+     - Verilog of both levels after routing
+   * - SPEF
+     - ``gsu.spef``, ``gsu_slice.spef``
+     - extracted parasitics of both levels
+   * - SDC
+     - ``gsu_func.sdc``, ``gsu_shift.sdc`` and the slice's two
+     - constraints of both modes
+
+The SDC files of the run 11 hand-off were copied before commit 60cdfbc.
+They time ``scan_en`` in ``func`` and hold it at 1 in ``shift``, where
+the current constraints hold it at 0 in ``func`` and time it in
+``shift``.
+
+Estimates
+---------
+
+The following figures rest on models rather than on the layout itself,
+and you should treat them as estimates.
+
+- The platform's SRAM views are typical only. They are timed at SS and
+  FF with 10% derating, so every timing figure that involves an SRAM is
+  an estimate: the slice's slack, flat timing, the insertion to the
+  SRAM clock pins and every Liberty view of either level.
+- The SRAMs have no layout in the platform and stay black boxes in the
+  GDS, so DRC and LVS do not see inside them.
+- The SRAM power is the assumed 4 mW and 2.5 mW above.
+- The top's sign-off times the slices through their Liberty views and
+  places them from one abstract, traces LVS to the slice pins only and
+  counts each slice at its own run's power. The slice is checked inside
+  by its own sign-off run.
+- The top's Liberty views are written from the routed top with the
+  slice's Liberty views, so they rest on both the abstract and the SRAM
+  model.
+
+Flat timing (``make flat-timing``) and the insertion figures read the
+routed netlists and SPEF of both levels and do not rest on the
+abstract.
 
 Status
 ------
 
-The block is not signed off. Sign-off judges each level: the testbench
-on RTL and netlists, coverage and mutants, equivalence, clock-domain
-crossings, setup and hold in both modes at the slow and fast corners
-with extracted parasitics and 5% OCV, port budgets and skew at port
-registers, slew, capacitance and fanout, placement, routing, antennas,
-the power grid and static IR drop, and DRC and LVS. The slice passes all
-of it (run 4). The top (run 11) passes DRC, LVS and hold, and misses
-setup by 10.0 ps on ``scan_en`` into the column-3 slices, the port skew
-at one scan tail flop, the clock pin slew behind its clock gates and its
-2% share of IR drop (2.0% on VSS). The README's table and signoff/pending
-give the figures.
+The block is not signed off. The slice gives SIGNOFF PASS on run 4 at
+commit 2f93e27. The top (run 11) passes LVS, hold at every corner and
+DRC on the 308 of 1,540 windows that sign-off samples, and is open on
+four items: setup misses by 10.0 ps at SS on ``scan_en`` into the
+column-3 slices, the port skew at the scan tail flop, the clock pin
+slew behind its clock gates and its 2% share of IR drop (2.0% on VSS).
+The ``scan_en`` paths are no longer timed in ``func`` since commit
+60cdfbc, and the build that carries this change has not been signed
+off.
 
-Sign-off does not judge flat timing across the two levels or whether the
-budgets of the levels match. The project's own scripts cover these,
+Sign-off does not judge flat timing across the two levels or whether
+the budgets of the levels match. The project's own checks cover these,
 together with insertion delay and skew to every slice register, the
-fixed lane latencies of every slice, scan shift through every chain, a
-four-state simulation after reset, utilization, channel widths and the
-SLVT share. On the routed top of run 11 all of them pass except flat
-hold at FF on input ports and the slice's utilization (48.6%).
+fixed lane latencies, scan shift through every chain, a four-state
+simulation after reset, utilization, channel widths and the SLVT
+share. On run 11 flat timing gives +4.7 ps of setup and +3.7 ps of hold
+at SS, and misses hold by 9.0 ps at FF on input ports only
+(``s_axis_tdata`` and the scan inputs), whose budget it counts from the
+flat mean clock arrival. The lanes between the top and the slices are
+given in the Sucrose-GSU bus plan. The status table of the README and
+signoff/pending give every open figure.

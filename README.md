@@ -15,8 +15,9 @@ owning 512 groups in four SRAM macros.
 The picture is the routed top of run 11, cells in brown and slices in blue
 (`make doc-images`). The
 specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and hand-off is described in
-[doc/integration.rst](doc/integration.rst).
+[doc/interface.rst](doc/interface.rst), the lanes and port budgets of
+each slice are in [doc/bus_plan.rst](doc/bus_plan.rst), and hand-off is
+described in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
