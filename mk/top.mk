@@ -85,11 +85,11 @@ $(TOP_DIR)/%: export LAYER_ADJUSTMENT := 0.25
 $(TOP_DIR)/%: export SLEW_MARGIN := 15
 
 # Clock tree
-# The slice's own insertion is its final register arrival at SS from its clock pin, 260 ps on
-# the mean and 276 ps at the latest register or SRAM. The slice pins stay 10 ps clear of the
-# 600 ps cap less that latest arrival.
-$(TOP_DIR)/%: export SLICE_INSERTION_PS := 260
-$(TOP_DIR)/%: export SLICE_INSERTION_MAX_PS := 276
+# The slice's own insertion is its final register arrival at SS from its clock pin, 267 ps on
+# the mean and 289 ps at the latest register or SRAM (run 14). The slice pins stay 10 ps clear
+# of the 600 ps cap less that latest arrival.
+$(TOP_DIR)/%: export SLICE_INSERTION_PS := 267
+$(TOP_DIR)/%: export SLICE_INSERTION_MAX_PS := 289
 $(TOP_DIR)/%: export INSERTION_CAP_PS := 600
 $(TOP_DIR)/%: export INSERTION_MARGIN_PS := 10
 $(TOP_DIR)/%: export CTS_BUFFERS := BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
