@@ -163,3 +163,14 @@ standard-cell area in um2 without fill. A dash means the stage was not reached.
      - ``-``
      - ``-``
      - `013_top_clock_trials.rst`
+   * - 14
+     - gsu_slice
+     - 3cb6e2c
+     - GDS and sign-off (SIGNOFF PASS)
+     - +9.6
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 3,205
+     - `014_slice_queue_depth_12.rst`

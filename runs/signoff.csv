@@ -14,15 +14,15 @@ gsu,synth_cells,47018
 gsu,timed_endpoints,56266
 gsu,wire_length_um,585608
 gsu_slice,bench_updates_per_kcycle,500
-gsu_slice,cell_area_um2,2872.14
-gsu_slice,core_area_um2,14676.7
-gsu_slice,die_area_um2,15177.6
+gsu_slice,cell_area_um2,3204.55
+gsu_slice,core_area_um2,15869.5
+gsu_slice,die_area_um2,16390
 gsu_slice,excepted_endpoints,0
 gsu_slice,exceptions,1
-gsu_slice,hold_slack_ns,0.011717
+gsu_slice,hold_slack_ns,0.007638
 gsu_slice,period_ns,0.888889
-gsu_slice,power_mw,33.6018
-gsu_slice,setup_slack_ns,0.019283
-gsu_slice,synth_cells,14906
-gsu_slice,timed_endpoints,22087
-gsu_slice,wire_length_um,192386
+gsu_slice,power_mw,34.5807
+gsu_slice,setup_slack_ns,0.006654
+gsu_slice,synth_cells,16638
+gsu_slice,timed_endpoints,24909
+gsu_slice,wire_length_um,219567
