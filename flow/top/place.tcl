@@ -6,7 +6,7 @@ load_stage $build_dir/2_3_scan.odb {SS FF}
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # Place globally, timing driven
-global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -overflow $::env(PLACE_OVERFLOW) \
   -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
 
 # Clone the clock gates by location
