@@ -12,11 +12,10 @@ one channel. The structure is given in the Sucrose-GSU specification,
 section Lanes and slices, and the slice's ports in the Sucrose-GSU
 interface specification, section Slice ports.
 
-Each figure below names the run that made it. Layout figures come from
-run 11 (top) and run 4 (slice), which were built at ``QUEUE_DEPTH`` 8.
-The build at commit 60cdfbc has ``QUEUE_DEPTH`` 12 and a wider slice,
-and its figures will replace them. Where a figure of that build is
-needed and not yet known, it is marked as pending.
+Each figure below names the run that made it. Runs 14 (slice) and 15
+(top) are built at ``QUEUE_DEPTH`` 12 with the wider slice. The tables
+per slice still carry the figures of run 11 (top) and run 4 (slice), at
+``QUEUE_DEPTH`` 8, where the text says so.
 
 Lanes
 -----
@@ -69,19 +68,19 @@ columns 0 to 2, and in run 11 it found all 3,762 on line.
 
    * - Figure
      - Run 11 with run 4
-     - Build at commit 60cdfbc
+     - Run 15 with run 14
    * - Slice outline
      - 113.562 x 133.650 um
-     - FIGURE-PENDING
+     - 122.634 x 133.650 um
    * - M6 tracks clear of straps and corners along each slice edge
      - 1,743 for 836 pin slots, 0.156 um apart on average
-     - FIGURE-PENDING
+     - 1,743 for 836 pin slots, 0.156 um apart on average
    * - Channel between two columns
      - 10.422 um
-     - FIGURE-PENDING
+     - 10.422 um
    * - Channel between the strip and column 0
      - 10.422 um
-     - FIGURE-PENDING
+     - 10.422 um
 
 Lanes that no slice uses are tied off by the top. Column C uses west
 lanes 0 to 3 - C and east lanes 0 to 2 - C. Its other west inputs and
@@ -442,14 +441,16 @@ paths in ``func``.
    * - Run 11 with run 4
      - +42.5 ps (``u_slice_r1_c0``, credits out)
      - +2.1 ps (``u_slice_r0_c0``, results out)
-   * - Commit 60cdfbc
-     - FIGURE-PENDING
-     - FIGURE-PENDING
+   * - Run 15 with run 14
+     - +8.0 ps (``u_slice_r1_c0``, results out)
+     - +20.7 ps (``u_slice_r0_c0``, results out)
 
-When the build at commit 60cdfbc has been routed, ``make flat-timing``
-writes its boundary lines to ``build/flat/SS_func/summary.rpt`` and
-``build/flat/FF_func/summary.rpt``, one line per slice and group, and
-the tables above take their slack figures.
+``make flat-timing`` writes its boundary lines to
+``build/flat/SS_func/summary.rpt`` and ``build/flat/FF_func/summary.rpt``,
+one line per slice and group. The tables per slice above are those of
+run 11. In run 15 the control group of ``u_slice_r0_c3`` misses setup by
+44.0 ps, on the scan stitch from its ``scan_out[1]`` back to the strip,
+and every lane and credit group passes.
 
 Port budgets
 ------------

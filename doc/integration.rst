@@ -11,11 +11,10 @@ paths to its neighbours. Port behaviour is in the Sucrose-GSU interface
 specification, and the structure and its derivations are in the
 Sucrose-GSU specification.
 
-Figures name the run that made them. Run 11 is the last top built to GDS
-and run through sign-off, with run 4's slice, both at ``QUEUE_DEPTH`` 8.
-The build at commit 60cdfbc sets ``QUEUE_DEPTH`` to 12, so each slice
-queue holds 12 rows, and the slice is wider. Its figures are marked as
-pending until that build has been run.
+Figures name the run that made them. Run 15 is the last top built to
+GDS and run through sign-off, with run 14's slice, both at
+``QUEUE_DEPTH`` 12, so each slice queue holds 12 rows. Figures of run 11
+and run 4, at depth 8, are kept beside them where they help.
 
 Outline and pins
 ----------------
@@ -25,22 +24,22 @@ Outline and pins
 
    * - Figure
      - Run 11
-     - Build at commit 60cdfbc
+     - Run 15 with run 14
    * - Die, width x height
      - 549.72 x 279.18 um
-     - FIGURE-PENDING
+     - 586.008 x 279.180 um
    * - Slice, width x height
      - 113.562 x 133.650 um (run 4)
-     - FIGURE-PENDING
+     - 122.634 x 133.650 um (run 14)
    * - Top strip along the west edge, width
      - 48.762 um
-     - FIGURE-PENDING
+     - 48.762 um
    * - ``clk`` pin, distance from the west edge
      - 301.941 um
-     - FIGURE-PENDING
+     - 320.085 um
    * - ``s_axis`` pins, distance from the south edge
      - 105.66 to 167.68 um
-     - FIGURE-PENDING
+     - 105.65 to 167.66 um
 
 The block's abstract obstructs M1 to M9 over the whole die, so no chip
 signal can be routed across it. Inside, signals use M2 to M7, and M8
@@ -128,16 +127,16 @@ a port to stand at most 44.4 ps from it.
 
    * - Corner
      - Run 11
-     - Build at commit 60cdfbc
+     - Run 15 with run 14
    * - SS
      - 502.6 ps
-     - FIGURE-PENDING
+     - 521.3 ps
    * - TT
      - 388.5 ps
-     - FIGURE-PENDING
+     - 406.6 ps
    * - FF
      - 322.4 ps
-     - FIGURE-PENDING
+     - 339.6 ps
 
 In run 11 the scan tail flop ``_79594_`` is clocked 62.2 ps after the
 mean at SS, over the 44.4 ps allowed, and nine other port registers
@@ -244,8 +243,8 @@ to the ``scan_out[k]`` pin. Slice s is ``u_slice_r{s/4}_c{s mod 4}``.
      - 2,569 and 2,570
 
 The slice chains are 1,979 and 1,980 flops in run 4. The queue entries
-added at ``QUEUE_DEPTH`` 12 lengthen them, and the chain lengths of the
-build at commit 60cdfbc are FIGURE-PENDING.
+added at ``QUEUE_DEPTH`` 12 lengthen them to 2,260 and 2,261 flops in run 14, and the top's
+chains to 2,849 to 2,851 flops in run 15.
 
 Each flop feeds its inverted output to the next scan input, so a chain
 with an odd number of flops delivers its pattern inverted. Shift at
@@ -269,8 +268,9 @@ The block has one supply pair, VDD and VSS, always on. The top's M8/M9
 mesh covers the die, and its vertical M9 straps are where you connect
 the supply. In run 11 the straps are 1.6 um wide on an 8 um pitch per
 net, VSS at 2 + 8n um and VDD at 6 + 8n um from the west edge, and run
-the full height of the die. The M9 pitch of the build at commit 60cdfbc
-is FIGURE-PENDING. The LEF shows each strap as a pin only at the north
+the full height of the die. In run 15 the pitch
+is 6.04 um, chosen clear of the slice pin ends, with the first VSS strap
+centred 1.47 um from the west edge and VDD half a pitch later. The LEF shows each strap as a pin only at the north
 and south die edges, with the rest of M9 under the obstruction, so take
 the whole straps from the GDS.
 
@@ -306,8 +306,8 @@ Hand-off views
 ``make handoff`` writes the views of both levels to ``build/handoff``
 with a manifest of sources and checksums. All 18 were written from run
 11 and run 4. The top's netlist and SPEF stop at the slice boundary, so
-you need the slice's with them to time the block flat. The views of the
-build at commit 60cdfbc have not been written yet.
+you need the slice's with them to time the block flat. The views of runs 14
+and 15 have not been written yet.
 
 .. list-table::
    :header-rows: 1
@@ -367,15 +367,13 @@ abstract.
 Status
 ------
 
-The block is not signed off. The slice gives SIGNOFF PASS on run 4 at
-commit 2f93e27. The top (run 11) passes LVS, hold at every corner and
-DRC on the 308 of 1,540 windows that sign-off samples, and is open on
-four items: setup misses by 10.0 ps at SS on ``scan_en`` into the
-column-3 slices, the port skew at the scan tail flop, the clock pin
-slew behind its clock gates and its 2% share of IR drop (2.0% on VSS).
-The ``scan_en`` paths are no longer timed in ``func`` since commit
-60cdfbc, and the build that carries this change has not been signed
-off.
+The block is not signed off. The slice gives SIGNOFF PASS on run 14 at
+commit 3cb6e2c. The top (run 15) passes DRC on the 331 of 1,652 windows
+that sign-off samples, LVS, hold at every corner, the clock checks and
+its 2% share of IR drop (1.95%). It is open on two items: setup misses
+by 37.3 ps at SS on one scan stitch from a column-3 slice back to the
+strip, and 60 nets miss the 320 ps slew limit. The project's insertion
+check also fails, with 102.3 ps of skew over the slices' registers.
 
 Sign-off does not judge flat timing across the two levels or whether
 the budgets of the levels match. The project's own checks cover these,

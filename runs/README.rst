@@ -174,3 +174,14 @@ standard-cell area in um2 without fill. A dash means the stage was not reached.
      - 0
      - 3,205
      - `014_slice_queue_depth_12.rst`
+   * - 15
+     - gsu
+     - 683d812
+     - GDS and sign-off (SIGNOFF FAIL on slew)
+     - -37.3
+     - -37
+     - +2.5
+     - 0
+     - 0 (router), deck clean on 331 windows
+     - 8,053
+     - `015_top_queue_depth_12.rst`

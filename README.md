@@ -12,7 +12,7 @@ owning 512 groups in four SRAM macros.
 
 ![Routed top level: the strip on the west edge and eight slices in two rows](doc/images/gsu_final.png)
 
-The picture is the routed top of run 11, cells in brown and slices in blue
+The picture is the routed top of run 15, cells in brown and slices in blue
 (`make doc-images`). The
 specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the lanes and port budgets of
@@ -22,88 +22,78 @@ described in [doc/integration.rst](doc/integration.rst).
 ## Status
 
 The design is **not signed off**. Both levels are built at full size from
-the RTL, which is frozen (see below), and `make` builds both to GDS from
-the committed files. The slice is signed off: its whole `signoff run` on
-run 4's layout gives SIGNOFF PASS at commit 2f93e27. The top (run 11)
-routes with no violation, its routed repair swaps 3,345 cells to another
-threshold flavour without a new route, and its whole `signoff run` at
-the same commit gives SIGNOFF OPEN: 26 checks pass, DRC, LVS, gatesim,
-equivalence, the RTL match and the slice's own verdict among them, and
-three are open on signoff/pending. It misses setup by -10.0 ps at SS on the two
-`scan_en` pins of the column-3 slices, the port register skew (62.2 ps
-against 44.4 ps) at a scan tail flop, the 60 ps clock pin slew at TT on
-816 register clock pins, the worst behind a clock gate, and its 2% share
-of IR drop (2.0% on VSS). Hold passes at every corner. The figures below
-come from commit 5805336 and the runs that they name; runs/ has the
-records.
+the RTL by `make`, to GDS, at `QUEUE_DEPTH` 12. The slice is signed off:
+its whole `signoff run` on run 14 gives SIGNOFF PASS with 28 checks at
+commit 3cb6e2c. The top (run 15, commit 683d812) routes with no
+violation, and its whole `signoff run` gives SIGNOFF FAIL with 25 checks
+passed: DRC, LVS, gatesim, equivalence, the RTL match, the clock checks
+(clock pin slew 46.4 ps at TT, port register skew 28.3 ps), IR drop
+(1.95%, within the top's 2% share), hold at every corner, the die-area
+goal and the slice's own verdict among them. It misses setup by -37.3 ps
+at SS on one endpoint, a scan stitch from a column-3 slice back to the
+strip, which is open on signoff/pending, and it fails the 320 ps slew
+limit on 60 nets of the routed layout, which is also listed there. The
+figures below name their runs; runs/ has the records.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
 | Sustained rate, evenly spread groups | 4 rows per cycle (goal 3,960 per 1,000 cycles) | 4,000 per 1,000 cycles, both patterns | top bench `workload_spread`, `workload_pairs`; `tests/rate` at QUEUE_DEPTH 6 and 12 |
-| Router to slice queue, credit return | at most 4 cycles | C + 1 cycles (1 to 4) in all eight slices | `make sim-latency` |
-| Slice setup at SS, 888.889 ps | slack >= 0 | +19.3 ps (sign-off, extracted, both modes) | run 4 |
-| Slice hold at FF | slack >= 0 | +11.7 ps (sign-off) | run 4 |
-| Top setup at SS | slack >= 0 | -10.0 ps on 2 endpoints, `scan_en` into the column-3 slices (sign-off, extracted); +0.6 ps in the flow's own timing | run 11 |
-| Top hold at FF | slack >= 0 | +3.5 ps, passes at every corner (sign-off) | run 11 |
-| Global route overflow | none | 0 (slice, top) | runs 4 and 11 |
-| Slice DRC and LVS | clean | pass (sign-off; the slice's whole run gives SIGNOFF PASS at 2f93e27) | run 4 |
-| Top DRC and LVS | clean | pass (sign-off; the deck on 308 of 1,540 windows) | run 11 |
-| Slice utilization | 48% | 48.6%, over by 0.6 points | run 4, `make slice-utilization` |
-| Plain channels between slices | at most 12 um | 10.422 um, centre 11.836 um | run 11, `make channel-widths` |
-| Cells | about 182,000 | 166,266 at synthesis (8 x 14,906 + 47,018) | runs 1 and 2 |
-| SLVT share | at most 28% | 1.93% overall, 6.40% of the top's cells, 0.40% of the slice's | run 11, `make slvt-share` |
-| Insertion delay, skew | at most 600 ps, under 100 ps | 433.8 to 505.1 ps over every slice flop and SRAM, 71.3 ps skew (SS, flat, extracted); the top's own registers 478.6 to 564.8 ps | run 11, `make insertion-skew` |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.52%; top 2.0% on VSS, at its limit and failed (sign-off with bump sources) | runs 4 and 11 |
-| Flat timing across both levels | closes | +4.7 ps setup and +3.7 ps hold at SS; -9.0 ps hold at FF on input ports only; every lane and credit boundary passes | run 11, `make flat-timing` |
-| Power | none set | 284.4 mW, most of it in the slices (sign-off) | run 11 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 (slice), 30 of 30 and 18 of 20 (top) | `make ci` at ff0d500 |
-| Coverage | 90% lines and branches | 100% and 98.9% (slice), 99.6% and 98.7% (top) | `make ci` at ff0d500 |
+| Router to slice queue, credit return | at most 4 cycles | C + 1 cycles (1 to 4) in all eight slices | `make sim-latency` at 60cdfbc |
+| Slice setup at SS, 888.889 ps | slack >= 0 | +6.7 ps (sign-off, extracted, both modes) | run 14 |
+| Slice hold at FF | slack >= 0 | +7.6 ps (sign-off) | run 14 |
+| Top setup at SS | slack >= 0 | -37.3 ps on 1 of 23,451 endpoints, a scan stitch into the strip; every functional path passes (sign-off, extracted) | run 15 |
+| Top hold at FF | slack >= 0 | +2.5 ps, passes at every corner (sign-off) | run 15 |
+| Clock pin slew at TT | at most 60 ps | 46.4 ps (sign-off) | run 15 |
+| Port register skew | 5% of the period (44.4 ps) | 28.3 ps at SS (sign-off) | run 15 |
+| Slew limit | 320 ps | slice passes; top 807 pins over at SS on 60 nets, 833 ps at most | runs 14 and 15 |
+| Global route overflow | none | 0 (slice, top) | runs 14 and 15 |
+| DRC and LVS | clean | pass, slice and top (the top's deck on 331 of 1,652 windows) | runs 14 and 15 |
+| Die area | slice at most 16,400 um^2, top at most 165,000 um^2 | 16,390 and 163,602 um^2 | runs 14 and 15 |
+| Slice utilization | 48% (build window 47% to 48%) | 47.06% | run 14, `make slice-utilization` |
+| Plain channels between slices | at most 12 um | 10.422 um, centre 11.836 um | run 15, `make channel-widths` |
+| Cells | about 182,000 | 180,027 at synthesis (8 x 16,638 + 46,923) | runs 14 and 15 |
+| SLVT share | at most 28% | 1.14% overall, 3.61% of the top's cells | run 15, `make slvt-share` |
+| Insertion delay, skew | at most 600 ps, under 100 ps | 437.4 to 539.7 ps over every slice flop and SRAM, 102.3 ps of skew, failed (SS, flat, extracted) | run 15, `make insertion-skew` |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.54%; top 1.95% (sign-off with bump sources) | runs 14 and 15 |
+| Flat timing across both levels | closes | -44.0 ps setup at SS on the same scan stitch; hold +5.7 ps at SS and +2.5 ps at FF; shift passes | run 15, `make flat-timing` |
+| Power | none set | 292.9 mW, most of it in the slices (sign-off) | run 15 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 (slice), 30 of 30 and 19 of 20 (top) | runs 14 and 15 |
+| Coverage | 90% lines and branches | 100% and 98.9% (slice), 99.6% and 98.7% (top) | sign-off, runs 14 and 15 |
 
-The RTL is frozen at commit 0693e78, the last commit that changed `rtl/`.
-A later change of the RTL needs a reason from a report, a review finding
-or a failing test, recorded in runs/.
+The RTL is frozen at commit 60cdfbc, which set `QUEUE_DEPTH` to 12 (the
+accepted value nearest the planned size, as the specification's sizing
+rule asks) and dropped three terms of the slice's reservation count that
+never counted. runs/014 gives the reason. A later change of the RTL
+needs a reason from a report, a review finding or a failing test,
+recorded in runs/.
 
 ### Open
 
-- The top misses setup by -10.0 ps at SS on the `scan_en` pins of the two
-  column-3 slices (run 11). The scan enable tree is already SLVT, so the
-  rest needs a shorter trunk along the centre channel. Every other
-  endpoint passes.
-- The scan tail flop `_79594_` is clocked 62.2 ps from the mean clock
-  arrival of the port registers (44.4 ps allowed), on a leaf of the strip's
-  tree whose sinks spread over 135 um. Splitting that leaf at the clock
-  tree stage made its arrival later (run 13), so the tail flops at the
-  south edge need a branch of the strip's tree that reaches them.
-- 816 register clock pins see more than the 60 ps clock slew at TT (114.7
-  ps at most, at a register of an ICGx4 with 17 sinks). Since run 10 each
-  clock gate drives its 20 registers without a tree. On run 11's wires
-  ICGx8DC gates would leave 91 pins over, and some gate copies have
-  registers 70 to 82 um away. Built into the clock tree, ICGx8DC left 82
-  pins over at global route but cost 38 ps of setup there (run 13).
-- The top's IR drop on VSS is 2.0%, at its 2% share, inside a slice: the
-  via stacks onto the slices were narrowed to 12 cuts a layer to meet the
-  deck's spacing and pad width (run 9, with 68, read 1.77%). The slices'
-  own nodes dropped 13.7 mV on VDD against 11.3 mV in run 9. A closer M9
-  pitch, with more stacks on every slice, has not been tried.
-- Flat timing misses hold by -9.0 ps at FF on input ports
-  (`s_axis_tdata`, scan inputs), whose budget it counts from the flat
-  mean clock arrival.
-- The top's DRC ran on 308 of the die's 1,540 windows, the sample that
+- The top misses setup by -37.3 ps at SS on one endpoint (run 15): chain
+  7 leaves `u_slice_r0_c3` at `scan_out[1]` and runs about 450 um back to
+  its tail flop in the strip, and the scan input keeps its setup check in
+  `func`. One segment of its repeated wire takes 289 ps. Flat timing
+  misses by -44.0 ps on the same wire.
+- 807 pins of the top miss the 320 ps slew limit at SS (305 at TT and FF),
+  on 60 nets that global route had repaired and that the routed layout
+  took past the limit (run 15).
+- The skew over every slice flop and SRAM is 102.3 ps, against under 100
+  ps: the routed clock reaches columns 2 and 3 about 57 ps before columns
+  0 and 1, which the clock tree stage balanced within 4 ps on placement
+  estimates.
+- The top's IR drop is 1.95%, within its 2% share but short of the 1.8%
+  aimed at.
+- The top's DRC ran on 331 of the die's 1,652 windows, the sample that
   sign-off draws by default.
-- The slice's final netlist still lists its fill, decap and tap cells,
-  which the top's finishing stage now removes from its own netlist.
-- The slice's utilization is 48.6% against 48%, raised by the hold buffers
-  of run 4.
-- Two mutants survive at the top. One inverts a slice's read-stage
-  reservation bit, which is read only on issue slots where the read stage
-  is always empty, so no output changes, but the tool's proof did not
-  finish. The other keeps the merge's round-robin pointer at slice 0,
-  which changes only the order of groups between slices, and the
-  interface leaves that free. In the slice, one control mutant (the
-  write-token term of the write valid) and one other survive.
-- The slice's reservation count has three terms that never count when it
-  is read, which is also why the first top survivor cannot be proved
-  equivalent in time.
+- The stage stamps of `build/gsu` after the detailed route name another
+  checkout (runs/015), so the next `make` there routes the top again.
+- Three mutants survive, each listed with its reason in runs/: the
+  inverted read-stage sweep bit in the slice, and the same bit seen from
+  the top, whose register is reloaded before it is read, and the slice's
+  write-token term, which adds a zero write to a record that is already
+  zero. The tool's proofs did not finish on them.
+- The hand-off views (`make handoff`) were last written from run 11 and
+  are not yet rebuilt from runs 14 and 15.
 - signoff/pending lists every open sign-off item with its figure.
 
 ### Closed
@@ -114,23 +104,31 @@ or a failing test, recorded in runs/.
   pipeline (`make model`).
 - The four-state simulation after reset (`tests/xprop`), the COUNT
   saturation simulation (`tests/count_saturation`), the dropped-count
-  saturation simulation (`make sim-dropped-saturation`, which checks that
-  the trailer reads 2^32 - 1 and that the next query counts from 0), the
-  latency and rate measurements.
-- The scan shift simulation (`make scan-shift-slice`, `scan-shift-top`):
-  both slice chains (1,979 and 1,980 flops) of the routed slice and all
-  sixteen chains of the top shift a random pattern correctly, on the placed
-  top of run 5 and on the routed tops of runs 9 and 11.
-- Insertion delay and skew over every slice flop and SRAM, flat over the
-  routed top of run 11: 433.8 to 505.1 ps with 71.3 ps of skew, under the
-  600 ps cap and the 100 ps limit. Channel widths and the SLVT share meet
-  their targets on the same layout.
-- The top's DRC, LVS and gatesim (run 11), its hold at every corner and its
-  slew limit, which run 9 missed on 71 pins.
-- The hand-off views (`make handoff`), all 18 written from run 11.
-- The slice's gatesim from random starts: the slice bench started its
-  clock by assignment, so a random start could drop it at time 0; it now
-  starts low in its declaration.
+  saturation simulation (`make sim-dropped-saturation`), the latency and
+  rate measurements, and the reservation premise of the slice's sweep
+  (`make sim-reservation`).
+- The merge's round-robin bound, at most seven groups of other slices
+  while a slice's whole group waits, asserted by the top bench under
+  contention (`+test=round_robin`).
+- The slice at depth 12: SIGNOFF PASS (run 14), with 47.06% utilization
+  inside its window and a die under its area goal.
+- The top's clock structure: every clock gate and leaf buffer is split
+  until its registers see at most 55 ps at SS, and no register clock pin
+  exceeds 60 ps at TT (run 15). The scan tail flops are within the port
+  register window.
+- The top's grid: the M9 pitch (6.04 um) is chosen clear of the slice pin
+  ends, every slice has 1,000 via stacks, and the bump sources in
+  `signoff/gsu.toml` are written from the grid (`make bump-sources`).
+- `scan_en` is held at 0 by case analysis in `func` and timed live in
+  `shift` at both levels, and the routed repair no longer swaps the scan
+  enable tree.
+- Flat timing counts port delays from the top's own reference register,
+  so its input hold matches the top's sign-off.
+- The own checks each fail on an altered input (`make check-selftest`,
+  runs/016), and CI checks the top's floorplan.
+- The scan shift simulation (`make scan-shift-top`): all sixteen chains
+  of the routed top of run 15 (2,849 to 2,851 flops each, through the
+  slice netlist) shift a random pattern correctly.
 
 ## Building and testing
 
@@ -140,21 +138,27 @@ The test command, which `.ci/run` calls on every landing, is
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both
 levels, the model self-tests, the four-state and latency simulations, the
-slice flow through placement with its floorplan check, and
-`signoff run --early` on the placed slice and the synthesized top. Other
+slice flow through placement with its floorplan check, `signoff run
+--early` on the placed slice and the synthesized top, and the top's
+floorplan, power grid and scan swap with the top's floorplan check (ports,
+channels, layers and slice orientation against `mk/top.mk`). It took 11.5
+minutes at commit 2238590. Other
 targets:
 
 | Target | What it does |
 |---|---|
 | `make bench` | lock, design and bench checks of both levels |
 | `make model` | Murphi models of the link and the pipeline (needs rumur) |
-| `make sim` | own simulations (latency, rate, four-state) |
+| `make sim` | own simulations (latency, rate, four-state, reservation premise) |
 | `make sim-dropped-saturation` | dropped-count saturation at 2^32 - 1 |
 | `make slice-place`, `slice-grt`, `slice-droute`, `slice-gds`, `slice-abstract` | slice flow stages |
 | `make top-place`, `top-grt`, `top-droute`, `top-eco`, `top-final`, `top-gds` | top flow stages (`top-eco` is the routed repair) |
 | `make scan-shift-slice`, `scan-shift-top` | scan shift through every chain |
 | `make flat-timing`, `insertion-skew` | flat timing and clock insertion over both levels |
 | `make slice-utilization`, `channel-widths`, `slvt-share` | target checks that sign-off does not make |
+| `make top-floorplan-check` | the top's floorplan against its settings (also in CI) |
+| `make check-selftest` | every own check on an altered input, each expected to fail |
+| `make bump-sources`, `check-bumps` | write the bump sources of `signoff/gsu.toml` from the grid, or fail where they differ |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs and every check above (hours) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff` |
 
