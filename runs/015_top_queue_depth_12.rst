@@ -156,10 +156,40 @@ because they no longer covered a miss::
      - 284.4 mW
      - 292.9 mW
 
-The slew misses are new. Global route repaired slew on 296 nets, and 60
-nets rose past the limit in the routed layout, among them the chain 7
-tail wire (833 ps at a repeater input) and a 61-load select net of the
-ingress (606 ps). The IR drop passes but with 0.05 points to spare, not
+The slew misses are new. Global route repaired slew on 296 nets, but the
+database it saved already has nets over the limit on its own estimates,
+and the routed layout raised them by about a third. Timed again on
+``5_grt.odb`` with global-route parasitics and on ``final.odb`` with its
+SPEF, at SS (an own probe, not kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Loads
+     - Global route
+     - Routed
+   * - ingress select (``net6565``)
+     - 61
+     - 444 ps
+     - 606 ps
+   * - ``net13337``
+     - 68
+     - 468 ps
+     - 600 ps
+   * - ``net1480``
+     - 67
+     - 347 ps
+     - 425 ps
+   * - ``net2118``
+     - 60
+     - 255 ps
+     - 348 ps
+
+So the slew repair at global route does not hold through the timing
+repair that follows it, and its 15% margin is short of what the route
+adds. The worst pin is on the chain 7 tail wire (833 ps at a repeater
+input). The IR drop passes but with 0.05 points to spare, not
 the 0.2 points aimed at.
 
 Project checks on the same layout: channels pass (10.422 um, centre
@@ -178,7 +208,8 @@ Next
 - Keep the repeaters of the scan stitch wires (``dont_touch`` after they
   are placed), or give each far chain a lock-up flop near its slice, so
   the stitch into the strip fits its cycle in ``func``.
-- Repair slew after the detailed route, by resizing in place or with a
-  margin at global route large enough for the routed wires.
+- Repair slew again after the timing repair at global route, with a
+  margin of about 40% for the routed wires, and report the slew
+  violators of every stage.
 - Balance the column buffers of the slice clock trunk on routed or
   global-route parasitics, not on placement estimates.

@@ -75,8 +75,8 @@ recorded in runs/.
   `func`. One segment of its repeated wire takes 289 ps. Flat timing
   misses by -44.0 ps on the same wire.
 - 807 pins of the top miss the 320 ps slew limit at SS (305 at TT and FF),
-  on 60 nets that global route had repaired and that the routed layout
-  took past the limit (run 15).
+  on 60 nets. The global-route database already has them over the limit
+  after its timing repair, and the route adds about a third (run 15).
 - The skew over every slice flop and SRAM is 102.3 ps, against under 100
   ps: the routed clock reaches columns 2 and 3 about 57 ps before columns
   0 and 1, which the clock tree stage balanced within 4 ps on placement
@@ -141,8 +141,8 @@ levels, the model self-tests, the four-state and latency simulations, the
 slice flow through placement with its floorplan check, `signoff run
 --early` on the placed slice and the synthesized top, and the top's
 floorplan, power grid and scan swap with the top's floorplan check (ports,
-channels, layers and slice orientation against `mk/top.mk`). It took 11.5
-minutes at commit 2238590. Other
+channels, layers and slice orientation against `mk/top.mk`). It took 8.5
+minutes at commit 89ed9c3. Other
 targets:
 
 | Target | What it does |
