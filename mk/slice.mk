@@ -167,7 +167,9 @@ $(SLICE_DIR)/6_route.odb: $(SLICE_STAMPS)/droute.stamp
 $(SLICE_DIR)/final.odb: $(SLICE_STAMPS)/finish.stamp
 	$(call run_logged,$(SLICE_LOGS)/7_finish.log,$(OPENROAD) flow/slice/finish.tcl)
 
-$(SLICE_DIR)/final.def $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef: $(SLICE_DIR)/final.odb
+# An empty recipe makes make read the new dates of the stage's other outputs, so that the
+# GDS follows a new database within one run.
+$(SLICE_DIR)/final.def $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef: $(SLICE_DIR)/final.odb ;
 
 # Stream with the platform's layer map, merging the cells' layout. The SRAMs
 # have no layout in this platform and stay black boxes.
@@ -185,7 +187,7 @@ SLICE_CORNERS := SS TT FF
 $(SLICE_ABSTRACT)/gsu_slice_%.lib: $(SLICE_DIR)/$(SLICE_ABSTRACT_SOURCE).odb $(wildcard $(SLICE_DIR)/$(SLICE_ABSTRACT_SOURCE).spef) flow/slice/abstract.tcl $(SLICE_COMMON_FILES)
 	$(call run_logged,$(SLICE_LOGS)/9_abstract_$*.log,env ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) ABSTRACT_CORNER=$* $(OPENROAD) flow/slice/abstract.tcl)
 
-$(SLICE_ABSTRACT)/gsu_slice.lef: $(SLICE_ABSTRACT)/gsu_slice_SS.lib
+$(SLICE_ABSTRACT)/gsu_slice.lef: $(SLICE_ABSTRACT)/gsu_slice_SS.lib ;
 
 # Layout picture
 SLICE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

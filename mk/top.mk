@@ -87,6 +87,7 @@ $(TOP_DIR)/%: export SETUP_MARGIN := 0
 $(TOP_DIR)/%: export MAX_UTILIZATION := 95
 $(TOP_DIR)/%: export LAYER_ADJUSTMENT := 0.25
 $(TOP_DIR)/%: export SLEW_MARGIN := 15
+$(TOP_DIR)/%: export ROUTE_SLEW_MARGIN := 30
 
 # Clock tree
 # The slice's own insertion is its final register arrival at SS from its clock pin, 267 ps on
@@ -158,13 +159,13 @@ $(TOP_STAMPS)/cts.stamp: $(TOP_DIR)/3_place.odb FORCE
 	$(call stamp_recipe,flow/top/cts.tcl flow/top/clock_leaves.tcl flow/top/channels.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) STRIP_GAP SIGNAL_LAYERS CLOCK_LAYERS SLICE_INSERTION_PS SLICE_INSERTION_MAX_PS INSERTION_CAP_PS INSERTION_MARGIN_PS CTS_GATE_CELL CTS_BUFFERS CTS_ROOT_BUFFER CLOCK_TRUNK_STEP CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_LEAF_SLEW_PS CLOCK_LEAF_LATE_PS CLOCK_LEAF_ROUNDS CTS_DELAY_CELL CTS_DELAY_CELL_PS CLOCK_WIRE_OHM_PER_UM CLOCK_WIRE_FF_PER_UM SETUP_MARGIN HOLD_MARGIN MAX_UTILIZATION)
 
 $(TOP_STAMPS)/grt.stamp: $(TOP_DIR)/4_cts.odb FORCE
-	$(call stamp_recipe,flow/top/global_route.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN MAX_UTILIZATION)
+	$(call stamp_recipe,flow/top/global_route.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT SLEW_MARGIN ROUTE_SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN MAX_UTILIZATION)
 
 $(TOP_STAMPS)/droute.stamp: $(TOP_DIR)/5_grt.odb FORCE
 	$(call stamp_recipe,flow/top/droute.tcl flow/top/nets.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) SIGNAL_LAYERS CLOCK_LAYERS DECAP_CELLS FILL_CELLS)
 
 $(TOP_STAMPS)/eco.stamp: $(TOP_DIR)/6_route.odb FORCE
-	$(call stamp_recipe,flow/top/eco.tcl flow/top/nets.tcl $(TOP_COMMON_FILES) $< $(TOP_DIR)/6_route.spef,$(TOP_COMMON) SIGNAL_LAYERS CLOCK_LAYERS ECO_VT ECO_ROUNDS HOLD_SETUP_SPARE_PS SETUP_MARGIN HOLD_MARGIN)
+	$(call stamp_recipe,flow/top/eco.tcl flow/top/nets.tcl $(TOP_COMMON_FILES) $< $(TOP_DIR)/6_route.spef,$(TOP_COMMON) SIGNAL_LAYERS CLOCK_LAYERS ECO_VT ECO_ROUNDS HOLD_SETUP_SPARE_PS SETUP_MARGIN HOLD_MARGIN SLICE_INSERTION_PS SLICE_INSERTION_MAX_PS INSERTION_CAP_PS INSERTION_MARGIN_PS)
 
 $(TOP_STAMPS)/finish.stamp: $(TOP_DIR)/6_eco.odb FORCE
 	$(call stamp_recipe,flow/top/finish.tcl flow/top/nets.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) ECO_VT FINISH_FILL_CELLS)
@@ -196,7 +197,7 @@ $(TOP_DIR)/5_grt.odb: $(TOP_STAMPS)/grt.stamp
 $(TOP_DIR)/6_route.odb: $(TOP_STAMPS)/droute.stamp
 	$(call run_logged,$(TOP_LOGS)/6_route.log,$(TOP_OPENROAD) flow/top/droute.tcl)
 
-$(TOP_DIR)/6_route.spef: $(TOP_DIR)/6_route.odb
+$(TOP_DIR)/6_route.spef: $(TOP_DIR)/6_route.odb ;
 
 $(TOP_DIR)/6_eco.odb: $(TOP_STAMPS)/eco.stamp
 	$(call run_logged,$(TOP_LOGS)/6_eco.log,$(TOP_OPENROAD) flow/top/eco.tcl)
@@ -204,7 +205,9 @@ $(TOP_DIR)/6_eco.odb: $(TOP_STAMPS)/eco.stamp
 $(TOP_DIR)/final.odb: $(TOP_STAMPS)/finish.stamp
 	$(call run_logged,$(TOP_LOGS)/7_finish.log,$(TOP_OPENROAD) flow/top/finish.tcl)
 
-$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
+# An empty recipe makes make read the new dates of the stage's other outputs, so that the
+# GDS follows a new database within one run.
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb ;
 
 # Stream with the platform's layer map, merging the cells' and the slice's layout
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_GDS) flow/top/stream_gds.py

@@ -221,6 +221,21 @@ for {set round 0} {$round < 5} {incr round} {
 detailed_placement
 estimate_parasitics -placement
 
+# Space the trunk from its neighbours
+# Routed without a rule in run 15, the two halves of the slice trunk, equal M4 wires of 133 um,
+# came to 22 and 11 fF, because one of them ran beside the strip's feed for its whole length.
+# Columns 2 and 3 were then clocked 57 ps before columns 0 and 1. Three times the spacing on the
+# clock layers keeps the neighbours off every trunk net.
+create_ndr -name clock_trunk -spacing {M1:M3 *1 M4:M7 *3} -width {M1:M9 *1}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_nets 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clk_(root|rise|slice|strip_west|strip_delay)_} [$inst getName]]} continue
+  [[$inst findITerm Y] getNet] setNonDefaultRule $trunk_rule
+  incr trunk_nets
+}
+puts "cts: $trunk_nets trunk nets on the clock_trunk rule"
+
 # Report the insertion and skew
 # Slice registers are counted at their pin arrival plus the slice's own insertion.
 set pins [slice_pin_arrivals]
@@ -230,7 +245,9 @@ puts [format "cts: %d delay buffers for the %s, slice pins %.1f to %.1f ps, slic
 report_clock_latencies 4_cts_before_repair
 
 # Repair setup at the slow corner and hold at both
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
+# Timing repair keeps every buffer, which leaves the slew repair of placement standing.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
+  -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 
 # Legalize the repair

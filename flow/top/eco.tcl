@@ -33,10 +33,79 @@ foreach inst [$block getInsts] {
 # Start the global router's bookkeeping, which every master swap calls into
 global_route -start_incremental
 
+# Trim each column of the slice trunk to the strip's registers
+# The tree stage balances the slice pins against the strip's registers on placement estimates,
+# which the routed trunk misses by tens of ps. Each column's delay and column buffers take the
+# threshold flavours that bring its slice registers (pin arrival plus the slice's own insertion)
+# nearest the strip's mean at SS, on the route's parasitics. The latest slice register stays
+# under the insertion cap.
+proc column_pin_arrivals {column} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match *_c$column [$inst getName]]} continue
+    set pin [get_pins "[$inst getName]/clk"]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    lappend times [expr {1e12 * [dict get [lindex [dict values $arrivals] 0] SS]}]
+  }
+  return $times
+}
+proc flavours {inst} {
+  set name [[$inst getMaster] getName]
+  set masters {}
+  foreach vt {L R SL} {
+    lappend masters [[ord::get_db] findMaster [regsub {_ASAP7_75t_(L|R|SL)$} $name _ASAP7_75t_$vt]]
+  }
+  return $masters
+}
+lassign [::clock_arrival::measure clk] clock pins means
+set strip_mean [expr {1e12 * [dict get $means SS]}]
+set pin_limit [expr {$::env(INSERTION_CAP_PS) - $::env(SLICE_INSERTION_MAX_PS) - $::env(INSERTION_MARGIN_PS)}]
+foreach column {0 1 2 3} {
+  set trim {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^clk_slice_(delay_)?c${column}_\[0-9\]+\$" [$inst getName]]} {
+      lappend trim $inst
+    }
+  }
+  set trim [lrange [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $trim] 0 2]
+  set start [column_pin_arrivals $column]
+  set choices {{}}
+  foreach inst $trim {
+    set longer {}
+    foreach choice $choices {
+      foreach master [flavours $inst] {
+        lappend longer [concat $choice [list $master]]
+      }
+    }
+    set choices $longer
+  }
+  set best [lmap inst $trim {$inst getMaster}]
+  set best_error 1e30
+  foreach choice $choices {
+    foreach inst $trim master $choice {
+      $inst swapMaster $master
+    }
+    set times [column_pin_arrivals $column]
+    set error [expr {abs([tcl::mathop::+ {*}$times] / double([llength $times]) + $::env(SLICE_INSERTION_PS) - $strip_mean)}]
+    if {[tcl::mathfunc::max {*}$times] <= $pin_limit && $error < $best_error} {
+      set best_error $error
+      set best $choice
+    }
+  }
+  foreach inst $trim master $best {
+    $inst swapMaster $master
+  }
+  set times [column_pin_arrivals $column]
+  puts [format "eco: column %d trunk %s, slice pins %.1f to %.1f ps before, %.1f to %.1f ps after, strip registers %.1f ps" \
+    $column [join [lmap inst $trim {[$inst getMaster] getName}] " "] [tcl::mathfunc::min {*}$start] \
+    [tcl::mathfunc::max {*}$start] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $strip_mean]
+}
+
 # Swap every cell on each failing setup path to SLVT, path by path
 # The resizer's own threshold swap drops the wires of every net that it touches, so the swaps
-# are made here. Clock buffers and clock gates keep their flavour, so that the tree's arrivals
-# stay as built.
+# are made here. The other clock buffers and the clock gates keep their flavour, so that the
+# tree's arrivals stay as trimmed.
 proc fast_master {inst} {
   set name [[$inst getMaster] getName]
   if {[string match ICG* $name] || ![regsub {_ASAP7_75t_(L|R)$} $name _ASAP7_75t_SL fast_name]} {
@@ -125,6 +194,48 @@ foreach candidate $candidates {
 puts [format "eco: %d hold endpoints under the margin, %d cells on their paths slowed to RVT, hold WNS now %.1f ps" \
   [llength $hold_ends] $slowed [expr {1e12 * [sta::worst_slack_cmd min]}]]
 
+# Speed the drivers of the nets over the slew limit
+# An SLVT driver gives a sharper edge on the same wire, and the swap keeps the route. The scan
+# enable tree counts too, since sign-off checks slew in both modes.
+proc slew_violators {file} {
+  set scan_enable [get_ports scan_en]
+  unset_case_analysis $scan_enable
+  report_check_types -max_slew -violators > $file
+  set_case_analysis 0 $scan_enable
+  set pins {}
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {![string match "*VIOLATED*" $line]} continue
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> pin]} {
+      fail "unparsed slew line in $file: $line"
+    }
+    dict set pins $pin 1
+  }
+  close $handle
+  return [dict keys $pins]
+}
+set slew_pins [slew_violators $report_dir/6_eco_slew_before.rpt]
+set slew_swaps 0
+foreach pin_name $slew_pins {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set inst [$driver getInst]
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+    set fast [fast_master $inst]
+    if {$fast eq "NULL" || [$fast getName] eq [[$inst getMaster] getName]} continue
+    $inst swapMaster $fast
+    incr slew_swaps
+  }
+}
+set slew_left [slew_violators $report_dir/6_eco_slew_after.rpt]
+puts [format "eco: %d pins over the slew limit, %d drivers swapped to SLVT, %d pins over now, hold WNS %.1f ps" \
+  [llength $slew_pins] $slew_swaps [llength $slew_left] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+
 # Check that every change is a swap to another threshold flavour of the same cell
 # Only such a swap keeps the route valid.
 set swapped 0
@@ -161,6 +272,8 @@ if {$unrouted} {
 set handle [open $report_dir/6_eco.summary.rpt w]
 puts $handle "cells_swapped $swapped"
 puts $handle "hold_cells_slowed $slowed"
+puts $handle "slew_drivers_swapped $slew_swaps"
+puts $handle "slew_pins_left [llength $slew_left]"
 close $handle
 save_stage 6_eco
 

@@ -19,9 +19,23 @@ report_stage 5_grt_before_repair
 # Repair slew on the routed wires
 # Placement repairs slew on estimated wires only. On run 9, 71 pins, the clock gate enables
 # among them, ended over the 320 ps limit once extracted, so the margin covers that gap.
+# Timing repair keeps every buffer, since taking them off undid the slew repair in run 15.
 repair_design_all_nets -slew_margin $::env(SLEW_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
+  -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+detailed_placement
+check_placement -verbose
+grt::clear_route_guides
+global_route -congestion_report_file $report_dir/5_grt_congestion.rpt -allow_congestion -verbose
+
+# Repair slew again on the new route, with a wider margin, and setup after it
+# In run 15, extraction after the detailed route read up to 36% more slew than this estimate on
+# the nets that ended over the 320 ps limit.
+estimate_parasitics -global_routing
+repair_design_all_nets -slew_margin $::env(ROUTE_SLEW_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
+  -max_utilization $::env(MAX_UTILIZATION)
 detailed_placement
 check_placement -verbose
 grt::clear_route_guides

@@ -171,25 +171,29 @@ foreach side {{1 0} {2 3}} {
   }
 }
 # Keep repair off the repeaters
-# Timing repair once swapped three of them for one buffer on a 200 um wire.
+# Timing repair once swapped three of them for one buffer on a 200 um wire. In run 15 it took
+# two repeaters off the scan wire from column 3's slice back to its tail flop in the strip,
+# which left 270 um to one buffer (833 ps of slew, -37 ps of setup).
 foreach inst [$block getInsts] {
-  if {[regexp {^(scan_enable_(pin|rise|strip|slices)|slice_reset)_} [$inst getName]]} {
+  if {[regexp {^(scan_enable_(pin|rise|strip|slices)|slice_reset|scan_(segment|tail)_[0-9]+)_} [$inst getName]] ||
+      [regexp {^scan_(segment|tail)_[0-9]+$} [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
 
-# Route the long scan enable and reset wires on the clock layers
+# Route the long scan enable, scan stitch and reset wires on the clock layers
 # As signal nets they went to M2 and M3 (about 57 ohm/um), where each 80 um step of the trunk
 # took 50 to 70 ps. The global router keeps nets of the clock type on the clock layers.
 set long_nets 0
 foreach net [$block getNets] {
   if {[regexp {^(scan_enable_(pin|rise|strip|slices|root)|scan_enable_[1-9]|slice_reset)_} [$net getName]] ||
+      [regexp {^scan_(segment|tail)_[0-9]+(_repeater_[0-9]+)?$} [$net getName]] ||
       [$net getName] eq "scan_enable_root"} {
     $net setSigType CLOCK
     incr long_nets
   }
 }
-puts "scan enable and reset: $long_nets nets on the clock layers"
+puts "scan enable, scan stitch and reset: $long_nets nets on the clock layers"
 puts "scan enable strip: root fed through $strip_repeaters repeaters from the centre channel"
 puts "scan enable slices: [dict size $slice_enables] columns on $repeaters buffers"
 global_connect
@@ -205,9 +209,11 @@ estimate_parasitics -placement
 repair_design_all_nets
 
 # Repair setup with ideal clocks
+# Timing repair keeps every buffer, so that the slew repair stands.
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
+  -max_utilization $::env(MAX_UTILIZATION)
 
 # Legalize
 detailed_placement
