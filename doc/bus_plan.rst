@@ -12,10 +12,10 @@ one channel. The structure is given in the Sucrose-GSU specification,
 section Lanes and slices, and the slice's ports in the Sucrose-GSU
 interface specification, section Slice ports.
 
-Each figure below names the run that made it. Runs 14 (slice) and 15
-(top) are built at ``QUEUE_DEPTH`` 12 with the wider slice. The tables
-per slice still carry the figures of run 11 (top) and run 4 (slice), at
-``QUEUE_DEPTH`` 8, where the text says so.
+Each figure below names the run that made it. Runs 14 (slice) and 17
+(top) are the final builds, at ``QUEUE_DEPTH`` 12 with the wider slice.
+A few figures of run 11 (top) and run 4 (slice), at ``QUEUE_DEPTH`` 8,
+are kept where the text says so.
 
 Lanes
 -----
@@ -61,14 +61,14 @@ Signal k of lane j takes pin slot 4k + j on both edges of the slice. A
 lane that passes a station moves by one slot, and east lane j stands at
 exactly the height of west lane j, so every channel crossing is a
 straight wire. The top's floorplan checks this for every east pin of
-columns 0 to 2, and in run 11 it found all 3,762 on line.
+columns 0 to 2, and in run 17 it found all 3,762 on line.
 
 .. list-table:: Slice edges and channels
    :header-rows: 1
 
    * - Figure
      - Run 11 with run 4
-     - Run 15 with run 14
+     - Runs 15 and 17 with run 14
    * - Slice outline
      - 113.562 x 133.650 um
      - 122.634 x 133.650 um
@@ -121,36 +121,37 @@ M6 over nearly all of its area, so the top can cross a slice only on M7.
      - M2 to M7
      - top routing layers
 
-The routed top of run 11 bears this out. Its DEF was read for the nets
-on the lane pins. Of the 2,508 wires that cross a channel between two
-slices, 2,469 lie on M6 alone, and the other 39 leave M6 for a short
-way on M4, M5 or M7. Each crossing wire is about 10.5 um long. The
-wires from the strip to column 0 connect to the router and merge logic
-inside the strip, so they use every layer from M2 to M7.
+The routed top of run 17 bears this out (``scripts/measure_lane_layers.py``
+on its final database). Of the 2,508 wires that cross a channel between
+two slices, 2,346 lie on M6 alone, and the other 162 leave M6 for a
+short way on M4, M5 or M7, 159 of them into ``u_slice_r1_c2``. Each
+crossing wire is about 10.5 um long. The wires from the strip to
+column 0 connect to the router and merge logic inside the strip, so
+they use every layer from M2 to M7.
 
-.. list-table:: Lanes and layers per slice (run 11, routed top)
+.. list-table:: Lanes and layers per slice (run 17, routed top)
    :header-rows: 1
 
    * - Slice
      - West lanes in use
      - East lanes in use
      - Wires on the west edge
-     - Layers on the west edge
+     - Layers on the west edge, share of wire length
    * - ``u_slice_r0_c0``
      - 0 to 3, from the strip
      - 0 to 2
      - 836
-     - M2 to M7, 54% of the wire length on M4 and 18% on M6
+     - M2 to M7, 51% on M4, 21% on M6 and 13% on M3
    * - ``u_slice_r0_c1``
      - 0 to 2
      - 0 and 1
      - 627
-     - M6, with 2 wires partly on M5 or M7
+     - M6, with 2 wires partly off it
    * - ``u_slice_r0_c2``
      - 0 and 1
      - 0
      - 418
-     - M6, with 1 wire partly on M5 and M7
+     - M6, with 1 wire partly off it
    * - ``u_slice_r0_c3``
      - 0
      - none
@@ -160,7 +161,7 @@ inside the strip, so they use every layer from M2 to M7.
      - 0 to 3, from the strip
      - 0 to 2
      - 836
-     - M2 to M7, 35% of the wire length on M4 and 20% on M6
+     - M2 to M6, 33% on M4, 26% on M3 and 13% on M6
    * - ``u_slice_r1_c1``
      - 0 to 2
      - 0 and 1
@@ -170,12 +171,12 @@ inside the strip, so they use every layer from M2 to M7.
      - 0 and 1
      - 0
      - 418
-     - M6, with 17 row wires partly on M4, M5 or M7
+     - M6 for 93% of the length, with 159 wires partly on M4, M5 or M7
    * - ``u_slice_r1_c3``
      - 0
      - none
      - 209
-     - M6, with 16 result and 3 row wires partly on M4, M5 or M7
+     - M6
 
 Stations and feedthroughs
 -------------------------
@@ -283,154 +284,20 @@ lane path from register to register. It times the paths themselves and not
 the port budgets, and it reports the worst path of each group of west
 ports of each slice. The east edge of a slice is the west
 edge of the next column, and the east edge of column 3 has no path.
-The figures below come from run 11's top with run 4's slice, setup in
-``func`` at SS and hold in ``func`` at FF. Every lane boundary passes.
+The tables below are written from the summaries of ``make flat-timing``
+by ``make bus-plan-tables``, setup in ``func`` at SS and hold in
+``func`` at FF, and each names the builds that it comes from.
 
-.. list-table:: Setup slack at SS in ``func``, ps (run 11 with run 4, extracted)
-   :header-rows: 1
-
-   * - Slice
-     - Rows in
-     - Credits out
-     - Results out
-     - Result credits in
-     - Worst lane
-     - Control
-   * - ``u_slice_r0_c0``
-     - +254.5
-     - +134.6
-     - +70.3
-     - +317.3
-     - +70.3
-     - +20.5
-   * - ``u_slice_r0_c1``
-     - +180.8
-     - +368.9
-     - +276.5
-     - +274.0
-     - +180.8
-     - +91.9
-   * - ``u_slice_r0_c2``
-     - +136.4
-     - +400.8
-     - +307.8
-     - +229.2
-     - +136.4
-     - +65.8
-   * - ``u_slice_r0_c3``
-     - +181.1
-     - +397.4
-     - +285.3
-     - +271.5
-     - +181.1
-     - +8.8
-   * - ``u_slice_r1_c0``
-     - +220.5
-     - +42.5
-     - +149.7
-     - +273.0
-     - +42.5
-     - +20.2
-   * - ``u_slice_r1_c1``
-     - +181.3
-     - +368.5
-     - +276.2
-     - +274.4
-     - +181.3
-     - +92.0
-   * - ``u_slice_r1_c2``
-     - +136.2
-     - +400.9
-     - +308.3
-     - +228.7
-     - +136.2
-     - +65.6
-   * - ``u_slice_r1_c3``
-     - +180.7
-     - +397.4
-     - +285.5
-     - +271.4
-     - +180.7
-     - +8.4
-
-.. list-table:: Hold slack at FF in ``func``, ps (run 11 with run 4, extracted)
-   :header-rows: 1
-
-   * - Slice
-     - Rows in
-     - Credits out
-     - Results out
-     - Result credits in
-     - Worst lane
-     - Control
-   * - ``u_slice_r0_c0``
-     - +75.2
-     - +60.2
-     - +2.1
-     - +105.1
-     - +2.1
-     - +89.1
-   * - ``u_slice_r0_c1``
-     - +132.0
-     - +150.2
-     - +106.6
-     - +121.8
-     - +106.6
-     - +98.3
-   * - ``u_slice_r0_c2``
-     - +156.6
-     - +115.1
-     - +78.9
-     - +145.7
-     - +78.9
-     - +120.5
-   * - ``u_slice_r0_c3``
-     - +135.7
-     - +146.9
-     - +115.6
-     - +159.9
-     - +115.6
-     - +160.0
-   * - ``u_slice_r1_c0``
-     - +74.1
-     - +96.5
-     - +51.0
-     - +127.5
-     - +51.0
-     - +105.3
-   * - ``u_slice_r1_c1``
-     - +131.7
-     - +150.6
-     - +107.1
-     - +121.4
-     - +107.1
-     - +98.1
-   * - ``u_slice_r1_c2``
-     - +157.1
-     - +114.7
-     - +78.5
-     - +146.1
-     - +78.5
-     - +120.8
-   * - ``u_slice_r1_c3``
-     - +135.9
-     - +146.9
-     - +115.5
-     - +160.0
-     - +115.5
-     - +160.4
+.. include:: bus_plan_slack.rst
 
 The thinnest lane paths are at column 0, where the far side is the
-top's logic and not a station. The credits of ``u_slice_r1_c0`` feed
-the enable of a router clock gate (+42.5 ps setup), and the results of
-``u_slice_r0_c0`` reach a top register with +2.1 ps of hold. Between
-slices every lane keeps at least 136.2 ps of setup and 78.5 ps of hold.
-
-In run 11 ``scan_en`` was still timed in ``func``, and every control
-figure at SS is a ``scan_en`` path to a clock gate of the sweep. Since
-commit 60cdfbc the ``func`` mode holds ``scan_en`` at 0 and only the
-``shift`` mode times it, so the next flat run will not report these
-paths in ``func``.
+top's logic and not a station. In run 17 the results of
+``u_slice_r0_c0`` reach the enable of a merge clock gate with +7.2 ps
+of setup, and the same results reach a top register with +22.1 ps of
+hold. Between slices every lane keeps at least 143.7 ps of setup and
+87.9 ps of hold. The control group holds the reset, scan enable and
+scan stitch paths. Its thinnest figure is +66.2 ps of setup, on the
+scan stitch that leaves ``u_slice_r1_c3`` for the strip.
 
 .. list-table:: Worst lane slack by build
    :header-rows: 1
@@ -444,13 +311,15 @@ paths in ``func``.
    * - Run 15 with run 14
      - +8.0 ps (``u_slice_r1_c0``, results out)
      - +20.7 ps (``u_slice_r0_c0``, results out)
+   * - Run 17 with run 14
+     - +7.2 ps (``u_slice_r0_c0``, results out)
+     - +22.1 ps (``u_slice_r0_c0``, results out)
 
-``make flat-timing`` writes its boundary lines to
-``build/flat/SS_func/summary.rpt`` and ``build/flat/FF_func/summary.rpt``,
-one line per slice and group. The tables per slice above are those of
-run 11. In run 15 the control group of ``u_slice_r0_c3`` misses setup by
+In run 15 the control group of ``u_slice_r0_c3`` missed setup by
 44.0 ps, on the scan stitch from its ``scan_out[1]`` back to the strip,
-and every lane and credit group passes.
+after timing repair had taken two repeaters off that wire. Since run 17
+the stitch repeaters are kept from repair and routed on the clock
+layers.
 
 Port budgets
 ------------
@@ -527,12 +396,13 @@ across the channel gets 61 ps. Seen from one slice, the far side is the
 neighbouring slice's 399 ps and the crossing, 460 ps, which leaves
 398.9 ps inside. At column 0 the far side is the top's logic in the
 strip, which is given the same 399 ps. The split assumes that both
-ends are clocked at the same mean arrival. In run 11 at SS the
-registers of columns 2 and 3 are clocked about 34 ps earlier than those
-of columns 0 and 1 (433.8 to 470.6 ps against 466.4 to 505.1 ps from
-``clk``, ``make insertion-skew``). The crossing between columns 1 and 2
-therefore loses that much setup margin on its eastbound paths and hold
-margin on its westbound paths. Flat timing includes this skew.
+ends are clocked at the same mean arrival. In run 17 at SS the
+registers of the eight slices lie within 441.4 to 490.8 ps of ``clk``,
+and the columns' own ranges differ by at most 4.6 ps (``make
+insertion-skew``), so no crossing loses margin to the clock between
+columns. In run 11 columns 2 and 3 were clocked about 34 ps before
+columns 0 and 1, and in run 15 about 57 ps. Flat timing includes this
+skew.
 
 The reset and scan budget is the top's 300 ps for its south pins and up
 to 200 ps of route along the centre channel to the slice, 500 ps in

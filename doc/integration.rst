@@ -11,10 +11,10 @@ paths to its neighbours. Port behaviour is in the Sucrose-GSU interface
 specification, and the structure and its derivations are in the
 Sucrose-GSU specification.
 
-Figures name the run that made them. Run 15 is the last top built to
-GDS and run through sign-off, with run 14's slice, both at
-``QUEUE_DEPTH`` 12, so each slice queue holds 12 rows. Figures of run 11
-and run 4, at depth 8, are kept beside them where they help.
+Figures name the run that made them. Run 17 is the final top, built to
+GDS and signed off with run 14's slice, both at ``QUEUE_DEPTH`` 12, so
+each slice queue holds 12 rows. Figures of run 11 and run 4, at depth 8,
+are kept beside them where they help.
 
 Outline and pins
 ----------------
@@ -24,7 +24,7 @@ Outline and pins
 
    * - Figure
      - Run 11
-     - Run 15 with run 14
+     - Run 17 with run 14
    * - Die, width x height
      - 549.72 x 279.18 um
      - 586.008 x 279.180 um
@@ -52,7 +52,7 @@ and M9 carry power only. Every signal pin sits on a die edge.
      - Count
      - Edge
      - Layer
-     - Position in run 11
+     - Position in run 17
    * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tvalid``, ``s_axis_tready``
      - 647
      - west
@@ -72,7 +72,7 @@ and M9 carry power only. Every signal pin sits on a die edge.
      - 1
      - south, at the channel between slice columns 1 and 2
      - M5
-     - 301.941 um from the west edge
+     - 320.085 um from the west edge
    * - ``scan_en``
      - 1
      - south, beside ``clk``
@@ -85,7 +85,8 @@ and M9 carry power only. Every signal pin sits on a die edge.
      - see Power
 
 The pin placer was free to use the whole west edge for ``s_axis``, and
-in run 11 it gathered the pins into one band. Take their heights from
+in runs 11 and 17 it gathered the pins into one band (see the outline
+above). Take their heights from
 the LEF of the build that you integrate.
 
 Clock
@@ -99,20 +100,20 @@ runs along it to the eight slice clock pins and west into the top strip.
 The top's own registers are balanced to the slice registers, not to the
 slice clock pins.
 
-.. list-table:: Clock insertion from the ``clk`` pin (run 11, flat, extracted, ``make insertion-skew``)
+.. list-table:: Clock insertion from the ``clk`` pin (run 17 with run 14, flat, extracted, ``make insertion-skew``)
    :header-rows: 1
 
    * - Sinks
      - SS
      - FF
      - Limit
-   * - Every flop and SRAM of every slice (31,704)
-     - 433.8 to 505.1 ps, skew 71.3 ps
-     - 264.0 to 318.9 ps, skew 54.9 ps
+   * - Every flop and SRAM of every slice (36,200)
+     - 441.4 to 490.8 ps, skew 49.4 ps
+     - 279.0 to 310.1 ps, skew 31.1 ps
      - at most 600 ps, skew under 100 ps
    * - The top's own registers (9,435)
-     - 478.6 to 564.8 ps, skew 86.2 ps
-     - 307.4 to 381.5 ps, skew 74.1 ps
+     - 452.9 to 525.6 ps, skew 72.7 ps
+     - 289.8 to 335.6 ps, skew 45.8 ps
      -
 
 Port budgets count from the mean clock arrival at the top's own
@@ -127,20 +128,20 @@ a port to stand at most 44.4 ps from it.
 
    * - Corner
      - Run 11
-     - Run 15 with run 14
+     - Run 17 with run 14
    * - SS
      - 502.6 ps
-     - 521.3 ps
+     - 480.7 ps
    * - TT
      - 388.5 ps
-     - 406.6 ps
+     - 371.0 ps
    * - FF
      - 322.4 ps
-     - 339.6 ps
+     - 307.7 ps
 
-In run 11 the scan tail flop ``_79594_`` is clocked 62.2 ps after the
-mean at SS, over the 44.4 ps allowed, and nine other port registers
-are over as well.
+In run 17 the port register furthest from the mean is 29.8 ps away at
+SS, 21.7 ps at TT and 17.9 ps at FF, and none of the 1,392 port
+registers is over.
 
 Port budgets
 ------------
@@ -211,7 +212,7 @@ head of 588 or 589 of the top's flops, then through chain k mod 2 of
 slice k / 2 (integer division), and ends on one top flop placed next
 to the ``scan_out[k]`` pin. Slice s is ``u_slice_r{s/4}_c{s mod 4}``.
 
-.. list-table:: Scan chains (run 11 with run 4)
+.. list-table:: Scan chains (run 17 with run 14)
    :header-rows: 1
 
    * - Chains
@@ -219,32 +220,31 @@ to the ``scan_out[k]`` pin. Slice s is ``u_slice_r{s/4}_c{s mod 4}``.
      - Flops per chain
    * - 0, 1
      - ``u_slice_r0_c0``
-     - 2,568 and 2,570
+     - 2,849 and 2,851
    * - 2, 3
      - ``u_slice_r0_c1``
-     - 2,569 and 2,569
+     - 2,850 and 2,850
    * - 4, 5
      - ``u_slice_r0_c2``
-     - 2,569 and 2,570
+     - 2,850 and 2,851
    * - 6, 7
      - ``u_slice_r0_c3``
-     - 2,568 and 2,570
+     - 2,849 and 2,851
    * - 8, 9
      - ``u_slice_r1_c0``
-     - 2,569 and 2,569
+     - 2,850 and 2,850
    * - 10, 11
      - ``u_slice_r1_c1``
-     - 2,569 and 2,570
+     - 2,850 and 2,851
    * - 12, 13
      - ``u_slice_r1_c2``
-     - 2,568 and 2,570
+     - 2,849 and 2,851
    * - 14, 15
      - ``u_slice_r1_c3``
-     - 2,569 and 2,570
+     - 2,850 and 2,851
 
-The slice chains are 1,979 and 1,980 flops in run 4. The queue entries
-added at ``QUEUE_DEPTH`` 12 lengthen them to 2,260 and 2,261 flops in run 14, and the top's
-chains to 2,849 to 2,851 flops in run 15.
+The slice chains are 2,260 and 2,261 flops in run 14, and each top chain
+adds its head of 588 or 589 flops and its tail flop.
 
 Each flop feeds its inverted output to the next scan input, so a chain
 with an odd number of flops delivers its pattern inverted. Shift at
@@ -257,7 +257,7 @@ case analysis, and only the ``shift`` mode times it, at 10 ns.
 
 ``make scan-shift-top`` shifts a random pattern through all sixteen
 chains of the top netlist with the slice netlist in each of its eight
-copies. It passed on the routed top of run 11. The simulation has no
+copies. It passed on the routed top of run 17. The simulation has no
 delays, so it checks the order and length of the chains, and the
 ``shift`` mode of sign-off checks their timing.
 
@@ -266,18 +266,18 @@ Power
 
 The block has one supply pair, VDD and VSS, always on. The top's M8/M9
 mesh covers the die, and its vertical M9 straps are where you connect
-the supply. In run 11 the straps are 1.6 um wide on an 8 um pitch per
-net, VSS at 2 + 8n um and VDD at 6 + 8n um from the west edge, and run
-the full height of the die. In run 15 the pitch
-is 6.04 um, chosen clear of the slice pin ends, with the first VSS strap
-centred 1.47 um from the west edge and VDD half a pitch later. The LEF shows each strap as a pin only at the north
+the supply. In run 17 the straps are 1.6 um wide on a 6.04 um pitch
+per net, chosen clear of the slice pin ends, with the first VSS strap
+centred 1.47 um from the west edge and VDD half a pitch later, and they
+run the full height of the die. The LEF shows each strap as a pin only at the north
 and south die edges, with the rest of M9 under the obstruction, so take
 the whole straps from the GDS.
 
 The grid is analysed with VDD and VSS bumps, each net on a 50 um pitch
 over 16 um pads, with the VSS array offset by half a pitch in x and y.
-Each M9 strap under a pad is fed at three points, which gives 330
-points for VDD and 255 for VSS in run 11. The drop above the bumps is
+Each M9 strap under a pad is fed at several points, which gives 420
+points for VDD and 405 for VSS in run 17 (``make bump-sources`` writes
+them into the sign-off configuration). The drop above the bumps is
 the chip's.
 
 .. list-table:: Static IR drop, share of the 3% per rail
@@ -288,26 +288,25 @@ the chip's.
      - Measured
    * - Top
      - 2%
-     - 2.0% (14 mV) on VSS and 1.95% on VDD (run 11, open at its limit)
+     - 1.95% (13.7 mV) on VDD and 1.92% (13.5 mV) on VSS (run 17)
    * - Slice
      - 1%
-     - 0.52% (3.6 mV) (run 4)
+     - 0.54% (3.79 mV) on VSS (run 14)
 
 For the power and IR-drop analyses each ``fakeram_256x128`` is taken to
 draw 4 mW and each ``fakeram_256x64`` 2.5 mW, which is 13 mW per slice
 and 104 mW for the 32 macros. These figures are assumed, so power and
-IR drop are estimates. Sign-off gives 284.4 mW at TT on the sustained
-workload for run 11, of which 268.8 mW is the eight slices at the
-33.6 mW of run 4 each.
+IR drop are estimates. Sign-off gives 293.1 mW at TT on the sustained
+workload for run 17, of which 276.6 mW is the eight slices at the
+34.58 mW of run 14 each.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels to ``build/handoff``
 with a manifest of sources and checksums. All 18 were written from run
-11 and run 4. The top's netlist and SPEF stop at the slice boundary, so
-you need the slice's with them to time the block flat. The views of runs 14
-and 15 have not been written yet.
+17 and run 14. The top's netlist and SPEF stop at the slice boundary, so
+you need the slice's with them to time the block flat.
 
 .. list-table::
    :header-rows: 1
@@ -333,11 +332,6 @@ and 15 have not been written yet.
    * - SDC
      - ``gsu_func.sdc``, ``gsu_shift.sdc`` and the slice's two
      - constraints of both modes
-
-The SDC files of the run 11 hand-off were copied before commit 60cdfbc.
-They time ``scan_en`` in ``func`` and hold it at 1 in ``shift``, where
-the current constraints hold it at 0 in ``func`` and time it in
-``shift``.
 
 Estimates
 ---------
@@ -367,22 +361,20 @@ abstract.
 Status
 ------
 
-The block is not signed off. The slice gives SIGNOFF PASS on run 14 at
-commit 3cb6e2c. The top (run 15) passes DRC on the 331 of 1,652 windows
-that sign-off samples, LVS, hold at every corner, the clock checks and
-its 2% share of IR drop (1.95%). It is open on two items: setup misses
-by 37.3 ps at SS on one scan stitch from a column-3 slice back to the
-strip, and 60 nets miss the 320 ps slew limit. The project's insertion
-check also fails, with 102.3 ps of skew over the slices' registers.
+Both levels give SIGNOFF PASS on their final builds: the slice on run 14
+(commit 3cb6e2c) and the top on run 17 (flow at commit 3461f77). The top
+passes DRC on the 331 of 1,652 windows that sign-off samples, LVS, setup
+(+0.3 ps at SS) and hold (+5.5 ps at FF) in both modes, the clock checks
+and its 2% share of IR drop (1.95%). The release run of a clean
+checkout has not been made yet.
 
 Sign-off does not judge flat timing across the two levels or whether
 the budgets of the levels match. The project's own checks cover these,
 together with insertion delay and skew to every slice register, the
 fixed lane latencies, scan shift through every chain, a four-state
 simulation after reset, utilization, channel widths and the SLVT
-share. On run 11 flat timing gives +4.7 ps of setup and +3.7 ps of hold
-at SS, and misses hold by 9.0 ps at FF on input ports only
-(``s_axis_tdata`` and the scan inputs), whose budget it counts from the
-flat mean clock arrival. The lanes between the top and the slices are
-given in the Sucrose-GSU bus plan. The status table of the README and
-signoff/pending give every open figure.
+share. On run 17 with run 14 every one of them passes. Flat timing gives
++0.3 ps of setup and +10.2 ps of hold at SS in ``func``, +5.5 ps of hold
+at FF, and passes ``shift`` at both corners. The lanes between the top
+and the slices are given in the Sucrose-GSU bus plan. The status table
+of the README gives every figure with its run.

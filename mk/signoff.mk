@@ -94,6 +94,14 @@ insertion-skew:
 	  --information $(FLAT_DIR)/FF_shift/clock_arrivals.txt --built-from $(FLAT_INPUTS)
 	@if [ "$(FLAT_TOP_STAGE)" != final ]; then echo "insertion: TRIAL on the top's $(FLAT_TOP_STAGE)"; fi
 
+# Write the bus plan's slack tables from the flat timing summaries
+# The tables are committed. BUS_PLAN_RUN names the builds that they come from.
+BUS_PLAN_RUN ?= $(error name the builds, for example BUS_PLAN_RUN="run 17 with run 14")
+.PHONY: bus-plan-tables
+bus-plan-tables:
+	$(PYTHON) scripts/bus_plan_tables.py --flat $(FLAT_DIR) --run "$(BUS_PLAN_RUN)" > doc/bus_plan_slack.rst.new
+	mv doc/bus_plan_slack.rst.new doc/bus_plan_slack.rst
+
 # Measure the layout targets that sign-off does not judge
 MEASURE_DIR := build/measure
 MEASURE_SLICE_DB ?= build/gsu_slice/final.odb

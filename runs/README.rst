@@ -185,3 +185,14 @@ standard-cell area in um2 without fill. A dash means the stage was not reached.
      - 0 (router), deck clean on 331 windows
      - 8,053
      - `015_top_queue_depth_12.rst`
+   * - 17
+     - gsu
+     - 3461f77
+     - GDS and sign-off (SIGNOFF PASS)
+     - +0.3
+     - 0
+     - +5.5
+     - 0
+     - 0 (router), deck clean on 331 windows
+     - 8,147
+     - `017_top_trunk_stitch_slew.rst`

@@ -1,18 +1,18 @@
 name,figure,value
 gsu,bench_cycles,6809
 gsu,bench_rows_per_kcycle,4000
-gsu,cell_area_um2,8052.56
+gsu,cell_area_um2,8147.01
 gsu,core_area_um2,163602
 gsu,die_area_um2,163602
 gsu,excepted_endpoints,0
 gsu,exceptions,1
-gsu,hold_slack_ns,0.002484
+gsu,hold_slack_ns,0.005471
 gsu,period_ns,0.888889
-gsu,power_mw,292.926
-gsu,setup_slack_ns,-0.037318
+gsu,power_mw,293.068
+gsu,setup_slack_ns,0.000254
 gsu,synth_cells,46923
 gsu,timed_endpoints,57424
-gsu,wire_length_um,595226
+gsu,wire_length_um,596673
 gsu_slice,bench_updates_per_kcycle,500
 gsu_slice,cell_area_um2,3204.55
 gsu_slice,core_area_um2,15869.5

@@ -12,28 +12,25 @@ owning 512 groups in four SRAM macros.
 
 ![Routed top level: the strip on the west edge and eight slices in two rows](doc/images/gsu_final.png)
 
-The picture is the routed top of run 15, cells in brown and slices in blue
-(`make doc-images`). The
-specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), the lanes and port budgets of
-each slice are in [doc/bus_plan.rst](doc/bus_plan.rst), and hand-off is
-described in [doc/integration.rst](doc/integration.rst).
+The picture is the routed top of run 17, cells in brown and slices in
+blue (`make doc-images`). The specification is [doc/plan.rst](doc/plan.rst),
+the ports and registers are in [doc/interface.rst](doc/interface.rst), the
+lanes and port budgets of each slice are in [doc/bus_plan.rst](doc/bus_plan.rst),
+and hand-off is described in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. Both levels are built at full size from
-the RTL by `make`, to GDS, at `QUEUE_DEPTH` 12. The slice is signed off:
-its whole `signoff run` on run 14 gives SIGNOFF PASS with 28 checks at
-commit 3cb6e2c. The top (run 15, commit 683d812) routes with no
-violation, and its whole `signoff run` gives SIGNOFF FAIL with 25 checks
-passed: DRC, LVS, gatesim, equivalence, the RTL match, the clock checks
-(clock pin slew 46.4 ps at TT, port register skew 28.3 ps), IR drop
-(1.95%, within the top's 2% share), hold at every corner, the die-area
-goal and the slice's own verdict among them. It misses setup by -37.3 ps
-at SS on one endpoint, a scan stitch from a column-3 slice back to the
-strip, which is open on signoff/pending, and it fails the 320 ps slew
-limit on 60 nets of the routed layout, which is also listed there. The
-figures below name their runs; runs/ has the records.
+Both levels give SIGNOFF PASS on their final builds, and every project
+check passes on them. The slice's whole `signoff run` on run 14 gives
+SIGNOFF PASS with 28 checks (commit 3cb6e2c). The top's whole `signoff
+run` on run 17 gives SIGNOFF PASS with 29 checks (flow at commit
+3461f77, with signoff/pending emptied afterwards). Flat timing across both
+levels, insertion and skew, channel widths, SLVT share, scan shift and the
+top's floorplan check pass on runs 17 and 14. The release run, one `make
+signoff` from a clean checkout with `build/` empty, has not been made
+yet, so the design is not yet signed off by that rule. Run 17 was built
+from placement on the synthesis and floorplan of run 15. The figures
+below name their runs, and runs/ has the records.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -41,24 +38,24 @@ figures below name their runs; runs/ has the records.
 | Router to slice queue, credit return | at most 4 cycles | C + 1 cycles (1 to 4) in all eight slices | `make sim-latency` at 60cdfbc |
 | Slice setup at SS, 888.889 ps | slack >= 0 | +6.7 ps (sign-off, extracted, both modes) | run 14 |
 | Slice hold at FF | slack >= 0 | +7.6 ps (sign-off) | run 14 |
-| Top setup at SS | slack >= 0 | -37.3 ps on 1 of 23,451 endpoints, a scan stitch into the strip; every functional path passes (sign-off, extracted) | run 15 |
-| Top hold at FF | slack >= 0 | +2.5 ps, passes at every corner (sign-off) | run 15 |
-| Clock pin slew at TT | at most 60 ps | 46.4 ps (sign-off) | run 15 |
-| Port register skew | 5% of the period (44.4 ps) | 28.3 ps at SS (sign-off) | run 15 |
-| Slew limit | 320 ps | slice passes; top 807 pins over at SS on 60 nets, 833 ps at most | runs 14 and 15 |
-| Global route overflow | none | 0 (slice, top) | runs 14 and 15 |
-| DRC and LVS | clean | pass, slice and top (the top's deck on 331 of 1,652 windows) | runs 14 and 15 |
-| Die area | slice at most 16,400 um^2, top at most 165,000 um^2 | 16,390 and 163,602 um^2 | runs 14 and 15 |
+| Top setup at SS | slack >= 0 | +0.3 ps (sign-off, extracted, both modes) | run 17 |
+| Top hold at FF | slack >= 0 | +5.5 ps (sign-off, every corner passes) | run 17 |
+| Clock pin slew at TT | at most 60 ps | 53.5 ps (sign-off) | run 17 |
+| Port register skew | 5% of the period (44.4 ps) | 29.8 ps at SS (sign-off) | run 17 |
+| Slew limit | 320 ps | pass, both levels (sign-off) | runs 14 and 17 |
+| Global route overflow | none | 0 (slice, top) | runs 14 and 17 |
+| DRC and LVS | clean | pass, slice and top (the top's deck on 331 of 1,652 windows) | runs 14 and 17 |
+| Die area | slice at most 16,400 um^2, top at most 165,000 um^2 | 16,390 and 163,602 um^2 | runs 14 and 17 |
 | Slice utilization | 48% (build window 47% to 48%) | 47.06% | run 14, `make slice-utilization` |
-| Plain channels between slices | at most 12 um | 10.422 um, centre 11.836 um | run 15, `make channel-widths` |
+| Plain channels between slices | at most 12 um | 10.422 um, centre 11.836 um | run 17, `make channel-widths` |
 | Cells | about 182,000 | 180,027 at synthesis (8 x 16,638 + 46,923) | runs 14 and 15 |
-| SLVT share | at most 28% | 1.14% overall, 3.61% of the top's cells | run 15, `make slvt-share` |
-| Insertion delay, skew | at most 600 ps, under 100 ps | 437.4 to 539.7 ps over every slice flop and SRAM, 102.3 ps of skew, failed (SS, flat, extracted) | run 15, `make insertion-skew` |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.54%; top 1.95% (sign-off with bump sources) | runs 14 and 15 |
-| Flat timing across both levels | closes | -44.0 ps setup at SS on the same scan stitch; hold +5.7 ps at SS and +2.5 ps at FF; shift passes | run 15, `make flat-timing` |
-| Power | none set | 292.9 mW, most of it in the slices (sign-off) | run 15 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 (slice), 30 of 30 and 19 of 20 (top) | runs 14 and 15 |
-| Coverage | 90% lines and branches | 100% and 98.9% (slice), 99.6% and 98.7% (top) | sign-off, runs 14 and 15 |
+| SLVT share | at most 28% | 1.05% overall, 3.22% of the top's cells, 0.36% of the slice's | run 17, `make slvt-share` |
+| Insertion delay, skew | at most 600 ps, under 100 ps | 441.4 to 490.8 ps over every slice flop and SRAM, 49.4 ps of skew (SS, flat, extracted) | run 17, `make insertion-skew` |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.54%; top 1.95% (sign-off with bump sources) | runs 14 and 17 |
+| Flat timing across both levels | closes | `func` +0.3 ps setup at SS, hold +10.2 ps at SS and +5.5 ps at FF; `shift` passes at SS and FF | run 17, `make flat-timing` |
+| Power | none set | 293.1 mW at TT on the sustained workload, 276.6 mW of it in the slices (sign-off) | run 17 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 (slice), 30 of 30 and 19 of 20 (top) | runs 14 and 17 |
+| Coverage | 90% lines and branches | 100% and 98.9% (slice), 99.6% and 98.7% (top) | sign-off, runs 14 and 17 |
 
 The RTL is frozen at commit 60cdfbc, which set `QUEUE_DEPTH` to 12 (the
 accepted value nearest the planned size, as the specification's sizing
@@ -67,34 +64,30 @@ never counted. runs/014 gives the reason. A later change of the RTL
 needs a reason from a report, a review finding or a failing test,
 recorded in runs/.
 
+### Acceptance
+
+| Item | Evidence |
+|---|---|
+| Slice and top routed to GDS | `build/gsu_slice/final.gds` (run 14) and `build/gsu/final.gds` (run 17), each with 0 router violations and a passing DRC and LVS in sign-off |
+| All eight placements use one abstract | run 17's routed database holds eight instances of the one master `gsu_slice`, R0 in row 0 and MX in row 1 (`make top-floorplan-check TOP_FLOORPLAN_DB=build/gsu/final.odb`), its netlist instantiates `gsu_slice` eight times and defines no module but `gsu`, and the hand-off GDS check finds the slice's layout in all eight places |
+| Both fixed latencies hold in every slice | `make sim-latency`: C + 1 cycles from the router output register to the queue and back for the credit, in all eight slices |
+| Flat timing with extracted parasitics closes across both levels | `make flat-timing` on run 17 with run 14, both modes at SS and FF |
+
 ### Open
 
-- The top misses setup by -37.3 ps at SS on one endpoint (run 15): chain
-  7 leaves `u_slice_r0_c3` at `scan_out[1]` and runs about 450 um back to
-  its tail flop in the strip, and the scan input keeps its setup check in
-  `func`. One segment of its repeated wire takes 289 ps. Flat timing
-  misses by -44.0 ps on the same wire.
-- 807 pins of the top miss the 320 ps slew limit at SS (305 at TT and FF),
-  on 60 nets. The global-route database already has them over the limit
-  after its timing repair, and the route adds about a third (run 15).
-- The skew over every slice flop and SRAM is 102.3 ps, against under 100
-  ps: the routed clock reaches columns 2 and 3 about 57 ps before columns
-  0 and 1, which the clock tree stage balanced within 4 ps on placement
-  estimates.
-- The top's IR drop is 1.95%, within its 2% share but short of the 1.8%
-  aimed at.
+- The release run from a clean checkout has not been made, so the
+  README's figures come from incremental builds (run 14 of the slice,
+  run 17 of the top).
 - The top's DRC ran on 331 of the die's 1,652 windows, the sample that
   sign-off draws by default.
-- The stage stamps of `build/gsu` after the detailed route name another
-  checkout (runs/015), so the next `make` there routes the top again.
 - Three mutants survive, each listed with its reason in runs/: the
   inverted read-stage sweep bit in the slice, and the same bit seen from
   the top, whose register is reloaded before it is read, and the slice's
   write-token term, which adds a zero write to a record that is already
   zero. The tool's proofs did not finish on them.
-- The hand-off views (`make handoff`) were last written from run 11 and
-  are not yet rebuilt from runs 14 and 15.
-- signoff/pending lists every open sign-off item with its figure.
+- The top's IR drop is 1.95%, within its 2% share but short of the 1.8%
+  aimed at.
+- signoff/pending is empty.
 
 ### Closed
 
@@ -112,23 +105,28 @@ recorded in runs/.
   contention (`+test=round_robin`).
 - The slice at depth 12: SIGNOFF PASS (run 14), with 47.06% utilization
   inside its window and a die under its area goal.
+- The top at depth 12: SIGNOFF PASS (run 17). The scan stitch repeaters
+  are kept from repair and routed on the clock layers, the slew repair
+  holds through timing repair, and the routed repair clears the last
+  slew misses with threshold swaps (runs/017).
 - The top's clock structure: every clock gate and leaf buffer is split
-  until its registers see at most 55 ps at SS, and no register clock pin
-  exceeds 60 ps at TT (run 15). The scan tail flops are within the port
-  register window.
+  until its registers see at most 55 ps at SS, and the slice trunk is
+  spaced from its neighbours and trimmed on the route's parasitics, so
+  the four columns are clocked within 5 ps of each other (run 17).
 - The top's grid: the M9 pitch (6.04 um) is chosen clear of the slice pin
   ends, every slice has 1,000 via stacks, and the bump sources in
   `signoff/gsu.toml` are written from the grid (`make bump-sources`).
 - `scan_en` is held at 0 by case analysis in `func` and timed live in
-  `shift` at both levels, and the routed repair no longer swaps the scan
-  enable tree.
+  `shift` at both levels.
 - Flat timing counts port delays from the top's own reference register,
   so its input hold matches the top's sign-off.
 - The own checks each fail on an altered input (`make check-selftest`,
   runs/016), and CI checks the top's floorplan.
 - The scan shift simulation (`make scan-shift-top`): all sixteen chains
-  of the routed top of run 15 (2,849 to 2,851 flops each, through the
+  of the routed top of run 17 (2,849 to 2,851 flops each, through the
   slice netlist) shift a random pattern correctly.
+- The hand-off views (`make handoff`), all 18 written from runs 17 and
+  14.
 
 ## Building and testing
 
@@ -155,6 +153,7 @@ targets:
 | `make top-place`, `top-grt`, `top-droute`, `top-eco`, `top-final`, `top-gds` | top flow stages (`top-eco` is the routed repair) |
 | `make scan-shift-slice`, `scan-shift-top` | scan shift through every chain |
 | `make flat-timing`, `insertion-skew` | flat timing and clock insertion over both levels |
+| `make bus-plan-tables BUS_PLAN_RUN=...` | the bus plan's slack tables from the flat timing summaries |
 | `make slice-utilization`, `channel-widths`, `slvt-share` | target checks that sign-off does not make |
 | `make top-floorplan-check` | the top's floorplan against its settings (also in CI) |
 | `make check-selftest` | every own check on an altered input, each expected to fail |
