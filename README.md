@@ -22,7 +22,8 @@ and hand-off is described in [doc/integration.rst](doc/integration.rst).
 
 Both levels give SIGNOFF PASS on their final builds, and every project
 check passes on them. The slice's whole `signoff run` on run 14 gives
-SIGNOFF PASS with 28 checks (commit 3cb6e2c). The top's whole `signoff
+SIGNOFF PASS with 28 checks (commit 3cb6e2c), and again with 29 checks
+on the same database at commit 59c0d14. The top's whole `signoff
 run` on run 17 gives SIGNOFF PASS with 29 checks (flow at commit
 3461f77, with signoff/pending emptied afterwards). Flat timing across both
 levels, insertion and skew, channel widths, SLVT share, scan shift and the
@@ -139,8 +140,8 @@ levels, the model self-tests, the four-state and latency simulations, the
 slice flow through placement with its floorplan check, `signoff run
 --early` on the placed slice and the synthesized top, and the top's
 floorplan, power grid and scan swap with the top's floorplan check (ports,
-channels, layers and slice orientation against `mk/top.mk`). It took 8.5
-minutes at commit 89ed9c3. Other
+channels, layers and slice orientation against `mk/top.mk`). It took 10.9
+minutes at commit 59c0d14. Other
 targets:
 
 | Target | What it does |
