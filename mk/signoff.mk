@@ -146,7 +146,7 @@ clock-path-slew:
 # Each item runs even when an earlier one failed, with its log in build/signoff/logs.
 SIGNOFF_DIR := build/signoff
 SIGNOFF_ITEMS := slice_build top_build gsu_slice gsu scan_shift_slice scan_shift_top flat_timing insertion_skew \
-  slice_utilization channel_widths slvt_share latency clock_path_slew
+  slice_utilization channel_widths slvt_share top_floorplan latency rate xprop clock_path_slew
 
 signoff_command_slice_build = $(SUBMAKE) slice-place slice-gds slice-abstract
 signoff_command_top_build = $(SUBMAKE) top-place top-grt top-gds
@@ -160,7 +160,10 @@ signoff_command_insertion_skew = $(SUBMAKE) insertion-skew FLAT_TOP_STAGE=final
 signoff_command_slice_utilization = $(SUBMAKE) slice-utilization MEASURE_SLICE_DB=build/gsu_slice/final.odb
 signoff_command_channel_widths = $(SUBMAKE) channel-widths MEASURE_TOP_DB=build/gsu/final.odb
 signoff_command_slvt_share = $(SUBMAKE) slvt-share MEASURE_SLICE_DB=build/gsu_slice/final.odb MEASURE_TOP_DB=build/gsu/final.odb
+signoff_command_top_floorplan = $(SUBMAKE) top-floorplan-check TOP_FLOORPLAN_DB=build/gsu/final.odb
 signoff_command_latency = $(SUBMAKE) sim-latency
+signoff_command_rate = $(SUBMAKE) sim-rate
+signoff_command_xprop = $(SUBMAKE) sim-xprop
 signoff_command_clock_path_slew = $(SUBMAKE) clock-path-slew
 
 signoff:
