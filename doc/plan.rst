@@ -615,19 +615,30 @@ the clock pin at the middle of the centre-channel edge.
      - 262.0 ps mean at SS (242.9 to 278.4 ps with the SRAMs), run 4
    * - Total to every flop and SRAM of every slice
      - about 550 ps, at most 600 ps
-     - 433.8 to 505.1 ps at SS, flat over the routed top, run 11
+     - 441.4 to 490.8 ps at SS, flat over the routed top, run 17
    * - Skew over all slice flops and SRAMs
      - under 100 ps
-     - 71.3 ps at SS, flat over the routed top, run 11
+     - 49.4 ps at SS, flat over the routed top, run 17
 
 The 600 ps cap matches the neighbours' trees, which run off the same
 root. The slice pins came out about 60 ps later than budgeted because
 the top's own registers, spread over the 279 um strip, needed a deeper
 tree, and the slice's share shrank to match. The totals of run 11 are
 measured flat over both routed levels with their extracted parasitics
-(``make insertion-skew``). The 95 ps left under the cap covers the
-spread between slices and corners. The slice figures are taken after global route, and those of
+(``make insertion-skew``), as are those of run 17, which leave 109 ps
+under the cap. The slice figures are taken after global route, and those of
 the SRAMs rest on their typical-only Liberty.
+
+The slice pins hang on a trunk of the top's own: one buffer midway
+between each pair of columns, driving one buffer per column, which
+clocks the slice above and the slice below it. The two halves are
+equal M4 wires of 133 um. Routed without a rule, one half ran beside the
+strip's clock feed and took twice the other's capacitance, and its
+columns were clocked 57 ps later (run 15). The trunk nets therefore
+keep three times the minimum spacing on M4 to M7, and the routed repair
+trims each column's buffers by threshold flavour to the strip's
+registers on the route's parasitics. In run 17 the columns' register
+ranges differ by at most 4.6 ps.
 
 The top's own registers are balanced to the slice registers, at about
 550 ps, and not to the slice clock pins. If they were balanced to the
@@ -708,12 +719,12 @@ paths met timing.
 The top shows the same pattern. Its routed repair (``make top-eco``)
 swaps cells to SLVT on the routed database, since the ASAP7 flavours of
 a cell differ only in their implant layers and the route stands. It
-swaps the whole ``scan_en`` tree and every data cell of each failing
-path, and slows to RVT the cells of short hold paths that have 100 ps of
-setup to spare. In run 11 that took setup from -100.3 to -0.2 ps in the
-flow's timing with 3,345 cells (5.2% of the top), and sign-off left
--10.0 ps only on ``scan_en`` into the column-3 slices, at the far end of
-the repeated trunk along the centre channel.
+swaps every data cell of each failing path, slows to RVT the cells of
+short hold paths that have 100 ps of setup to spare, and gives an SLVT
+driver to each net still over the slew limit. Clock cells and the
+``scan_en`` tree keep their flavour, apart from the trunk trim above. In
+run 17 that took setup from -80.8 to +0.3 ps with 2,053 swaps (3.9% of
+the top's cells), and sign-off passes.
 
 Reset
 -----
