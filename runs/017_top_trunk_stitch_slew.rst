@@ -218,7 +218,11 @@ The clock pin slew rose by 7 ps at TT, within its limit, and the trunk's
 spacing moved every register earlier by about 40 ps. The IR drop is
 unchanged, since the grid is the same. The DRC deck still runs on the
 sample of 331 windows that sign-off draws by default, so 1,321 windows
-of the top were not checked by it.
+of the top were not checked by it. Four more draws of the deck on the
+same GDS (``signoff run signoff/gsu.toml --only drc --seed N`` for N = 1
+to 4, each of 331 windows) also pass. The windows of different draws
+can overlap, and how many distinct windows the five draws cover was not
+counted, so the whole die is still not known to be clean.
 
 ``make handoff`` then wrote all 18 views again from run 17 and run 14,
 and its GDS check found the slice's layout in all eight places.

@@ -80,7 +80,8 @@ recorded in runs/.
   README's figures come from incremental builds (run 14 of the slice,
   run 17 of the top).
 - The top's DRC ran on 331 of the die's 1,652 windows, the sample that
-  sign-off draws by default.
+  sign-off draws by default, and on four more draws of 331 (seeds 1 to 4,
+  all clean). How many distinct windows the draws cover was not counted.
 - Three mutants survive, each listed with its reason in runs/: the
   inverted read-stage sweep bit in the slice, and the same bit seen from
   the top, whose register is reloaded before it is read, and the slice's
