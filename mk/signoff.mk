@@ -150,9 +150,11 @@ SIGNOFF_ITEMS := slice_build top_build gsu_slice gsu scan_shift_slice scan_shift
 
 signoff_command_slice_build = $(SUBMAKE) slice-place slice-gds slice-abstract
 signoff_command_top_build = $(SUBMAKE) top-place top-grt top-gds
-# The top's configuration reads the slice's report from build/gsu_slice/signoff-full
-signoff_command_gsu_slice = $(SIGNOFF) run signoff/gsu_slice.toml --out build/gsu_slice/signoff-full
-signoff_command_gsu = $(SIGNOFF) run signoff/gsu.toml --out build/gsu/signoff-full
+# The top's configuration reads the slice's report from build/gsu_slice/signoff-full.
+# A release run passes SIGNOFF_RUN_FLAGS=--release, so that both verdicts come from this build.
+SIGNOFF_RUN_FLAGS ?=
+signoff_command_gsu_slice = $(SIGNOFF) run signoff/gsu_slice.toml --out build/gsu_slice/signoff-full $(SIGNOFF_RUN_FLAGS)
+signoff_command_gsu = $(SIGNOFF) run signoff/gsu.toml --out build/gsu/signoff-full $(SIGNOFF_RUN_FLAGS)
 signoff_command_scan_shift_slice = $(SUBMAKE) scan-shift-slice
 signoff_command_scan_shift_top = $(SUBMAKE) scan-shift-top
 signoff_command_flat_timing = $(SUBMAKE) flat-timing FLAT_TOP_STAGE=final

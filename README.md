@@ -161,6 +161,7 @@ targets:
 | `make check-selftest` | every own check on an altered input, each expected to fail |
 | `make bump-sources`, `check-bumps` | write the bump sources of `signoff/gsu.toml` from the grid, or fail where they differ |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs and every check above (hours) |
+| `make signoff SIGNOFF_RUN_FLAGS=--release` | the same, with both sign-off runs at the release bars |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff` |
 
 Every stage saves its database under `build/`, and is redone only when the
