@@ -221,8 +221,19 @@ sample of 331 windows that sign-off draws by default, so 1,321 windows
 of the top were not checked by it. Four more draws of the deck on the
 same GDS (``signoff run signoff/gsu.toml --only drc --seed N`` for N = 1
 to 4, each of 331 windows) also pass. The windows of different draws
-can overlap, and how many distinct windows the five draws cover was not
-counted, so the whole die is still not known to be clean.
+overlap. ``scripts/drc_window_union.py`` finds each window file's square
+on the die's 59 x 28 grid and counts 858 distinct windows in the five
+draws (51.9%), so the whole die is still not known to be clean::
+
+   drc windows: build/gsu/signoff-whole 331 windows, 331 distinct so far
+   drc windows: build/gsu/drc-seed1 331 windows, 491 distinct so far
+   drc windows: build/gsu/drc-seed2 331 windows, 628 distinct so far
+   drc windows: build/gsu/drc-seed3 331 windows, 755 distinct so far
+   drc windows: build/gsu/drc-seed4 331 windows, 858 distinct so far
+   drc windows: 5 draws cover 858 of 1652 windows (51.9%)
+
+Given one window's file twice, the script stops with ``FAIL, ... has 2
+files but 1 distinct windows``.
 
 ``make handoff`` then wrote all 18 views again from run 17 and run 14,
 and its GDS check found the slice's layout in all eight places.

@@ -81,7 +81,10 @@ recorded in runs/.
   run 17 of the top).
 - The top's DRC ran on 331 of the die's 1,652 windows, the sample that
   sign-off draws by default, and on four more draws of 331 (seeds 1 to 4,
-  all clean). How many distinct windows the draws cover was not counted.
+  all clean). The five draws cover 858 distinct windows (51.9% of the
+  die, `scripts/drc_window_union.py` on run 17), weighted toward the
+  windows with the most signal wires, so 794 windows have never been
+  checked by the deck.
 - Three mutants survive, each listed with its reason in runs/: the
   inverted read-stage sweep bit in the slice, and the same bit seen from
   the top, whose register is reloaded before it is read, and the slice's
