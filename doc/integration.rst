@@ -13,7 +13,8 @@ Sucrose-GSU specification.
 
 Figures name the run that made them. Run 17 is the final top, built to
 GDS and signed off with run 14's slice, both at ``QUEUE_DEPTH`` 12, so
-each slice queue holds 12 rows. Figures of run 11 and run 4, at depth 8,
+each slice queue holds 12 rows. The release run 18 rebuilt both from a
+clean checkout to the same databases. Figures of run 11 and run 4, at depth 8,
 are kept beside them where they help.
 
 Outline and pins
@@ -361,19 +362,20 @@ abstract.
 Status
 ------
 
-Both levels give SIGNOFF PASS on their final builds: the slice on run 14
-(commit 3cb6e2c) and the top on run 17 (flow at commit 3461f77). The top
-passes DRC on the 331 of 1,652 windows that sign-off samples, LVS, setup
-(+0.3 ps at SS) and hold (+5.5 ps at FF) in both modes, the clock checks
-and its 2% share of IR drop (1.95%). The release run of a clean
-checkout has not been made yet.
+This is release 1.0, commit 0197037. Its release run (run 18) rebuilt
+both levels from a clean checkout and gives SIGNOFF PASS at both levels
+at the release bars. Its databases equal those of the slice's run 14 and
+the top's run 17, which the figures in this guide name. The top passes
+DRC on the 331 of 1,652 windows that sign-off samples (858 windows over
+five draws), LVS, setup (+0.3 ps at SS) and hold (+5.5 ps at FF) in both
+modes, the clock checks and its 2% share of IR drop (1.95%).
 
 Sign-off does not judge flat timing across the two levels or whether
 the budgets of the levels match. The project's own checks cover these,
 together with insertion delay and skew to every slice register, the
 fixed lane latencies, scan shift through every chain, a four-state
 simulation after reset, utilization, channel widths and the SLVT
-share. On run 17 with run 14 every one of them passes. Flat timing gives
+share. In run 18 every one of them passes. Flat timing gives
 +0.3 ps of setup and +10.2 ps of hold at SS in ``func``, +5.5 ps of hold
 at FF, and passes ``shift`` at both corners. The lanes between the top
 and the slices are given in the Sucrose-GSU bus plan. The status table

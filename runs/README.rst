@@ -196,3 +196,25 @@ standard-cell area in um2 without fill. A dash means the stage was not reached.
      - 0 (router), deck clean on 331 windows
      - 8,147
      - `017_top_trunk_stitch_slew.rst`
+   * - 18
+     - gsu_slice
+     - 0197037
+     - release: GDS and sign-off (SIGNOFF PASS, release bars), equal to run 14
+     - +9.6
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 3,205
+     - `018_release_1_0.rst`
+   * - 18
+     - gsu
+     - 0197037
+     - release: GDS and sign-off (SIGNOFF PASS, release bars), equal to run 17
+     - +0.3
+     - 0
+     - +5.5
+     - 0
+     - 0 (router), deck clean on 331 windows
+     - 8,147
+     - `018_release_1_0.rst`

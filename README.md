@@ -20,43 +20,40 @@ and hand-off is described in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Both levels give SIGNOFF PASS on their final builds, and every project
-check passes on them. The slice's whole `signoff run` on run 14 gives
-SIGNOFF PASS with 28 checks (commit 3cb6e2c), and again with 29 checks
-on the same database at commit 59c0d14. The top's whole `signoff
-run` on run 17 gives SIGNOFF PASS with 29 checks (flow at commit
-3461f77, with signoff/pending emptied afterwards). Flat timing across both
-levels, insertion and skew, channel widths, SLVT share, scan shift and the
-top's floorplan check pass on runs 17 and 14. The release run, one `make
-signoff` from a clean checkout with `build/` empty, has not been made
-yet, so the design is not yet signed off by that rule. Run 17 was built
-from placement on the synthesis and floorplan of run 15. The figures
-below name their runs, and runs/ has the records.
+Release 1.0 is commit 0197037. Its release run (run 18) cloned that
+commit into a new folder with `build/` empty and ran `make signoff
+SIGNOFF_RUN_FLAGS=--release` once: both levels were rebuilt from the RTL
+to GDS, both give SIGNOFF PASS at the release bars with nothing pending
+(29 checks for `gsu_slice`, 30 for `gsu`), and every project check
+passes. The rebuilt databases equal those of the incremental runs 14
+(slice) and 17 (top) byte for byte, so the records of those runs
+describe the released layout. The figures below come from run 18, and
+the source column also names the run whose record explains each one.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Sustained rate, evenly spread groups | 4 rows per cycle (goal 3,960 per 1,000 cycles) | 4,000 per 1,000 cycles, both patterns | top bench `workload_spread`, `workload_pairs`; `tests/rate` at QUEUE_DEPTH 6 and 12 |
-| Router to slice queue, credit return | at most 4 cycles | C + 1 cycles (1 to 4) in all eight slices | `make sim-latency` at 60cdfbc |
-| Slice setup at SS, 888.889 ps | slack >= 0 | +6.7 ps (sign-off, extracted, both modes) | run 14 |
-| Slice hold at FF | slack >= 0 | +7.6 ps (sign-off) | run 14 |
-| Top setup at SS | slack >= 0 | +0.3 ps (sign-off, extracted, both modes) | run 17 |
-| Top hold at FF | slack >= 0 | +5.5 ps (sign-off, every corner passes) | run 17 |
-| Clock pin slew at TT | at most 60 ps | 53.5 ps (sign-off) | run 17 |
-| Port register skew | 5% of the period (44.4 ps) | 29.8 ps at SS (sign-off) | run 17 |
-| Slew limit | 320 ps | pass, both levels (sign-off) | runs 14 and 17 |
-| Global route overflow | none | 0 (slice, top) | runs 14 and 17 |
-| DRC and LVS | clean | pass, slice and top (the top's deck on 331 of 1,652 windows) | runs 14 and 17 |
-| Die area | slice at most 16,400 um^2, top at most 165,000 um^2 | 16,390 and 163,602 um^2 | runs 14 and 17 |
-| Slice utilization | 48% (build window 47% to 48%) | 47.06% | run 14, `make slice-utilization` |
-| Plain channels between slices | at most 12 um | 10.422 um, centre 11.836 um | run 17, `make channel-widths` |
-| Cells | about 182,000 | 180,027 at synthesis (8 x 16,638 + 46,923) | runs 14 and 15 |
-| SLVT share | at most 28% | 1.05% overall, 3.22% of the top's cells, 0.36% of the slice's | run 17, `make slvt-share` |
-| Insertion delay, skew | at most 600 ps, under 100 ps | 441.4 to 490.8 ps over every slice flop and SRAM, 49.4 ps of skew (SS, flat, extracted) | run 17, `make insertion-skew` |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.54%; top 1.95% (sign-off with bump sources) | runs 14 and 17 |
-| Flat timing across both levels | closes | `func` +0.3 ps setup at SS, hold +10.2 ps at SS and +5.5 ps at FF; `shift` passes at SS and FF | run 17, `make flat-timing` |
-| Power | none set | 293.1 mW at TT on the sustained workload, 276.6 mW of it in the slices (sign-off) | run 17 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 (slice), 30 of 30 and 19 of 20 (top) | runs 14 and 17 |
-| Coverage | 90% lines and branches | 100% and 98.9% (slice), 99.6% and 98.7% (top) | sign-off, runs 14 and 17 |
+| Sustained rate, evenly spread groups | 4 rows per cycle (goal 3,960 per 1,000 cycles) | 4,000 per 1,000 cycles, both patterns | run 18: top bench `workload_spread`, `workload_pairs`; `tests/rate` at QUEUE_DEPTH 6 and 12 |
+| Router to slice queue, credit return | at most 4 cycles | C + 1 cycles (1 to 4) in all eight slices | run 18, `make sim-latency` |
+| Slice setup at SS, 888.889 ps | slack >= 0 | +6.7 ps (sign-off, extracted, both modes) | run 18 (run 14) |
+| Slice hold at FF | slack >= 0 | +7.6 ps (sign-off) | run 18 (run 14) |
+| Top setup at SS | slack >= 0 | +0.3 ps (sign-off, extracted, both modes) | run 18 (run 17) |
+| Top hold at FF | slack >= 0 | +5.5 ps (sign-off, every corner passes) | run 18 (run 17) |
+| Clock pin slew at TT | at most 60 ps | 53.5 ps (sign-off) | run 18 (run 17) |
+| Port register skew | 5% of the period (44.4 ps) | 29.8 ps at SS (sign-off) | run 18 (run 17) |
+| Slew limit | 320 ps | pass, both levels (sign-off) | run 18 (runs 14 and 17) |
+| Global route overflow | none | 0 (slice, top) | run 18 (runs 14 and 17) |
+| DRC and LVS | clean | pass, slice and top (the top's deck on 331 of 1,652 windows) | run 18 (runs 14 and 17) |
+| Die area | slice at most 16,400 um^2, top at most 165,000 um^2 | 16,390 and 163,602 um^2 | run 18 (runs 14 and 17) |
+| Slice utilization | 48% (build window 47% to 48%) | 47.06% | run 18 (run 14), `make slice-utilization` |
+| Plain channels between slices | at most 12 um | 10.422 um, centre 11.836 um | run 18 (run 17), `make channel-widths` |
+| Cells | about 182,000 | 180,027 at synthesis (8 x 16,638 + 46,923) | run 18 (runs 14 and 15) |
+| SLVT share | at most 28% | 1.05% overall, 3.22% of the top's cells, 0.36% of the slice's | run 18 (run 17), `make slvt-share` |
+| Insertion delay, skew | at most 600 ps, under 100 ps | 441.4 to 490.8 ps over every slice flop and SRAM, 49.4 ps of skew (SS, flat, extracted) | run 18 (run 17), `make insertion-skew` |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.54%; top 1.95% (sign-off with bump sources) | run 18 (runs 14 and 17) |
+| Flat timing across both levels | closes | `func` +0.3 ps setup at SS, hold +10.2 ps at SS and +5.5 ps at FF; `shift` passes at SS and FF | run 18 (run 17), `make flat-timing` |
+| Power | none set | 293.1 mW at TT on the sustained workload, 276.6 mW of it in the slices (sign-off) | run 18 (run 17) |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 (slice), 30 of 30 and 19 of 20 (top) | run 18 (runs 14 and 17) |
+| Coverage | 90% lines and branches | 100% and 98.9% (slice), 99.6% and 98.7% (top) | sign-off, run 18 (runs 14 and 17) |
 
 The RTL is frozen at commit 60cdfbc, which set `QUEUE_DEPTH` to 12 (the
 accepted value nearest the planned size, as the specification's sizing
@@ -69,16 +66,13 @@ recorded in runs/.
 
 | Item | Evidence |
 |---|---|
-| Slice and top routed to GDS | `build/gsu_slice/final.gds` (run 14) and `build/gsu/final.gds` (run 17), each with 0 router violations and a passing DRC and LVS in sign-off |
-| All eight placements use one abstract | run 17's routed database holds eight instances of the one master `gsu_slice`, R0 in row 0 and MX in row 1 (`make top-floorplan-check TOP_FLOORPLAN_DB=build/gsu/final.odb`), its netlist instantiates `gsu_slice` eight times and defines no module but `gsu`, and the hand-off GDS check finds the slice's layout in all eight places |
+| Slice and top routed to GDS | `build/gsu_slice/final.gds` and `build/gsu/final.gds` of run 18 (equal to runs 14 and 17), each with 0 router violations and a passing DRC and LVS in sign-off |
+| All eight placements use one abstract | run 18's routed database holds eight instances of the one master `gsu_slice`, R0 in row 0 and MX in row 1 (`make top-floorplan-check TOP_FLOORPLAN_DB=build/gsu/final.odb`), its netlist instantiates `gsu_slice` eight times and defines no module but `gsu`, and the hand-off GDS check finds the slice's layout in all eight places |
 | Both fixed latencies hold in every slice | `make sim-latency`: C + 1 cycles from the router output register to the queue and back for the credit, in all eight slices |
-| Flat timing with extracted parasitics closes across both levels | `make flat-timing` on run 17 with run 14, both modes at SS and FF |
+| Flat timing with extracted parasitics closes across both levels | `make flat-timing` in run 18, both modes at SS and FF |
 
 ### Open
 
-- The release run from a clean checkout has not been made, so the
-  README's figures come from incremental builds (run 14 of the slice,
-  run 17 of the top).
 - The top's DRC ran on 331 of the die's 1,652 windows, the sample that
   sign-off draws by default, and on four more draws of 331 (seeds 1 to 4,
   all clean). The five draws cover 858 distinct windows (51.9% of the
@@ -96,6 +90,9 @@ recorded in runs/.
 
 ### Closed
 
+- Release 1.0 (commit 0197037): one `make signoff` from a clean checkout
+  with `build/` empty gives SIGNOFF PASS at both levels at the release
+  bars, and every project check passes (run 18, runs/018).
 - The RTL of both levels at full size, the self-checking benches of both
   levels, the Python reference model with its replay of bench logs, and the
   two Murphi models of the router-to-slice link and the read-add-write
