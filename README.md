@@ -30,7 +30,7 @@ passes. The rebuilt databases equal those of the incremental runs 14
 describe the released layout. The figures below come from run 18, and
 the source column also names the run whose record explains each one.
 
-| Target | Requirement | Measured | Source |
+| Target | Requirement | Measured | Source (run 18 is commit 0197037) |
 |---|---|---|---|
 | Sustained rate, evenly spread groups | 4 rows per cycle (goal 3,960 per 1,000 cycles) | 4,000 per 1,000 cycles, both patterns | run 18: top bench `workload_spread`, `workload_pairs`; `tests/rate` at QUEUE_DEPTH 6 and 12 |
 | Router to slice queue, credit return | at most 4 cycles | C + 1 cycles (1 to 4) in all eight slices | run 18, `make sim-latency` |
@@ -141,8 +141,8 @@ levels, the model self-tests, the four-state and latency simulations, the
 slice flow through placement with its floorplan check, `signoff run
 --early` on the placed slice and the synthesized top, and the top's
 floorplan, power grid and scan swap with the top's floorplan check (ports,
-channels, layers and slice orientation against `mk/top.mk`). It took 10.9
-minutes at commit 59c0d14. Other
+channels, layers and slice orientation against `mk/top.mk`). It took 9.4
+minutes at commit 05c28f8. Other
 targets:
 
 | Target | What it does |
