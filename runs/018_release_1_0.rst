@@ -125,10 +125,19 @@ Not done
 --------
 
 - The top's DRC deck ran on the 331 windows that sign-off draws by
-  default. Four further draws on run 17's GDS, which equals this run's
-  but for its date, were clean, and the five draws cover 858 of the
-  1,652 windows. The other 794 windows have not been checked by the
-  deck.
+  default. Twelve further draws (``--only drc --seed N``, N = 1 to 12)
+  on run 17's GDS, which equals this run's but for its date, were all
+  clean, about 14 min each. ``scripts/drc_window_union.py --jobs 12``
+  counts the windows they cover::
+
+     drc windows: build/gsu/drc-seed4 331 windows, 858 distinct so far
+     drc windows: build/gsu/drc-seed8 331 windows, 1163 distinct so far
+     drc windows: build/gsu/drc-seed12 331 windows, 1350 distinct so far
+     drc windows: 13 draws cover 1350 of 1652 windows (81.7%)
+
+  The other 302 windows have not been checked by the deck. The draw
+  favours windows with many signal wires, so these are likely to hold
+  few, but that was not measured.
 - The three surviving mutants listed in the README stand.
 - The top's IR drop is 1.95%, within its 2% share but above the 1.8%
   that the grid aimed at.

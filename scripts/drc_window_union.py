@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """DRC windows covered by several sign-off draws"""
 
-# Run with: $PYTHON_EXE scripts/drc_window_union.py --def build/gsu/final.def DRAW_FOLDER...
+# Run with: $PYTHON_EXE scripts/drc_window_union.py --def build/gsu/final.def [--jobs N] DRAW_FOLDER...
 #
 # Sign-off's deck runs on a sample of 10 um windows of the die and writes each
 # window's shapes (whole, 0.6 um around it, plus the nearest tap) to drc/windowN.gds.
@@ -11,6 +11,7 @@
 
 import argparse
 import math
+import multiprocessing
 import re
 import statistics
 import sys
@@ -39,7 +40,7 @@ def square_of(path, pitch_x, pitch_y, columns, lines):
     top = layout.top_cell()
     boxes = [shape.dbbox() for index in layout.layer_indexes() for shape in top.shapes(index).each()]
     if not boxes:
-        sys.exit(f"drc windows: FAIL, {path} holds no shapes")
+        raise ValueError(f"{path} holds no shapes")
 
     # Score the squares around the median shape
     middle_x = statistics.median(box.center().x for box in boxes)
@@ -52,13 +53,14 @@ def square_of(path, pitch_x, pitch_y, columns, lines):
             scores.append((sum(1 for box in boxes if box.touches(zone)), column, line))
     scores.sort(reverse=True)
     if len(scores) > 1 and scores[0][0] == scores[1][0]:
-        sys.exit(f"drc windows: FAIL, {path} fits squares {scores[0][1:]} and {scores[1][1:]} alike")
+        raise ValueError(f"{path} fits squares {scores[0][1:]} and {scores[1][1:]} alike")
     return scores[0][1], scores[0][2]
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("draws", nargs="+")
     args = parser.parse_args()
 
@@ -72,7 +74,11 @@ def main():
         files = sorted(Path(draw, "drc").glob("window*.gds"))
         if not files:
             sys.exit(f"drc windows: FAIL, no window files in {draw}/drc")
-        squares = [square_of(path, pitch_x, pitch_y, columns, lines) for path in files]
+        try:
+            with multiprocessing.Pool(args.jobs) as pool:
+                squares = pool.starmap(square_of, [(path, pitch_x, pitch_y, columns, lines) for path in files])
+        except ValueError as error:
+            sys.exit(f"drc windows: FAIL, {error}")
         if len(set(squares)) != len(files):
             sys.exit(f"drc windows: FAIL, {draw} has {len(files)} files but {len(set(squares))} distinct windows")
         union |= set(squares)

@@ -75,10 +75,12 @@ recorded in runs/.
 
 - The top's DRC ran on 331 of the die's 1,652 windows, the sample that
   sign-off draws by default, and on four more draws of 331 (seeds 1 to 4,
-  all clean). The five draws cover 858 distinct windows (51.9% of the
-  die, `scripts/drc_window_union.py` on run 17), weighted toward the
-  windows with the most signal wires, so 794 windows have never been
-  checked by the deck.
+  all clean), then on eight more (seeds 5 to 12, all clean). The
+  thirteen draws cover 1,350 distinct windows (81.7% of the die,
+  `scripts/drc_window_union.py` on run 17's GDS, which equals run 18's
+  but for its date). The draws favour windows with many signal wires, so
+  the 302 windows that no draw reached are likely to hold few, but they
+  have never been checked by the deck.
 - Three mutants survive, each listed with its reason in runs/: the
   inverted read-stage sweep bit in the slice, and the same bit seen from
   the top, whose register is reloaded before it is read, and the slice's
