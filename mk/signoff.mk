@@ -193,7 +193,8 @@ endef
 SELFTEST_DIR := build/checks/selftest
 SELFTEST_SLICE_PLACE ?= build/gsu_slice/3_place.odb
 SELFTEST_CASES := utilization-high utilization-low channels slvt insertion flat-timing top-floorplan \
-  slice-floorplan clock-path-slew scan-shift-slice scan-shift-top latency rate xprop
+  slice-floorplan clock-path-slew scan-shift-slice scan-shift-top latency rate xprop \
+  reservation-sweep reservation-clear reservation-token
 
 .PHONY: check-selftest $(addprefix selftest-,$(SELFTEST_CASES))
 
@@ -353,5 +354,33 @@ selftest-xprop:
 	  || { echo "check selftest: FAIL, no reset to take out of rtl/top_register_slice.sv"; exit 1; }
 	$(call selftest_expect,xprop,^XPROP X cycle [0-9]+ m_axis_tvalid 0 is x,\
 	  $(PYTHON) $(SELFTEST_DIR)/xprop_tree/tests/xprop/run_xprop.py)
+
+# Change one line of a copied RTL file, and fail where it stays the same
+# $(1): tree, $(2): file under rtl/, $(3): sed expression
+define selftest_edit
+	@sed -i '$(3)' $(1)/rtl/$(2)
+	@! cmp -s rtl/$(2) $(1)/rtl/$(2) || { echo "check selftest: FAIL, '$(3)' left rtl/$(2) as it was"; exit 1; }
+endef
+
+# Let the sweep issue on every cycle
+selftest-reservation-sweep:
+	$(call selftest_tree,$(SELFTEST_DIR)/reservation_sweep_tree)
+	$(call selftest_edit,$(SELFTEST_DIR)/reservation_sweep_tree,slice_control.sv,s/^  assign issue_slot = !read_cycle;/  assign issue_slot = !read_cycle || state == SWEEP;/)
+	$(call selftest_expect,reservation-sweep,MISS cycle [0-9]+: read stage loaded on two cycles in a row,\
+	  $(PYTHON) $(SELFTEST_DIR)/reservation_sweep_tree/tests/reservation/run_reservation.py --build $(SELFTEST_DIR)/reservation_sweep)
+
+# Write the sum back where the sweep writes zero
+selftest-reservation-clear:
+	$(call selftest_tree,$(SELFTEST_DIR)/reservation_clear_tree)
+	$(call selftest_edit,$(SELFTEST_DIR)/reservation_clear_tree,slice_pipeline.sv,s/^      write_clear <= data_sweep;/      write_clear <= !data_valid;/)
+	$(call selftest_expect,reservation-clear,MISS cycle [0-9]+: token slot on record 0. which is not cleared,\
+	  $(PYTHON) $(SELFTEST_DIR)/reservation_clear_tree/tests/reservation/run_reservation.py --build $(SELFTEST_DIR)/reservation_clear)
+
+# Pop a row in the token slot itself
+selftest-reservation-token:
+	$(call selftest_tree,$(SELFTEST_DIR)/reservation_token_tree)
+	$(call selftest_edit,$(SELFTEST_DIR)/reservation_token_tree,slice_control.sv,s/^  assign pop = state == ACCUMULATE /  assign pop = (state == ACCUMULATE || sweep_valid \&\& sweep_token) /)
+	$(call selftest_expect,reservation-token,MISS cycle [0-9]+: update in the read or memory stage behind the token slot,\
+	  $(PYTHON) $(SELFTEST_DIR)/reservation_token_tree/tests/reservation/run_reservation.py --build $(SELFTEST_DIR)/reservation_token)
 
 .DEFAULT_GOAL := $(signoff_goal)

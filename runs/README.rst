@@ -218,3 +218,7 @@ standard-cell area in um2 without fill. A dash means the stage was not reached.
      - 0 (router), deck clean on 331 windows
      - 8,147
      - `018_release_1_0.rst`
+
+Records that ran no flow stage: `016_own_checks_on_bad_inputs.rst` (each
+own check on a bad input) and `019_survivor_premises.rst` (the pipeline
+premises behind the three surviving mutants).

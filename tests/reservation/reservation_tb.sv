@@ -82,6 +82,12 @@ module reservation_tb;
   int unsigned         full_cycles = 0;
   int unsigned         full_pushes = 0;
   int unsigned         pushes = 0;
+  int unsigned         read_loads = 0;
+  int unsigned         token_slots = 0;
+  int unsigned         premise_misses = 0;
+  bit                  loaded_before = 1'b0;
+  int                  since_token = -1;
+  int                  closest_update = 1000;
 
   function automatic logic [31:0] random32();
     random_state = random_state ^ (random_state << 13);
@@ -97,6 +103,14 @@ module reservation_tb;
   function automatic void miss(string message);
     errors++;
     if (errors <= 20)
+      $display("MISS cycle %0d: %s", cycle, message);
+  endfunction
+
+  // print the first pipeline premise misses even after other misses
+  function automatic void premise_miss(string message);
+    errors++;
+    premise_misses++;
+    if (premise_misses <= 5)
       $display("MISS cycle %0d: %s", cycle, message);
   endfunction
 
@@ -210,6 +224,51 @@ module reservation_tb;
           full_pushes++;
           miss($sformatf("push into a full result buffer (%0d groups held)", occupancy));
         end
+      end
+    end
+  end
+
+  // Check the pipeline premises under which three mutants cannot be seen at the ports.
+  // read_sweep and read_report are read only while memory_valid holds, one cycle after the stage
+  // loads, so a register inverted in place (it then reloads its own inverse) still reads right
+  // unless the stage loads on two cycles in a row. A write in the token slot lands on record 0,
+  // which the sweep has already cleared, and no update follows closely enough to forward it.
+  function automatic logic [191:0] bank_word(logic [RECORD_BITS-1:0] record);
+    if (record[0])
+      return {dut.u_pipeline.g_bank[1].u_high.u_macro.mem[record[RECORD_BITS-1:1]],
+              dut.u_pipeline.g_bank[1].u_low.u_macro.mem[record[RECORD_BITS-1:1]]};
+    return {dut.u_pipeline.g_bank[0].u_high.u_macro.mem[record[RECORD_BITS-1:1]],
+            dut.u_pipeline.g_bank[0].u_low.u_macro.mem[record[RECORD_BITS-1:1]]};
+  endfunction
+
+  always @(negedge clk) begin : pipeline_premise
+    logic load;
+
+    load = dut.u_pipeline.update_valid || dut.u_pipeline.sweep_valid;
+    if (in_reset) begin
+      loaded_before = 1'b0;
+      since_token = -1;
+    end else begin
+      if (load)
+        read_loads++;
+      if (load && loaded_before)
+        premise_miss("read stage loaded on two cycles in a row");
+      loaded_before = load;
+      if (since_token >= 0) begin
+        since_token++;
+        if (dut.u_pipeline.read_valid && !dut.u_pipeline.read_sweep) begin
+          if (since_token < closest_update)
+            closest_update = since_token;
+          since_token = -1;
+        end
+      end
+      if (dut.u_pipeline.data_valid && dut.u_pipeline.data_token) begin
+        since_token = 0;
+        token_slots++;
+        if (dut.u_pipeline.read_valid || dut.u_pipeline.memory_valid)
+          premise_miss("update in the read or memory stage behind the token slot");
+        if (bank_word(dut.u_pipeline.data_record) != '0)
+          premise_miss($sformatf("token slot on record %0d, which is not cleared", dut.u_pipeline.data_record));
       end
     end
   end
@@ -379,11 +438,15 @@ module reservation_tb;
       miss("the result buffer was never full");
     if (groups_checked == 0 || sweeps_checked == 0)
       miss("no group was checked");
+    if (closest_update > 2)
+      miss($sformatf("the closest update came %0d cycles after a token slot, not 2", closest_update));
+    if (token_slots < sweeps_checked)
+      miss($sformatf("%0d token slots checked for %0d sweeps", token_slots, sweeps_checked));
     $display("reservation: %0d rows and %0d flushes sent, %0d beats, %0d groups and %0d last beats checked",
              rows_sent, flushes_sent, beats_received, groups_checked, sweeps_checked);
     if (errors == 0)
-      $display("RESERVATION PASS: %0d issue slots, %0d held on group_room, %0d pushes, %0d full cycles",
-               issue_slots, held_slots, pushes, full_cycles);
+      $display("RESERVATION PASS: %0d issue slots, %0d held on group_room, %0d pushes, %0d full cycles, %0d read loads, %0d token slots, closest update %0d cycles behind one",
+               issue_slots, held_slots, pushes, full_cycles, read_loads, token_slots, closest_update);
     else
       $display("RESERVATION FAIL: %0d misses, %0d pushes into a full buffer", errors, full_pushes);
     $finish;

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Sweep reservation premise of the gsu_slice RTL under result backpressure."""
+"""Sweep reservation and pipeline premises of the gsu_slice RTL under result backpressure."""
 
 import argparse
 import glob
@@ -40,7 +40,8 @@ def sources(rtl):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     # A copy whose issue_slot is `!read_cycle || state == SWEEP` must fail the stage checks, and one
-    # whose group_room compares with `<=` must fail the full-buffer check.
+    # whose group_room compares with `<=` must fail the full-buffer check. make check-selftest also
+    # runs copies that keep the sums in swept records or pop a row in the token slot.
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="RTL folder (default: the project's)")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "sim", "reservation"))
     arguments = parser.parse_args()

@@ -81,11 +81,16 @@ recorded in runs/.
   but for its date). The draws favour windows with many signal wires, so
   the 302 windows that no draw reached are likely to hold few, but they
   have never been checked by the deck.
-- Three mutants survive, each listed with its reason in runs/: the
-  inverted read-stage sweep bit in the slice, and the same bit seen from
-  the top, whose register is reloaded before it is read, and the slice's
-  write-token term, which adds a zero write to a record that is already
-  zero. The tool's proofs did not finish on them.
+- Three mutants survive: the slice's `read_sweep` and the top's
+  `read_report` (in `u_slice_r0_c2`), each inverted in place, and the
+  slice's write-token term stuck at 1. The tool's proofs did not finish
+  on them. Each is hidden from the ports by a premise of the pipeline:
+  both read-stage bits are read one cycle after the stage loads and the
+  stage never loads on two cycles in a row, and the token slot's extra
+  write puts zero on record 0, which the sweep has already cleared, with
+  no update close enough to forward it. `make sim-reservation` checks
+  these premises on every cycle of its run, and runs/019 gives the
+  argument, but the mutants still count as survivors.
 - The top's IR drop is 1.95%, within its 2% share but short of the 1.8%
   aimed at.
 - signoff/pending is empty.
@@ -102,8 +107,8 @@ recorded in runs/.
 - The four-state simulation after reset (`tests/xprop`), the COUNT
   saturation simulation (`tests/count_saturation`), the dropped-count
   saturation simulation (`make sim-dropped-saturation`), the latency and
-  rate measurements, and the reservation premise of the slice's sweep
-  (`make sim-reservation`).
+  rate measurements, and the reservation and pipeline premises of the
+  slice (`make sim-reservation`).
 - The merge's round-robin bound, at most seven groups of other slices
   while a slice's whole group waits, asserted by the top bench under
   contention (`+test=round_robin`).
@@ -125,7 +130,7 @@ recorded in runs/.
 - Flat timing counts port delays from the top's own reference register,
   so its input hold matches the top's sign-off.
 - The own checks each fail on an altered input (`make check-selftest`,
-  runs/016), and CI checks the top's floorplan.
+  runs/016 and runs/019), and CI checks the top's floorplan.
 - The scan shift simulation (`make scan-shift-top`): all sixteen chains
   of the routed top of run 17 (2,849 to 2,851 flops each, through the
   slice netlist) shift a random pattern correctly.
@@ -139,19 +144,18 @@ The test command, which `.ci/run` calls on every landing, is
     make ci
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both
-levels, the model self-tests, the four-state and latency simulations, the
-slice flow through placement with its floorplan check, `signoff run
---early` on the placed slice and the synthesized top, and the top's
-floorplan, power grid and scan swap with the top's floorplan check (ports,
-channels, layers and slice orientation against `mk/top.mk`). It took 9.4
-minutes at commit 05c28f8. Other
-targets:
+levels, the model self-tests, the four-state, latency and reservation
+simulations, the slice flow through placement with its floorplan check,
+`signoff run --early` on the placed slice and the synthesized top, and
+the top's floorplan, power grid and scan swap with the top's floorplan
+check (ports, channels, layers and slice orientation against
+`mk/top.mk`). It took 9.4 minutes at commit 05c28f8. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make bench` | lock, design and bench checks of both levels |
 | `make model` | Murphi models of the link and the pipeline (needs rumur) |
-| `make sim` | own simulations (latency, rate, four-state, reservation premise) |
+| `make sim` | own simulations (latency, rate, four-state, reservation and pipeline premises) |
 | `make sim-dropped-saturation` | dropped-count saturation at 2^32 - 1 |
 | `make slice-place`, `slice-grt`, `slice-droute`, `slice-gds`, `slice-abstract` | slice flow stages |
 | `make top-place`, `top-grt`, `top-droute`, `top-eco`, `top-final`, `top-gds` | top flow stages (`top-eco` is the routed repair) |
