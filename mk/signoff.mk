@@ -366,7 +366,7 @@ endef
 selftest-reservation-sweep:
 	$(call selftest_tree,$(SELFTEST_DIR)/reservation_sweep_tree)
 	$(call selftest_edit,$(SELFTEST_DIR)/reservation_sweep_tree,slice_control.sv,s/^  assign issue_slot = !read_cycle;/  assign issue_slot = !read_cycle || state == SWEEP;/)
-	$(call selftest_expect,reservation-sweep,MISS cycle [0-9]+: read stage loaded on two cycles in a row,\
+	$(call selftest_expect,reservation-sweep,MISS cycle [0-9]+: read stage loaded again while its last load is still valid,\
 	  $(PYTHON) $(SELFTEST_DIR)/reservation_sweep_tree/tests/reservation/run_reservation.py --build $(SELFTEST_DIR)/reservation_sweep)
 
 # Write the sum back where the sweep writes zero

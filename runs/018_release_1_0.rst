@@ -36,9 +36,12 @@ The clock-path slew item is not applicable because no SDC of either
 level sets ``set_max_transition -clock_path``. Sign-off's own clock pin
 slew check (60 ps at TT) passes at both levels.
 
-The top's ``levels`` check passes here, where run 17's whole run had
-counted 29 checks: it reads the slice's report of the same build
-(``build/gsu_slice/signoff-full``), which this run wrote first.
+Each level counts one check more than its incremental run (29 against
+28 for the slice, 30 against 29 for the top). The ``record`` check,
+which compares the run's figures with ``runs/signoff.csv``, passes at
+the release bars and was not applicable in runs 14 and 17, which were
+not release runs. The top's ``levels`` check passes in both, since it
+reads the slice's report of the same build.
 
 The build repeats runs 14 and 17 exactly. The slice's and the top's
 ``final.odb``, ``final.v`` and ``final.def``, the slice's LEF and its
@@ -66,8 +69,8 @@ Figures
    * - Clock pin slew at TT (limit 60 ps)
      - 46.3 ps
      - 53.5 ps
-   * - Port register skew, SS (limit 44.4 ps)
-     - 23.1 ps
+   * - Port register skew, ``func`` at SS (limit 44.4 ps)
+     - 17.5 ps
      - 29.8 ps
    * - Static IR drop (share)
      - 0.54% (1%)
@@ -88,7 +91,7 @@ Figures
      - 100%, 98.9%
      - 99.6%, 98.7%
    * - DRC
-     - clean
+     - clean on the 37 of 182 windows drawn
      - clean on the 331 of 1,652 windows drawn
    * - Router violations, overflow
      - 0, 0
@@ -116,7 +119,7 @@ Figures
      - C + 1 cycles in all eight slices; 4,000 rows per 1,000 cycles at
        depths 6 and 12 in both patterns; no unknown control output
 
-``make handoff`` was then run in the same checkout on this build (5 min).
+``make handoff`` was then run in the same checkout on this build (2 min).
 Its GDS merge check passes (eight copies of ``gsu_slice`` in the top's
 GDS), and its LEF, Liberty, netlist and SDC files are equal to those
 written from runs 14 and 17.

@@ -85,7 +85,6 @@ module reservation_tb;
   int unsigned         read_loads = 0;
   int unsigned         token_slots = 0;
   int unsigned         premise_misses = 0;
-  bit                  loaded_before = 1'b0;
   int                  since_token = -1;
   int                  closest_update = 1000;
 
@@ -229,10 +228,11 @@ module reservation_tb;
   end
 
   // Check the pipeline premises under which three mutants cannot be seen at the ports.
-  // read_sweep and read_report are read only while memory_valid holds, one cycle after the stage
-  // loads, so a register inverted in place (it then reloads its own inverse) still reads right
-  // unless the stage loads on two cycles in a row. A write in the token slot lands on record 0,
-  // which the sweep has already cleared, and no update follows closely enough to forward it.
+  // read_sweep and read_report are read only while memory_valid holds, two cycles after the
+  // load, so a register inverted in place (it then reloads its own inverse) still reads right
+  // unless the stage loads again while read_valid holds. A write in the token slot lands on
+  // record 0, which the sweep has already cleared, and no update follows closely enough to
+  // forward it.
   function automatic logic [191:0] bank_word(logic [RECORD_BITS-1:0] record);
     if (record[0])
       return {dut.u_pipeline.g_bank[1].u_high.u_macro.mem[record[RECORD_BITS-1:1]],
@@ -245,15 +245,13 @@ module reservation_tb;
     logic load;
 
     load = dut.u_pipeline.update_valid || dut.u_pipeline.sweep_valid;
+    if (load && dut.u_pipeline.read_valid)
+      premise_miss("read stage loaded again while its last load is still valid");
     if (in_reset) begin
-      loaded_before = 1'b0;
       since_token = -1;
     end else begin
       if (load)
         read_loads++;
-      if (load && loaded_before)
-        premise_miss("read stage loaded on two cycles in a row");
-      loaded_before = load;
       if (since_token >= 0) begin
         since_token++;
         if (dut.u_pipeline.read_valid && !dut.u_pipeline.read_sweep) begin

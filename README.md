@@ -42,7 +42,7 @@ the source column also names the run whose record explains each one.
 | Port register skew | 5% of the period (44.4 ps) | 29.8 ps at SS (sign-off) | run 18 (run 17) |
 | Slew limit | 320 ps | pass, both levels (sign-off) | run 18 (runs 14 and 17) |
 | Global route overflow | none | 0 (slice, top) | run 18 (runs 14 and 17) |
-| DRC and LVS | clean | pass, slice and top (the top's deck on 331 of 1,652 windows) | run 18 (runs 14 and 17) |
+| DRC and LVS | clean | pass, slice and top (the deck on 37 of the slice's 182 windows and 331 of the top's 1,652) | run 18 (runs 14 and 17) |
 | Die area | slice at most 16,400 um^2, top at most 165,000 um^2 | 16,390 and 163,602 um^2 | run 18 (runs 14 and 17) |
 | Slice utilization | 48% (build window 47% to 48%) | 47.06% | run 18 (run 14), `make slice-utilization` |
 | Plain channels between slices | at most 12 um | 10.422 um, centre 11.836 um | run 18 (run 17), `make channel-widths` |
@@ -83,14 +83,16 @@ recorded in runs/.
   have never been checked by the deck.
 - Three mutants survive: the slice's `read_sweep` and the top's
   `read_report` (in `u_slice_r0_c2`), each inverted in place, and the
-  slice's write-token term stuck at 1. The tool's proofs did not finish
-  on them. Each is hidden from the ports by a premise of the pipeline:
-  both read-stage bits are read one cycle after the stage loads and the
-  stage never loads on two cycles in a row, and the token slot's extra
-  write puts zero on record 0, which the sweep has already cleared, with
-  no update close enough to forward it. `make sim-reservation` checks
-  these premises on every cycle of its run, and runs/019 gives the
-  argument, but the mutants still count as survivors.
+  slice's write-token term stuck at 1. Sign-off's proof, which starts
+  from all zeros rather than from a reset, finds the first different
+  and decides neither of the others. After a reset each is hidden from
+  the ports by a premise of the pipeline: both read-stage bits are read
+  two cycles after the stage loads, and it never loads again while
+  `read_valid` holds, and the token slot's extra write puts zero on
+  record 0, which the sweep has already cleared, with no update close
+  enough to forward it. `make sim-reservation` checks these premises on
+  every cycle of its run, and runs/019 gives the argument, but the
+  mutants still count as survivors.
 - The top's IR drop is 1.95%, within its 2% share but short of the 1.8%
   aimed at.
 - signoff/pending is empty.
@@ -129,8 +131,10 @@ recorded in runs/.
   `shift` at both levels.
 - Flat timing counts port delays from the top's own reference register,
   so its input hold matches the top's sign-off.
-- The own checks each fail on an altered input (`make check-selftest`,
-  runs/016 and runs/019), and CI checks the top's floorplan.
+- The own checks each fail on an altered input (runs/016 and runs/019).
+  `make check-selftest` repeats every case but three that were run by
+  hand (the flat timing's port reference, the round-robin bound and the
+  bump sources), and CI checks the top's floorplan.
 - The scan shift simulation (`make scan-shift-top`): all sixteen chains
   of the routed top of run 17 (2,849 to 2,851 flops each, through the
   slice netlist) shift a random pattern correctly.
@@ -146,10 +150,12 @@ The test command, which `.ci/run` calls on every landing, is
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both
 levels, the model self-tests, the four-state, latency and reservation
 simulations, the slice flow through placement with its floorplan check,
-`signoff run --early` on the placed slice and the synthesized top, and
-the top's floorplan, power grid and scan swap with the top's floorplan
-check (ports, channels, layers and slice orientation against
-`mk/top.mk`). It took 9.4 minutes at commit 05c28f8. Other targets:
+`signoff run --early` on the placed slice and the synthesized top, the
+slice's clock tree and global route for the views that the top is
+synthesized against, and the top's floorplan, power grid and scan swap
+with the top's floorplan check (ports, channels, layers and slice
+orientation against `mk/top.mk`). It took 9.4 minutes at commit 05c28f8,
+before the reservation simulation joined it. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -164,7 +170,7 @@ check (ports, channels, layers and slice orientation against
 | `make bus-plan-tables BUS_PLAN_RUN=...` | the bus plan's slack tables from the flat timing summaries |
 | `make slice-utilization`, `channel-widths`, `slvt-share` | target checks that sign-off does not make |
 | `make top-floorplan-check` | the top's floorplan against its settings (also in CI) |
-| `make check-selftest` | every own check on an altered input, each expected to fail |
+| `make check-selftest` | own checks on altered inputs, each expected to fail |
 | `make bump-sources`, `check-bumps` | write the bump sources of `signoff/gsu.toml` from the grid, or fail where they differ |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs and every check above (hours) |
 | `make signoff SIGNOFF_RUN_FLAGS=--release` | the same, with both sign-off runs at the release bars |
