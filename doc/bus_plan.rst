@@ -297,7 +297,8 @@ of setup, and the same results reach a top register with +22.1 ps of
 hold. Between slices every lane keeps at least 143.7 ps of setup and
 87.9 ps of hold. The control group holds the reset, scan enable and
 scan stitch paths. Its thinnest figure is +66.2 ps of setup, on the
-scan stitch that leaves ``u_slice_r1_c3`` for the strip.
+head wire of top chain 15 into ``u_slice_r1_c3``, from the last head
+flop ``_81332_`` to ``_26561_``, the first flop of the slice's chain 1.
 
 .. list-table:: Worst lane slack by build
    :header-rows: 1

@@ -9,8 +9,10 @@ fixed in the Sucrose-GSU specification and the Sucrose-GSU interface
 specification.
 
 The last column tells you whether the covering runs have been made and
-pass on the current RTL ("run"), or are still to come ("planned"). Bench
-runs are named by their bench and ``+test`` argument.
+pass on the current RTL ("run"). Bench runs are named by their bench and
+``+test`` argument, and layout checks by their make target or sign-off
+check. Every layout check named here passes in the release run (run 18),
+which rebuilt the slice of run 14 and the top of run 17.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +34,8 @@ runs are named by their bench and ``+test`` argument.
      - The top's registers were balanced to the slice clock pins. A router output register is then clocked near 250 ps and the column-0 queue near 550 ps, and at FF the 1,136 lane bits into column 0 miss hold by about 120 ps. The delay cells would be repeated in all eight slices.
      - serious
      - The top's registers are balanced to the slice registers at about 550 ps, under the 600 ps cap.
-     - the insertion and skew script over every flop and SRAM of every slice, and flat hold at FF across the boundary
-     - planned
+     - ``make insertion-skew`` over every flop and SRAM of every slice (441.4 to 490.8 ps at SS, 49.4 ps of skew, run 17), and ``make flat-timing`` hold at FF across the boundary (+61.3 ps at worst on the lanes into column 0, run 17)
+     - run
    * - 3
      - One address register served the read and the write. Update n to record 4 and update n+1 to record 6 of the same bank: n+1 loads its read address before n writes, so n's sum lands in record 6 and record 4 keeps its old value.
      - moderate
@@ -68,14 +70,14 @@ runs are named by their bench and ``+test`` argument.
      - The top's M8 mesh could not land on the slices' M6 straps. Both layers are horizontal, and row 1 placed MX puts its straps at 5.199 um modulo 5.4 against 0.513 um in row 0, so no M8 pitch meets both rows. Top M6 straps in the channels would block about 85 of the 627 lane crossings.
      - moderate
      - The top's vertical M9 straps cross the slice M6 straps with a via stack at every crossing. No top M6 runs in a vertical channel, and M5 straps feed the channel cells.
-     - the top's grid and IR-drop run with bump sources, and the routed channels with no detour on lane nets
-     - planned
+     - sign-off's grid and IR-drop checks with the bump sources of ``make bump-sources`` (1.95% on VDD, 1.92% on VSS, run 17), and the top floorplan check on the routed top (3,762 channel crossings, none off line, run 17), with the crossing wires measured in the Sucrose-GSU bus plan, section Layers
+     - run
    * - 9
      - The platform's macro models OR each write into the old word, so the zero written by the sweep leaves the old bits and a project simulation keeps stale sums after a flush.
      - moderate
      - The project's own simulations use a plain-write model of each macro. Sign-off corrects the platform's model by itself.
-     - ``gsu_slice_tb`` ``flush`` (flushes back to back on the same records), ``gsu_tb`` ``same_record`` (the same groups in every query), tests/xprop, and the scan shift simulation, which is still planned
-     - run, scan shift planned
+     - ``gsu_slice_tb`` ``flush`` (flushes back to back on the same records), ``gsu_tb`` ``same_record`` (the same groups in every query), tests/xprop, and ``make scan-shift-slice`` and ``make scan-shift-top`` (run 18)
+     - run
    * - 10
      - The pin totals were undercounted as 832 west and 624 east.
      - minor
@@ -92,8 +94,8 @@ runs are named by their bench and ``+test`` argument.
      - Port delays were counted from the clock pin, which ignores the tree insertion of the unit and of its neighbours. With about 550 ps at the port registers, an ingress path gains about 550 ps that it does not have and signs off clean while failing, and an egress output must reach the pin 438.9 ps after the pin edge, before its register is clocked, so it cannot close.
      - serious
      - The ingress and egress delays are counted from the mean clock arrival at the port registers. The flow's constraints do this at every corner.
-     - sign-off timing at the slow and fast corners (port budgets and skew at port registers), the insertion and skew script
-     - planned
+     - sign-off's timing at the slow and fast corners (port budgets) and its clocks check (port register skew 29.8 ps at SS against 44.4 ps, run 17), and ``make insertion-skew``
+     - run
    * - 13
      - A query that accepted no row could vanish. Open tag 1 with all its rows dropped, then open tag 2: no close happens, query 1 gets no trailer, and its dropped count belongs to no trailer.
      - moderate

@@ -40,7 +40,7 @@ Outline and pins
      - 320.085 um
    * - ``s_axis`` pins, distance from the south edge
      - 105.66 to 167.68 um
-     - 105.65 to 167.66 um
+     - 105.66 to 167.68 um
 
 The block's abstract obstructs M1 to M9 over the whole die, so no chip
 signal can be routed across it. Inside, signals use M2 to M7, and M8

@@ -296,7 +296,7 @@ Slice floorplan
 .. figure:: images/gsu_slice_final.png
    :width: 300px
 
-   The routed slice of run 4, with its four SRAMs in blue and its cells
+   The routed slice of run 14, with its four SRAMs in blue and its cells
    in brown (``make doc-images``).
 
 Bank 0 stands at the west core edge flipped MY and bank 1 at the east
@@ -308,9 +308,12 @@ which the macros leave free.
 
 The flow sizes the core from the synthesized netlist. The height is the
 bank stack with its halos, rounded up to whole rows. The width gives
-48% utilization, counted as standard cells at their scan twins' size,
-taps and macros over the core, with the cells multiplied by 1.15 for
-the clock tree and repair.
+47.5% utilization, counted as standard cells at their scan twins' size,
+taps and macros over the core, with the cells multiplied by 1.20 for
+the clock tree and repair, the growth that run 4 showed from floorplan
+to routed layout. In run 14 the floorplan gives 47.26% with that growth,
+and the routed slice ends at 47.06% (``make slice-utilization``).
+Run 1, below, was sized for 48% with a growth of 1.15.
 
 .. list-table:: Slice area (run 1)
    :header-rows: 1
@@ -341,19 +344,24 @@ At 48% the core needs 14,614 um^2. The bank stack with its halos takes
 487 rows (131.490 um), so the core is 111.618 x 131.490 um
 (14,677 um^2, 47.8%) and the die 113.562 x 133.650 um with its margins.
 Run 1 measured 46.5% after placement and 48.0% after global route.
+Run 14, at depth 12, has a core of 120.690 x 131.490 um and a die of
+122.634 x 133.650 um.
 
 Die size
 ~~~~~~~~
 
 The top's floorplan derives the die from the slice and its own cells.
 The height is two slices and the centre channel, 2 x 133.650 + 12 um,
-rounded up to whole rows, which is 279.45 um. The strip is at least
-40 um wide and grows to hold the top's cells at 60% with the same 1.15
-growth. The columns stand on a pitch of the slice width plus 10 um,
-rounded to 0.432 um so that every column sits on the same tracks, and
-5 um east of column 3 hold the tie cells of its east inputs. From the
-top's synthesis this gives a strip of about 49 um and a die of about
-550 x 279 um, an estimate until the top's floorplan has been run.
+rounded down to whole rows of 0.27 um so that the channel stays within
+its 12 um, which is 279.180 um. Row 1 is then moved down onto the
+slices' pin tracks and ends 0.044 um under the die edge, so the centre
+channel is 11.836 um (run 17). The strip is at least 40 um wide and
+grows to hold the top's cells at 60% with a growth of 1.15. The columns
+stand on a pitch of the slice width plus 10 um, rounded to 0.432 um so
+that every column sits on the same tracks, and 5 um east of column 3
+hold the tie cells of its east inputs. From the top's synthesis and the
+slice of run 14 this gives a strip of 48.762 um and a die of
+586.008 x 279.180 um (run 17).
 
 Pin plan
 ~~~~~~~~
@@ -507,7 +515,7 @@ The 500 ps of the reset and scan ports are the top's 300 ps and up to
      - +180.7 ps setup, +115.5 ps hold
 
 Every lane uses M6 for its pins and for the straight crossing of each
-channel, and M1 to M6 inside a slice, where it crosses the SRAM columns
+channel, and M2 to M6 inside a slice, where it crosses the SRAM columns
 on M6. Row 1 mirrors row 0, so the two rows of a column share one plan.
 ``make sim-latency`` measures the row and credit latency of every slice
 at the clock edges. The result and result credit paths use the same
@@ -522,8 +530,10 @@ slices, +8.4 ps at column 3 and +65.6 ps or more at columns 1 and 2.
 Layers and power
 ----------------
 
-Slices route signals on M1 to M6 and the top on M1 to M7. M8 and M9
-carry power only.
+Slices route signals on M2 to M6 and the top on M2 to M7. This meets
+the required ranges of M1 to M6 for the slice and M1 to M7 for the top,
+with M1 kept for the cells' pins and rails. Sign-off finds no signal
+wire on M1 at either level (runs 14 and 17). M8 and M9 carry power only.
 
 The slice grid has M1 and M2 rails, and M5 and M6 straps. M5 straps run
 over the macros and connect to their M4 supply pins. The slice's power
@@ -545,10 +555,14 @@ The via stacks that skip layers use a 0.114 um cut pitch, which keeps
 V6, V7 and V8 cuts at their spacing, with at most four rows (M5 to M8)
 or four columns (M6 to M9). The intermediate M6 and M7 pads then stay
 under the 640 nm maximum width that their direction allows, where a
-stack the size of a 1.6 um strap crossing would break it. Each stack onto
-a slice pin has 12 cuts a layer. With the wider stacks of run 9 (68 cuts)
-the top's drop was 1.77%; with these it is 2.0% on VSS, inside a slice
-(run 11), which is the top's whole share.
+stack the size of a 1.6 um strap crossing would break it. Each stack
+onto a slice pin has at least 12 cuts on V6 and V7 and 8 on V8 (run 17).
+With the wider stacks of run 9 (68 cuts) the top's drop was 1.77%, and
+with the narrower ones of run 11 it was 2.0% on VSS, the top's whole
+share. The M9 pitch (6.04 um) is now chosen so that every strap stands
+clear of the slices' pin ends (0.386 um at least), which gives every
+slice 1,000 full stacks, and the drop is 1.95% on VDD and 1.92% on VSS
+(run 17).
 
 The unit is fed from the accelerator's bump array, with VDD and VSS
 points each on a 50 um pitch over 16 um pads. These points are the
@@ -621,13 +635,15 @@ the clock pin at the middle of the centre-channel edge.
      - 49.4 ps at SS, flat over the routed top, run 17
 
 The 600 ps cap matches the neighbours' trees, which run off the same
-root. The slice pins came out about 60 ps later than budgeted because
-the top's own registers, spread over the 279 um strip, needed a deeper
-tree, and the slice's share shrank to match. The totals of run 11 are
-measured flat over both routed levels with their extracted parasitics
-(``make insertion-skew``), as are those of run 17, which leave 109 ps
-under the cap. The slice figures are taken after global route, and those of
-the SRAMs rest on their typical-only Liberty.
+root. In run 5 the slice pins came out about 60 ps later than budgeted
+because the top's own registers, spread over the 279 um strip, needed a
+deeper tree, and the slice's share shrank to match. In run 17 they sit
+at 219.8 to 224.4 ps at SS after the routed repair, inside the budget.
+The totals of run 11 are measured flat over both routed levels with
+their extracted parasitics (``make insertion-skew``), as are those of
+run 17, which leave 109 ps under the cap. The slice figures are taken
+after global route, and those of the SRAMs rest on their typical-only
+Liberty.
 
 The slice pins hang on a trunk of the top's own: one buffer midway
 between each pair of columns, driving one buffer per column, which
@@ -653,14 +669,16 @@ with added delay.
 
 Each of the top's 69 clock gates is copied once for every group of at
 most 20 nearby registers, and the copy is placed at the centre of its
-group, which gives 527 gates. A single gate over several hundred
-registers sits on top of a three-level subtree, so it is clocked about
-240 ps before its registers, and its enable and test enable lose that
-time. The copies keep no tree of their own: each is an ICGx4 that drives
-its 20 registers directly, so it is clocked one gate delay (about 43 ps)
-before them (run 10). With two buffer levels below each copy, as the
-tree builder first made them, the copies were clocked about 100 ps ahead
-(run 7).
+group, which gives 527 gates at placement. The clock tree stage then
+splits every gate or leaf buffer whose registers see too slow a clock
+edge, so the routed top of run 17 has 913 clock gates. A single gate
+over several hundred registers sits on top of a three-level subtree, so
+it is clocked about 240 ps before its registers, and its enable and test
+enable lose that time. The copies keep no tree of their own: each is an
+ICGx4 that drives its 20 registers directly, so it is clocked one gate
+delay (about 43 ps) before them (run 10). With two buffer levels below
+each copy, as the tree builder first made them, the copies were clocked
+about 100 ps ahead (run 7).
 
 The SRAMs stay on the register tree. The slice flow takes their clock
 pins off the clock net before it builds the tree, because the tree
@@ -764,7 +782,7 @@ own OpenROAD script swaps and stitches the flops after synthesis. In
 the RTL the slice ties ``scan_out`` to 0 and leaves ``scan_in`` unread.
 
 Each slice has two chains on ``scan_in[1:0]`` and ``scan_out[1:0]``
-(1,979 and 1,980 flops in the placed slice). The top has sixteen
+(2,260 and 2,261 flops in run 14). The top has sixteen
 chains. Top chain k runs from ``scan_in[k]`` through a head of 588 or
 589 of the top's own flops, then through chain k mod 2 of slice k/2
 (integer division), and ends on one top flop placed next to its
@@ -875,7 +893,8 @@ Cell mix
 SLVT cells are at most 28% of the cells in each slice, in the top and
 overall. Both synthesis runs use LVT and RVT cells only (the slice in
 run 1 has 35% LVT and 65% RVT). The top's routed repair then swaps cells
-to SLVT, which gives 6.4% of the top's cells and 1.93% overall (run 11,
+to SLVT, and the slice's repair uses a few, which gives 3.22% of the
+top's cells, 0.36% of the slice's and 1.05% overall (run 17 with run 14,
 ``make slvt-share``).
 
 Measured size
@@ -902,37 +921,38 @@ Measured size
      - both above
    * - Slice core
      - 118 x 132 um
-     - 111.618 x 131.490 um
-     - run 1
+     - 120.690 x 131.490 um
+     - run 14
    * - Slice utilization
      - 48%
-     - 46.5% placed, 48.0% after global route
-     - run 1
+     - 47.06% routed (``make slice-utilization``)
+     - run 14
    * - Die
      - 552 x 276 um
-     - not yet measured
-     -
+     - 586.008 x 279.180 um
+     - run 17
    * - SLVT share
      - at most 28%
-     - 0% at synthesis at both levels
-     - run 1, top synthesis
+     - 0% at synthesis at both levels, then 3.22% of the top, 0.36% of the slice and 1.05% overall routed (``make slvt-share``)
+     - synthesis at depth 12, run 17 with run 14
    * - Clock insertion to slice registers from ``clk``
      - about 550 ps
-     - not yet measured
-     -
+     - 441.4 to 490.8 ps at SS, 49.4 ps of skew (``make insertion-skew``)
+     - run 17
 
 The slice stays under the earlier estimate of 21,000 cells, by about 21%
 at depth 12 (run 1 had 14,906 cells at depth 8, so its core came out
 narrower than planned). The top's own logic is over its estimate of
-14,000 cells, by more than three times.
-About 10,700 of its cells are buffers that ABC inserts, and without them
-the top has about 36,400 cells. Most of the rest is logic that this
-specification fixes but the estimate left out: the router's 32 row slots
-of 141 bits (an output register and three holding entries for each of
-eight slices), each loaded through a four-lane multiplexer, the 32
-entries of the merge's result buffers, and the ingress register slice of
-2 x 645 bits. The unit as a whole stays under the planned 182,000 cells.
-Clock tree, repair and hold buffers are not in these counts.
+14,000 cells, by more than three times. Of its 46,923 cells at
+synthesis, 10,423 are buffers that ABC inserts and one is a tie cell.
+Without them the top has 36,499 cells, the count that sign-off's size
+check reads (run 17). Most of the rest is logic that this specification
+fixes but the estimate left out: the router's 32 row slots of 141 bits
+(an output register and three holding entries for each of eight slices),
+each loaded through a four-lane multiplexer, the 32 entries of the
+merge's result buffers, and the ingress register slice of 2 x 645 bits.
+The unit as a whole stays under the planned 182,000 cells. Clock tree,
+repair and hold buffers are not in these counts.
 
 ``QUEUE_DEPTH`` is 12, the accepted value that brings the unit nearest
 its planned size. The slice is under its estimate at every accepted
