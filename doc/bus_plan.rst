@@ -335,8 +335,8 @@ Each budget is the input or output delay outside the slice, counted
 from the mean clock arrival at the slice's own registers
 (``at_mean_arrival clk`` in the slice's constraints). Each register
 counts with the midpoint of its early and late clock arrival, and the
-mean is taken at each corner. In run 4 it is 262.0 ps at SS, 190.9 ps at
-TT and 151.1 ps at FF from the slice's ``clk`` pin.
+mean is taken at each corner. In run 14 it is 266.8 ps at SS, 194.8 ps at
+TT and 154.4 ps at FF from the slice's ``clk`` pin.
 
 .. list-table:: Port budgets of every slice
    :header-rows: 1

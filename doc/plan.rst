@@ -387,7 +387,7 @@ west edge of a slice carries four lanes and the east edge three.
      - 7
 
 The slice's own signals are 147 in and 69 out. The lane pins are on M6.
-In run 1, 1,737 M6 tracks along each edge are clear of the M6 power
+In run 14, 1,743 M6 tracks along each edge are clear of the M6 power
 straps and the corners, which is more than the two tracks per pin that
 836 pins need. The pins are spread evenly over those tracks.
 
@@ -447,85 +447,14 @@ The 500 ps of the reset and scan ports are the top's 300 ps and up to
 200 ps of route along the centre channel, which leaves the slice
 358.9 ps.
 
-.. list-table:: Bus plan per slice
-   :header-rows: 1
-
-   * - Slice
-     - Feedthroughs on its lane
-     - Stations
-     - Lanes it carries east
-     - Row, credit, result and result credit latency
-     - Row and credit latency measured (``make sim-latency``)
-     - Flat timing slack
-   * - ``u_slice_r0_c0``
-     - none
-     - 0
-     - 3
-     - 1 cycles each way
-     - 1 cycles each way
-     - +70.3 ps setup, +2.1 ps hold
-   * - ``u_slice_r0_c1``
-     - ``u_slice_r0_c0``
-     - 1
-     - 2
-     - 2 cycles each way
-     - 2 cycles each way
-     - +180.8 ps setup, +106.6 ps hold
-   * - ``u_slice_r0_c2``
-     - ``u_slice_r0_c0``, ``u_slice_r0_c1``
-     - 2
-     - 1
-     - 3 cycles each way
-     - 3 cycles each way
-     - +136.4 ps setup, +78.9 ps hold
-   * - ``u_slice_r0_c3``
-     - ``u_slice_r0_c0``, ``u_slice_r0_c1``, ``u_slice_r0_c2``
-     - 3
-     - 0
-     - 4 cycles each way
-     - 4 cycles each way
-     - +181.1 ps setup, +115.6 ps hold
-   * - ``u_slice_r1_c0``
-     - none
-     - 0
-     - 3
-     - 1 cycles each way
-     - 1 cycles each way
-     - +42.5 ps setup, +51.0 ps hold
-   * - ``u_slice_r1_c1``
-     - ``u_slice_r1_c0``
-     - 1
-     - 2
-     - 2 cycles each way
-     - 2 cycles each way
-     - +181.3 ps setup, +107.1 ps hold
-   * - ``u_slice_r1_c2``
-     - ``u_slice_r1_c0``, ``u_slice_r1_c1``
-     - 2
-     - 1
-     - 3 cycles each way
-     - 3 cycles each way
-     - +136.2 ps setup, +78.5 ps hold
-   * - ``u_slice_r1_c3``
-     - ``u_slice_r1_c0``, ``u_slice_r1_c1``, ``u_slice_r1_c2``
-     - 3
-     - 0
-     - 4 cycles each way
-     - 4 cycles each way
-     - +180.7 ps setup, +115.5 ps hold
-
-Every lane uses M6 for its pins and for the straight crossing of each
-channel, and M2 to M6 inside a slice, where it crosses the SRAM columns
-on M6. Row 1 mirrors row 0, so the two rows of a column share one plan.
-``make sim-latency`` measures the row and credit latency of every slice
-at the clock edges. The result and result credit paths use the same
-stations, but no simulation measures their latency yet. The flat timing
-slack is the worst of each slice's west lanes (rows in, credits out,
-results out, result credits in), setup at SS and hold at FF, from
-``make flat-timing`` on the routed top of run 11 with both levels'
-extracted parasitics. The same run reads +20.2 ps of setup on the
-control inputs (``rst_n``, ``scan_en``, scan inputs) of the column-0
-slices, +8.4 ps at column 3 and +65.6 ps or more at columns 1 and 2.
+Row 1 mirrors row 0, so the two rows of a column share one plan. Every
+lane uses M6 for its pins and for the straight crossing of each channel
+between two columns, and M2 to M6 inside a slice, where it crosses the
+SRAM columns on M6. The Sucrose-GSU bus plan gives the stations, lanes
+and layers of each slice, the row and credit latency of C + 1 cycles
+that ``make sim-latency`` measures, and the flat timing slack of every
+lane group of run 17 with the slice of run 14 (sections Stations and
+feedthroughs, Latency and Flat timing).
 
 Layers and power
 ----------------
@@ -597,10 +526,10 @@ The unit has one clock, ``clk``, with no asynchronous crossing.
      - ``scan_en``
    * - ``func``
      - 888.889 ps
-     - 0
+     - held at 0 by case analysis
    * - ``shift``
      - 10 ns
-     - 1
+     - timed, 3 ns input delay
 
 Setup is timed at SS, 0.63 V, 100 C and hold also at FF. Uncertainty is
 30 ps for setup and 8 ps for hold in both modes. OCV is 5%, and 10% on
@@ -610,10 +539,11 @@ an estimate.
 The clock enters on the south edge in the channel between columns 1 and
 2, rises in that channel to the centre channel and runs along it as a
 balanced tree to the eight slice clock pins and west into the top strip.
-The pin sits at the centre of the slice array, so column 0 and column 3
-slices are both about 192 um along the centre channel and columns 1 and
-2 about 64 um. Inside a slice the tree reaches every flop and SRAM from
-the clock pin at the middle of the centre-channel edge.
+The pin sits at the centre of the slice array, so the clock pins of the
+column 0 and column 3 slices are both about 200 um along the centre
+channel and those of columns 1 and 2 about 67 um (run 17). Inside a
+slice the tree reaches every flop and SRAM from the clock pin at the
+middle of the centre-channel edge.
 
 .. list-table:: Insertion budget
    :header-rows: 1
@@ -621,12 +551,12 @@ the clock pin at the middle of the centre-channel edge.
    * - Segment
      - Budget
      - Measured
-   * - ``clk`` port to a slice clock pin, about 132 + 192 um
+   * - ``clk`` port to a slice clock pin, about 140 + 200 um
      - about 250 ps
-     - 310.8 to 314.5 ps at SS, global-route estimate, run 5
+     - 219.8 to 224.4 ps at SS after the routed repair, run 17
    * - Slice clock pin to its registers
      - about 300 ps
-     - 262.0 ps mean at SS (242.9 to 278.4 ps with the SRAMs), run 4
+     - 266.8 ps mean at SS (243.7 to 288.5 ps), routed slice, run 14
    * - Total to every flop and SRAM of every slice
      - about 550 ps, at most 600 ps
      - 441.4 to 490.8 ps at SS, flat over the routed top, run 17
@@ -635,15 +565,15 @@ the clock pin at the middle of the centre-channel edge.
      - 49.4 ps at SS, flat over the routed top, run 17
 
 The 600 ps cap matches the neighbours' trees, which run off the same
-root. In run 5 the slice pins came out about 60 ps later than budgeted
-because the top's own registers, spread over the 279 um strip, needed a
-deeper tree, and the slice's share shrank to match. In run 17 they sit
-at 219.8 to 224.4 ps at SS after the routed repair, inside the budget.
-The totals of run 11 are measured flat over both routed levels with
-their extracted parasitics (``make insertion-skew``), as are those of
-run 17, which leave 109 ps under the cap. The slice figures are taken
-after global route, and those of the SRAMs rest on their typical-only
-Liberty.
+root. In run 5, an early build of the top, the slice pins came out about
+60 ps later than budgeted because the top's own registers, spread over
+the 279 um strip, needed a deeper tree, and the slice's share shrank to
+match. The slice pin figures of run 17 are timed by the routed repair on
+the route's extracted parasitics, and the slice figures of run 14 on the
+routed slice's extracted parasitics. The totals and the skew are measured flat over both
+routed levels with their extracted parasitics (``make insertion-skew``)
+and leave 109 ps under the cap. The SRAM figures rest on their
+typical-only Liberty.
 
 The slice pins hang on a trunk of the top's own: one buffer midway
 between each pair of columns, driving one buffer per column, which
@@ -656,16 +586,17 @@ trims each column's buffers by threshold flavour to the strip's
 registers on the route's parasitics. In run 17 the columns' register
 ranges differ by at most 4.6 ps.
 
-The top's own registers are balanced to the slice registers, at about
-550 ps, and not to the slice clock pins. If they were balanced to the
-pins, a router output register would be clocked near 250 ps and the
-column-0 queue that it feeds near 550 ps. At FF every one of the 1,136
-lane bits into the two column-0 slices would then need about 120 ps of
-hold delay, and the hold cells would be copied into all eight slices
-through the shared abstract. The farthest top registers lie about 420 um
-of tree from the pin, against about 510 um to the farthest slice
-register (both estimates), so the top's branches reach the 550 ps target
-with added delay.
+The top's own registers are balanced to the slice registers, planned at
+about 550 ps, and not to the slice clock pins. In run 17 their mean
+arrival is 480.7 ps at SS, within the slice registers' range. If they
+were balanced to the pins, a router output register would be clocked
+near 250 ps and the column-0 queue that it feeds near 550 ps. At FF
+every one of the 1,136 lane bits into the two column-0 slices would
+then need about 120 ps of hold delay, and the hold cells would be
+copied into all eight slices through the shared abstract. The farthest
+top registers lie about 420 um of tree from the pin, against about
+510 um to the farthest slice register (both estimates), so the top's
+branches reach the 550 ps target with added delay.
 
 Each of the top's 69 clock gates is copied once for every group of at
 most 20 nearby registers, and the copy is placed at the centre of its
@@ -673,20 +604,20 @@ group, which gives 527 gates at placement. The clock tree stage then
 splits every gate or leaf buffer whose registers see too slow a clock
 edge, so the routed top of run 17 has 913 clock gates. A single gate
 over several hundred registers sits on top of a three-level subtree, so
-it is clocked about 240 ps before its registers, and its enable and test
-enable lose that time. The copies keep no tree of their own: each is an
-ICGx4 that drives its 20 registers directly, so it is clocked one gate
-delay (about 43 ps) before them (run 10). With two buffer levels below
-each copy, as the tree builder first made them, the copies were clocked
-about 100 ps ahead (run 7).
+it is clocked about 240 ps before its registers, and its enable and
+test enable lose that time (run 5). The copies keep no tree of their
+own: each is an ICGx4 that drives its 20 registers directly, so it is
+clocked one gate delay (about 43 ps) before them (run 10). With two
+buffer levels below each copy, as the tree builder first made them, the
+copies were clocked about 100 ps ahead (run 7).
 
 The SRAMs stay on the register tree. The slice flow takes their clock
 pins off the clock net before it builds the tree, because the tree
 builder would otherwise give them an early tree of their own. Each SRAM
 clock pin is then driven by a short buffer chain from a nearby net of
-the register tree. In run 1 the four SRAM clock pins arrive 22 to 52 ps
-after the register mean at SS. Their 50 ps input hold (55 ps derated)
-is met by delay cells at their input pins.
+the register tree. In run 14 the four SRAM clock pins arrive at 268.3
+to 275.1 ps at SS, 1.5 to 8.3 ps after the register mean. Their 50 ps
+input hold (55 ps derated) is met by delay cells at their input pins.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -729,20 +660,21 @@ The paths expected to limit the clock are the forward select with one
 (240 ps clock-to-output derated, an estimate from the typical-only
 Liberty) and one step of the divider.
 
-In run 1 every path of the slice that missed after global route started
-at ``scan_en``, which the slice keeps free in ``func``, and ended at a
-scan-enable pin of a flop or a clock gate (-10.7 ps). The functional
-paths met timing.
+In run 1, an early build of the slice, every path that missed after
+global route started at ``scan_en`` and ended at a scan-enable pin of a
+flop or a clock gate (-10.7 ps), while the functional paths met timing.
+The ``func`` mode now holds ``scan_en`` at 0 by case analysis, and the
+``shift`` mode times it at the 10 ns shift clock.
 
-The top shows the same pattern. Its routed repair (``make top-eco``)
-swaps cells to SLVT on the routed database, since the ASAP7 flavours of
-a cell differ only in their implant layers and the route stands. It
-swaps every data cell of each failing path, slows to RVT the cells of
-short hold paths that have 100 ps of setup to spare, and gives an SLVT
-driver to each net still over the slew limit. Clock cells and the
-``scan_en`` tree keep their flavour, apart from the trunk trim above. In
-run 17 that took setup from -80.8 to +0.3 ps with 2,053 swaps (3.9% of
-the top's cells), and sign-off passes.
+The top's routed repair (``make top-eco``) swaps cells to SLVT on the
+routed database, since the ASAP7 flavours of a cell differ only in
+their implant layers and the route stands. It swaps every data cell of
+each failing path, slows to RVT the cells of short hold paths that have
+100 ps of setup to spare, and gives an SLVT driver to each net still
+over the slew limit. Clock cells and the ``scan_en`` tree keep their
+flavour, apart from the trunk trim above. In run 17 that took setup at
+SS from -80.8 to +0.3 ps with 2,053 swaps (3.9% of the top's cells),
+and sign-off passes.
 
 Reset
 -----
@@ -760,12 +692,12 @@ interface specification, section Reset.
 
 The register that drives the eight slices' ``rst_n`` is placed at the
 east edge of the strip, level with the centre channel, and a repeated
-trunk runs east along that channel with a tap at each column. Placed by
-the tools near the strip's south end, its path to column 3 missed setup
-by 110 ps. The ``scan_en`` trunk, the reset trunk and the upper levels of
-the strip's scan enable tree are nets of the clock type, so that the
-global router keeps them on M4 to M7 (about 20 ohm/um) and not on M2 and
-M3 (about 46 ohm/um).
+trunk runs east along that channel with a tap at each column. In run 5,
+where the tools had placed it near the strip's south end, its path to
+column 3 missed setup by 109.8 ps. The ``scan_en`` trunk, the reset
+trunk and the upper levels of the strip's scan enable tree are nets of
+the clock type, so that the global router keeps them on M4 to M7 (about
+20 ohm/um) and not on M2 and M3 (about 46 ohm/um).
 
 Reset clears every valid bit, credit count, queue pointer, query state
 and state machine, and the dropped count. The egress also clears
@@ -891,11 +823,11 @@ Cell mix
 --------
 
 SLVT cells are at most 28% of the cells in each slice, in the top and
-overall. Both synthesis runs use LVT and RVT cells only (the slice in
-run 1 has 35% LVT and 65% RVT). The top's routed repair then swaps cells
-to SLVT, and the slice's repair uses a few, which gives 3.22% of the
-top's cells, 0.36% of the slice's and 1.05% overall (run 17 with run 14,
-``make slvt-share``).
+overall. Both synthesis runs use LVT and RVT cells only (36.1% LVT in
+the slice of run 14 and 42.6% in the top of run 15). The top's routed
+repair then swaps cells to SLVT, and the slice's repair uses a few,
+which gives 3.22% of the top's cells, 0.36% of the slice's and 1.05%
+overall (run 17 with run 14, ``make slvt-share``).
 
 Measured size
 -------------
@@ -910,11 +842,11 @@ Measured size
    * - Cells per slice, besides its four SRAMs
      - 21,000
      - 16,638 at synthesis (4,521 flops, 30 clock gates, 2,369.0 um^2)
-     - slice synthesis at ``QUEUE_DEPTH`` 12
+     - run 14, synthesis at ``QUEUE_DEPTH`` 12
    * - Cells of the top's own logic
      - 14,000
      - 46,923 at synthesis (9,435 flops, 69 clock gates, 6,411.8 um^2)
-     - top synthesis at ``QUEUE_DEPTH`` 12
+     - run 15, synthesis at ``QUEUE_DEPTH`` 12
    * - Cells in all
      - 182,000
      - 180,027 at synthesis (8 x 16,638 + 46,923)
@@ -934,7 +866,7 @@ Measured size
    * - SLVT share
      - at most 28%
      - 0% at synthesis at both levels, then 3.22% of the top, 0.36% of the slice and 1.05% overall routed (``make slvt-share``)
-     - synthesis at depth 12, run 17 with run 14
+     - synthesis of runs 14 and 15, run 17 with run 14
    * - Clock insertion to slice registers from ``clk``
      - about 550 ps
      - 441.4 to 490.8 ps at SS, 49.4 ps of skew (``make insertion-skew``)
