@@ -120,7 +120,7 @@ def main():
     slice_grid = window_grid(args.slice_def)
     slice_width, slice_height = slice_grid[0], slice_grid[1]
     step = 0.1
-    own = numpy.zeros((math.ceil(slice_height / step), math.ceil(slice_width / step)), dtype=bool)
+    own = numpy.zeros((round(slice_height / step), round(slice_width / step)), dtype=bool)
     in_top = numpy.zeros_like(own)
 
     def mark(raster, left, bottom, right, top):
