@@ -138,9 +138,8 @@ Not done
      drc windows: build/gsu/drc-seed12 331 windows, 1350 distinct so far
      drc windows: 13 draws cover 1350 of 1652 windows (81.7%)
 
-  The other 302 windows have not been checked by the deck. The draw
-  favours windows with many signal wires, so these are likely to hold
-  few, but that was not measured.
+  The other 302 windows had not been checked by the deck at release.
+  Run 20 continues the draws on both levels.
 - The three surviving mutants listed in the README stand.
 - The top's IR drop is 1.95%, within its 2% share but above the 1.8%
   that the grid aimed at.

@@ -220,5 +220,6 @@ standard-cell area in um2 without fill. A dash means the stage was not reached.
      - `018_release_1_0.rst`
 
 Records that ran no flow stage: `016_own_checks_on_bad_inputs.rst` (each
-own check on a bad input) and `019_survivor_premises.rst` (the pipeline
-premises behind the three surviving mutants).
+own check on a bad input), `019_survivor_premises.rst` (the pipeline
+premises behind the three surviving mutants) and `020_drc_draws.rst`
+(further DRC draws over the released layout of both levels).

@@ -85,6 +85,9 @@ def draw_union(draws, grid, jobs, label):
         print(f"drc windows: {draw} {len(files)} windows, {len(union)} distinct so far")
     print(f"drc windows: {len(draws)} draws cover {len(union)} of {columns * lines} {label} windows "
           f"({100 * len(union) / (columns * lines):.1f}%)")
+    missed = [f"({column},{line})" for line in range(lines) for column in range(columns) if (column, line) not in union]
+    if missed:
+        print(f"drc windows: {label} windows that no draw reached (column, line from the south-west): {' '.join(missed)}")
     return union
 
 

@@ -42,7 +42,7 @@ the source column also names the run whose record explains each one.
 | Port register skew | 5% of the period (44.4 ps) | 29.8 ps at SS (sign-off) | run 18 (run 17) |
 | Slew limit | 320 ps | pass, both levels (sign-off) | run 18 (runs 14 and 17) |
 | Global route overflow | none | 0 (slice, top) | run 18 (runs 14 and 17) |
-| DRC and LVS | clean | pass, slice and top (the deck on 37 of the slice's 182 windows and 331 of the top's 1,652) | run 18 (runs 14 and 17) |
+| DRC and LVS | clean | pass, slice and top (sign-off's deck on 37 of the slice's 182 windows and 331 of the top's 1,652; further draws in runs/020) | run 18 (runs 14 and 17) |
 | Die area | slice at most 16,400 um^2, top at most 165,000 um^2 | 16,390 and 163,602 um^2 | run 18 (runs 14 and 17) |
 | Slice utilization | 48% (build window 47% to 48%) | 47.06% | run 18 (run 14), `make slice-utilization` |
 | Plain channels between slices | at most 12 um | 10.422 um, centre 11.836 um | run 18 (run 17), `make channel-widths` |
@@ -73,14 +73,14 @@ recorded in runs/.
 
 ### Open
 
-- The top's DRC ran on 331 of the die's 1,652 windows, the sample that
-  sign-off draws by default, and on four more draws of 331 (seeds 1 to 4,
-  all clean), then on eight more (seeds 5 to 12, all clean). The
-  thirteen draws cover 1,350 distinct windows (81.7% of the die,
-  `scripts/drc_window_union.py` on run 17's GDS, which equals run 18's
-  but for its date). The draws favour windows with many signal wires, so
-  the 302 windows that no draw reached are likely to hold few, but they
-  have never been checked by the deck.
+- The top's DRC deck ran clean on sign-off's default sample and on 26
+  more draws (`--seed`), which cover 1,587 of the die's 1,652 windows
+  (96.1%). The other 65 windows, all over slices and none in the strip,
+  have never been checked by the deck for the top's own M7 wiring and
+  grid there (runs/020). The slice's own 17 clean draws cover 129 of its 182
+  windows, and the top's windows over its eight places cover the rest
+  of its area, so every part of the slice's layout has been under the
+  deck in at least one place.
 - Three mutants survive: the slice's `read_sweep` and the top's
   `read_report` (in `u_slice_r0_c2`), each inverted in place, and the
   slice's write-token term stuck at 1. Sign-off's proof, which starts
