@@ -75,12 +75,12 @@ recorded in runs/.
 
 - The top's DRC deck ran clean on sign-off's default sample and on 26
   more draws (`--seed`), which cover 1,587 of the die's 1,652 windows
-  (96.1%). The other 65 windows, all over slices and none in the strip,
-  have never been checked by the deck for the top's own M7 wiring and
-  grid there (runs/020). The slice's own 17 clean draws cover 129 of its 182
-  windows, and the top's windows over its eight places cover the rest
-  of its area, so every part of the slice's layout has been under the
-  deck in at least one place.
+  (96.1%). The other 65 windows, wholly or partly over slices and none
+  in the strip, have never been checked by the deck for the top's own
+  M7 wiring and grid there (runs/020). The slice's own 17 clean draws
+  cover 129 of its 182 windows, and the top's windows over its eight
+  places cover the rest of its area, so every part of the slice's
+  layout has been under the deck in at least one place.
 - Three mutants survive: the slice's `read_sweep` and the top's
   `read_report` (in `u_slice_r0_c2`), each inverted in place, and the
   slice's write-token term stuck at 1. Sign-off's proof, which starts
@@ -154,8 +154,8 @@ simulations, the slice flow through placement with its floorplan check,
 slice's clock tree and global route for the views that the top is
 synthesized against, and the top's floorplan, power grid and scan swap
 with the top's floorplan check (ports, channels, layers and slice
-orientation against `mk/top.mk`). It took 9.4 minutes at commit 05c28f8,
-before the reservation simulation joined it. Other targets:
+orientation against `mk/top.mk`). It took 10.7 minutes at commit
+90e741d. Other targets:
 
 | Target | What it does |
 |---|---|
