@@ -194,7 +194,7 @@ SELFTEST_DIR := build/checks/selftest
 SELFTEST_SLICE_PLACE ?= build/gsu_slice/3_place.odb
 SELFTEST_CASES := utilization-high utilization-low channels slvt insertion flat-timing top-floorplan \
   slice-floorplan clock-path-slew scan-shift-slice scan-shift-top latency rate xprop \
-  reservation-sweep reservation-clear reservation-token
+  reservation-sweep reservation-clear reservation-token flat-reference bumps round-robin
 
 .PHONY: check-selftest $(addprefix selftest-,$(SELFTEST_CASES))
 
@@ -266,6 +266,21 @@ selftest-insertion:
 selftest-flat-timing:
 	$(call selftest_expect,flat-timing,flat_timing: ERROR missing input .*/missing\.spef,\
 	  $(SUBMAKE) flat-timing FLAT_DIR=$(SELFTEST_DIR)/flat FLAT_SLICE_SPEF=$(SELFTEST_DIR)/missing.spef)
+
+# Give the slice's database as the top's, which holds no slice to take the port reference beside
+selftest-flat-reference:
+	@test -f $(MEASURE_SLICE_DB) || { echo "check selftest: FAIL, missing $(MEASURE_SLICE_DB)"; exit 1; }
+	$(call selftest_expect,flat-reference,the top holds 0 gsu_slice instances. not 8,\
+	  $(SUBMAKE) $(SELFTEST_DIR)/flat_reference/SS_func/status FLAT_DIR=$(SELFTEST_DIR)/flat_reference FLAT_TOP_DB=$(MEASURE_SLICE_DB))
+
+# Move one bump source of a copied configuration by 0.5 um
+selftest-bumps:
+	@test -f $(TOP_DIR)/bumps.toml || { echo "check selftest: FAIL, missing $(TOP_DIR)/bumps.toml"; exit 1; }
+	@mkdir -p $(SELFTEST_DIR)
+	@sed '0,/^  \["M9", \([0-9.]*\), \([0-9]*\)\.000\],$$/s//  ["M9", \1, \2.500],/' signoff/gsu.toml > $(SELFTEST_DIR)/bumps_gsu.toml
+	@! cmp -s signoff/gsu.toml $(SELFTEST_DIR)/bumps_gsu.toml || { echo "check selftest: FAIL, no bump source to move in signoff/gsu.toml"; exit 1; }
+	$(call selftest_expect,bumps,^failed: the power sources in .* differ from,\
+	  $(PYTHON) scripts/power_sources.py check $(SELFTEST_DIR)/bumps_gsu.toml $(TOP_DIR)/bumps.toml)
 
 # Turn a slice of row 1 to R0
 selftest-top-floorplan:
@@ -382,5 +397,21 @@ selftest-reservation-token:
 	$(call selftest_edit,$(SELFTEST_DIR)/reservation_token_tree,slice_control.sv,s/^  assign pop = state == ACCUMULATE /  assign pop = (state == ACCUMULATE || sweep_valid \&\& sweep_token) /)
 	$(call selftest_expect,reservation-token,MISS cycle [0-9]+: update in the read or memory stage behind the token slot,\
 	  $(PYTHON) $(SELFTEST_DIR)/reservation_token_tree/tests/reservation/run_reservation.py --build $(SELFTEST_DIR)/reservation_token)
+
+# Keep the merge's turn at slice 0, and build the top bench on that copy with the plain-write macros
+# The bench passes when its last line before Verilator's report is BENCH PASS, with no BENCH FAIL.
+SELFTEST_BENCH_FILES := rtl/gsu_pkg.sv rtl/clock_gate.sv rtl/sram_256x128.sv rtl/sram_256x64.sv rtl/slice_*.sv \
+  rtl/gsu_slice.sv rtl/top_*.sv rtl/gsu.sv tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/gsu_tb.sv \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+selftest-round-robin:
+	$(call selftest_tree,$(SELFTEST_DIR)/round_robin_tree)
+	$(call selftest_edit,$(SELFTEST_DIR)/round_robin_tree,top_merge.sv,s/^            turn <= pick + 3.d1;/            turn <= turn;/)
+	@echo "check selftest: round-robin building the top bench"
+	@cd $(SELFTEST_DIR)/round_robin_tree && env TMPDIR=/tmp verilator --binary --timing -j 4 --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style --top-module gsu_tb -Itb --Mdir obj -o bench $(SELFTEST_BENCH_FILES) > build.log 2>&1 \
+	  || { tail -n 5 build.log; echo "check selftest: FAIL, cannot build the top bench in $(SELFTEST_DIR)/round_robin_tree"; exit 1; }
+	$(call selftest_expect,round-robin,slice [0-9]+ passed over for [0-9]+ groups of other slices,\
+	  cd $(SELFTEST_DIR)/round_robin_tree && timeout 600 obj/bench +test=round_robin +period_ns=0.8889 > bench.log 2>&1; \
+	  cat bench.log; ! grep -q 'BENCH FAIL' bench.log && grep -v '^- ' bench.log | tail -n 1 | grep -q '^BENCH PASS')
 
 .DEFAULT_GOAL := $(signoff_goal)

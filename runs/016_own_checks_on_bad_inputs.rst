@@ -2,7 +2,7 @@ Own checks on bad inputs
 ========================
 
 Each of the project's own checks was run once on an input altered to
-break it. ``make check-selftest`` repeats all but three cases: it writes the
+break it. ``make check-selftest`` repeats every case (since run 21): it writes the
 altered input under ``build/checks/selftest``, runs the check and passes
 only when the check fails with the expected line. A case whose check
 passes, fails for another reason or lacks its input fails. The inputs
@@ -89,7 +89,8 @@ One extra station per crossing did not fail the rate check: depth 6
 still gave 4,000 rows per 1,000 cycles, as the credit loop allows it.
 Three stations gave 2,998. The cases of the flat timing's port
 reference, the round-robin bound and the bump sources were run by hand
-and are not in ``make check-selftest``. The reservation case was also
-run by hand here, and joined ``make check-selftest`` with run 19. The selftest needs routed databases,
+here, and joined ``make check-selftest`` with run 21. The reservation
+case was also run by hand here, and joined ``make check-selftest`` with
+run 19. The selftest needs routed databases,
 netlists and flat arrival lists, so it is not in CI, and it was not run
 on the run-14 slice or a top built from it.

@@ -131,10 +131,9 @@ recorded in runs/.
   `shift` at both levels.
 - Flat timing counts port delays from the top's own reference register,
   so its input hold matches the top's sign-off.
-- The own checks each fail on an altered input (runs/016 and runs/019).
-  `make check-selftest` repeats every case but three that were run by
-  hand (the flat timing's port reference, the round-robin bound and the
-  bump sources), and CI checks the top's floorplan.
+- The own checks each fail on an altered input (runs/016, runs/019 and
+  runs/021). `make check-selftest` repeats all 20 cases and passed on
+  the release databases, and CI checks the top's floorplan.
 - The scan shift simulation (`make scan-shift-top`): all sixteen chains
   of the routed top of run 17 (2,849 to 2,851 flops each, through the
   slice netlist) shift a random pattern correctly.
