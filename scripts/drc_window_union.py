@@ -7,6 +7,7 @@
 #
 # Sign-off's deck runs on a sample of 10 um windows of the die and writes each
 # window's shapes (whole, 0.6 um around it, plus the nearest tap) to drc/windowN.gds.
+# A kept draw may have its window files compressed (windowN.gds.gz), which KLayout reads alike.
 # The window of a file is the grid square whose margin touches the most of its
 # shapes; a file where two squares tie, or a draw whose files name one square
 # twice, stops the count. The top's windows hold the slices' shapes, flattened.
@@ -71,7 +72,10 @@ def draw_union(draws, grid, jobs, label):
     print(f"drc windows: {label} die {width:.3f} x {height:.3f} um, {columns} x {lines} = {columns * lines} windows")
     union = set()
     for draw in draws:
-        files = sorted(Path(draw, "drc").glob("window*.gds"))
+        files = sorted(Path(draw, "drc").glob("window*.gds")) + sorted(Path(draw, "drc").glob("window*.gds.gz"))
+        names = [path.name.split(".")[0] for path in files]
+        if len(set(names)) != len(names):
+            sys.exit(f"drc windows: FAIL, {draw}/drc holds a window both plain and compressed")
         if not files:
             sys.exit(f"drc windows: FAIL, no window files in {draw}/drc")
         try:

@@ -94,7 +94,12 @@ recorded in runs/.
   every cycle of its run, and runs/019 gives the argument, but the
   mutants still count as survivors.
 - The top's IR drop is 1.95%, within its 2% share but short of the 1.8%
-  aimed at.
+  aimed at. In run 17's sign-off voltage lists the worst node of each
+  rail is at the supply pins of a slice (VDD 13.7 mV at `u_slice_r1_c1`,
+  VSS 13.5 mV at `u_slice_r0_c0`), since each slice draws its 34.6 mW
+  through the top's via stacks, and the top's own cells see at most
+  11.7 mV (1.67%). A denser grid over the slices would void the release
+  layout and its DRC draws, so it was not attempted.
 - signoff/pending is empty.
 
 ### Closed
