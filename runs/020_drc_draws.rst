@@ -8,12 +8,17 @@ the deck again on the released GDS of both levels (run 17's top and run
 14's slice, equal to run 18's but for their date stamps) until most of
 each die has been under it. Every draw was clean::
 
-   signoff run signoff/gsu.toml --only drc --seed N --out build/gsu/drc-seedN              N = 1 to 26, 779 to 974 s each
+   signoff run signoff/gsu.toml --only drc --seed N --out build/gsu/drc-seedN              N = 1 to 43, 779 to 980 s each
    signoff run signoff/gsu_slice.toml --only drc --seed N --out build/gsu_slice/drc-seedN  N = 1 to 16, 95 to 133 s each
    SIGNOFF PARTIAL gsu (not signed off): 1 passed; not run: ...
 
 Seeds 1 to 12 of the top were drawn before release 1.0 was recorded
-(runs 17 and 18), the rest in this run.
+(runs 17 and 18), the rest in this run, seeds 27 to 43 in a later
+session than the others. Seed 35 first stopped when the disk filled
+(``OSError: [Errno 28] No space left on device``). Its folder was
+removed and the draw was run again after the kept draws had their
+database copies removed and their window files compressed, which the
+union script reads alike.
 
 Coverage
 --------
@@ -27,7 +32,7 @@ the slice's coordinates (row 0 placed N, row 1 FS) and counts the
 slice's area that was under the deck in its own draws or in any of its
 places::
 
-   drc windows: 27 draws cover 1587 of 1652 top windows (96.1%)
+   drc windows: 44 draws cover 1644 of 1652 top windows (99.5%)
    drc windows: 17 draws cover 129 of 182 slice windows (70.9%)
    drc windows: 8 places of gsu_slice; its area under the deck: 70.9% in its own draws, 100.0% in the top's, 100.0% in either
    drc windows: 0 of 182 gsu_slice windows keep area that no draw reached
@@ -53,28 +58,28 @@ places::
    * - 27
      - 1,587
      - 96.1%
+   * - 35
+     - 1,631
+     - 98.7%
+   * - 44
+     - 1,644
+     - 99.5%
 
-Each draw of the top added fewer new windows (34 at the fourteenth, 3
-at the twenty-seventh), so more draws would reach the last windows
-slowly.
+The draws add new windows slowly now. The fourteenth added 34, the
+28th to 31st 8 to 10 each, and the 36th to 44th 0 to 3 each.
 
 Not checked
 -----------
 
-- 65 of the top's windows were in no draw. None lies in the strip. 58
-  lie wholly over a slice and 7 partly over a slice and partly in a
-  channel. The slice's shapes in them were checked in other places, so
-  what the deck has not seen there is the top's own M7 wiring, its M8
-  and M9 grid and the via stacks onto the slice pins, and the channel
-  parts of the 7. The script lists them (column, line from the
-  south-west corner, 9.932 x 9.971 um each)::
+- 8 of the top's windows were in no draw, and all 8 lie wholly over a
+  slice (three over ``u_slice_r0_c3``, two over ``u_slice_r0_c2``, one
+  each over ``u_slice_r1_c0``, ``u_slice_r1_c1`` and ``u_slice_r1_c2``).
+  The slice's shapes in them were checked in other places, so what the
+  deck has not seen there is the top's own M7 wiring, its M8 and M9
+  grid and the via stacks onto the slice pins. The script lists them
+  (column, line from the south-west corner, 9.932 x 9.971 um each)::
 
-     (15,0) (34,0) (42,1) (53,2) (24,3) (31,3) (34,3) (48,3) (23,4) (28,4) (9,5) (47,5) (54,5)
-     (10,6) (30,7) (43,7) (44,7) (54,7) (15,8) (23,8) (25,8) (13,9) (24,9) (35,9) (22,10)
-     (20,11) (11,12) (25,12) (30,12) (29,14) (43,14) (30,15) (11,16) (30,16) (28,17) (37,17)
-     (40,17) (44,17) (20,18) (23,18) (24,18) (6,19) (16,19) (37,19) (44,19) (53,19) (12,20)
-     (29,20) (53,20) (13,22) (20,22) (52,22) (13,23) (18,23) (44,23) (9,24) (16,24) (27,24)
-     (39,24) (55,24) (16,25) (15,26) (16,27) (33,27) (57,27)
+     (42,1) (53,2) (34,3) (48,3) (54,7) (20,22) (9,24) (33,27)
 
 - Every part of the slice's layout was under the deck in at least one
   place, but a window in the top checks it in that place's context, and

@@ -73,11 +73,11 @@ recorded in runs/.
 
 ### Open
 
-- The top's DRC deck ran clean on sign-off's default sample and on 26
-  more draws (`--seed`), which cover 1,587 of the die's 1,652 windows
-  (96.1%). The other 65 windows, wholly or partly over slices and none
-  in the strip, have never been checked by the deck for the top's own
-  M7 wiring and grid there (runs/020). The slice's own 17 clean draws
+- The top's DRC deck ran clean on sign-off's default sample and on 43
+  more draws (`--seed`), which cover 1,644 of the die's 1,652 windows
+  (99.5%). The other 8 windows, each wholly over a slice, have never
+  been checked by the deck for the top's own M7 wiring and grid there
+  (runs/020). The slice's own 17 clean draws
   cover 129 of its 182 windows, and the top's windows over its eight
   places cover the rest of its area, so every part of the slice's
   layout has been under the deck in at least one place.
@@ -158,8 +158,9 @@ simulations, the slice flow through placement with its floorplan check,
 slice's clock tree and global route for the views that the top is
 synthesized against, and the top's floorplan, power grid and scan swap
 with the top's floorplan check (ports, channels, layers and slice
-orientation against `mk/top.mk`). It took 10.7 minutes at commit
-90e741d. Other targets:
+orientation against `mk/top.mk`). It took 12.5 minutes at commit
+a6ef4d4, from a new clone with an empty HOME, beside a DRC draw on the
+same cores. Other targets:
 
 | Target | What it does |
 |---|---|
