@@ -77,10 +77,10 @@ recorded in runs/.
   more draws (`--seed`), which cover 1,644 of the die's 1,652 windows
   (99.5%). The other 8 windows, each wholly over a slice, have never
   been checked by the deck for the top's own M7 wiring and grid there
-  (runs/020). The slice's own 17 clean draws
-  cover 129 of its 182 windows, and the top's windows over its eight
-  places cover the rest of its area, so every part of the slice's
-  layout has been under the deck in at least one place.
+  (runs/020). The slice's own 17 clean draws cover 129 of its 182
+  windows, and the top's windows over its eight places cover the rest
+  of its area, so every part of the slice's layout has been under the
+  deck in at least one place.
 - Three mutants survive: the slice's `read_sweep` and the top's
   `read_report` (in `u_slice_r0_c2`), each inverted in place, and the
   slice's write-token term stuck at 1. Sign-off's proof, which starts
