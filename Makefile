@@ -39,7 +39,7 @@ ci-function:
 	$(SIGNOFF) run signoff/gsu_slice.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/gsu_slice-function
 	$(SIGNOFF) run signoff/gsu.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/gsu-function
 
-ci-own: model-test sim-xprop sim-latency sim-reservation
+ci-own: model-test sim-xprop sim-latency sim-reservation prove-premises
 
 # The top is synthesized and floorplanned against the slice views written from its global
 # route, to keep CI short

@@ -194,7 +194,8 @@ SELFTEST_DIR := build/checks/selftest
 SELFTEST_SLICE_PLACE ?= build/gsu_slice/3_place.odb
 SELFTEST_CASES := utilization-high utilization-low channels slvt insertion flat-timing top-floorplan \
   slice-floorplan clock-path-slew scan-shift-slice scan-shift-top latency rate xprop \
-  reservation-sweep reservation-clear reservation-token flat-reference bumps round-robin
+  reservation-sweep reservation-clear reservation-token flat-reference bumps round-robin \
+  premises-sweep premises-clear premises-token premises-token-clear
 
 .PHONY: check-selftest $(addprefix selftest-,$(SELFTEST_CASES))
 
@@ -397,6 +398,34 @@ selftest-reservation-token:
 	$(call selftest_edit,$(SELFTEST_DIR)/reservation_token_tree,slice_control.sv,s/^  assign pop = state == ACCUMULATE /  assign pop = (state == ACCUMULATE || sweep_valid \&\& sweep_token) /)
 	$(call selftest_expect,reservation-token,MISS cycle [0-9]+: update in the read or memory stage behind the token slot,\
 	  $(PYTHON) $(SELFTEST_DIR)/reservation_token_tree/tests/reservation/run_reservation.py --build $(SELFTEST_DIR)/reservation_token)
+
+# Prove the pipeline premises on the copies of the reservation cases, and on one more
+# Each copy fails at the first premise that it breaks: two loads in the read stage, a sweep write
+# that is not a clear, an update behind the token slot, or a token slot that would write without
+# clearing.
+selftest-premises-sweep:
+	$(call selftest_tree,$(SELFTEST_DIR)/premises_sweep_tree)
+	$(call selftest_edit,$(SELFTEST_DIR)/premises_sweep_tree,slice_control.sv,s/^  assign issue_slot = !read_cycle;/  assign issue_slot = !read_cycle || state == SWEEP;/)
+	$(call selftest_expect,premises-sweep,PREMISES FAIL: .*read_stage_single_load fails at step [0-9]+,\
+	  $(PYTHON) $(SELFTEST_DIR)/premises_sweep_tree/tests/premises/run_premises.py --build $(SELFTEST_DIR)/premises_sweep)
+
+selftest-premises-clear:
+	$(call selftest_tree,$(SELFTEST_DIR)/premises_clear_tree)
+	$(call selftest_edit,$(SELFTEST_DIR)/premises_clear_tree,slice_pipeline.sv,s/^      write_clear <= data_sweep;/      write_clear <= !data_valid;/)
+	$(call selftest_expect,premises-clear,PREMISES FAIL: .*sweep_stages_clear fails at step [0-9]+,\
+	  $(PYTHON) $(SELFTEST_DIR)/premises_clear_tree/tests/premises/run_premises.py --build $(SELFTEST_DIR)/premises_clear)
+
+selftest-premises-token:
+	$(call selftest_tree,$(SELFTEST_DIR)/premises_token_tree)
+	$(call selftest_edit,$(SELFTEST_DIR)/premises_token_tree,slice_control.sv,s/^  assign pop = state == ACCUMULATE /  assign pop = (state == ACCUMULATE || sweep_valid \&\& sweep_token) /)
+	$(call selftest_expect,premises-token,PREMISES FAIL: .*token_stages_empty fails at step [0-9]+,\
+	  $(PYTHON) $(SELFTEST_DIR)/premises_token_tree/tests/premises/run_premises.py --build $(SELFTEST_DIR)/premises_token)
+
+selftest-premises-token-clear:
+	$(call selftest_tree,$(SELFTEST_DIR)/premises_token_clear_tree)
+	$(call selftest_edit,$(SELFTEST_DIR)/premises_token_clear_tree,slice_pipeline.sv,s/^      write_clear <= data_sweep;/      write_clear <= data_sweep \&\& !data_token;/)
+	$(call selftest_expect,premises-token-clear,PREMISES FAIL: token_write_clear fails at step [0-9]+,\
+	  $(PYTHON) $(SELFTEST_DIR)/premises_token_clear_tree/tests/premises/run_premises.py --build $(SELFTEST_DIR)/premises_token_clear)
 
 # Keep the merge's turn at slice 0, and build the top bench on that copy with the plain-write macros
 # The bench passes when its last line before Verilator's report is BENCH PASS, with no BENCH FAIL.

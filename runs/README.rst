@@ -222,6 +222,7 @@ standard-cell area in um2 without fill. A dash means the stage was not reached.
 Records that ran no flow stage: `016_own_checks_on_bad_inputs.rst` (each
 own check on a bad input), `019_survivor_premises.rst` (the pipeline
 premises behind the three surviving mutants), `020_drc_draws.rst`
-(further DRC draws over the released layout of both levels) and
+(further DRC draws over the released layout of both levels),
 `021_selftest_last_cases.rst` (the last three own-check cases in the
-self-test).
+self-test) and `022_premise_proofs.rst` (proofs from reset of the
+premises of run 19).

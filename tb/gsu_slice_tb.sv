@@ -361,7 +361,7 @@ module gsu_slice_tb;
     rst_n = 1'b1;
   endtask
 
-  // row helpers
+  // build rows
   function automatic logic [ROW_BITS-1:0] make_row(int record, logic [VALUE_BITS-1:0] value, int code);
     return {1'b0, code[1:0], record[RECORD_BITS-1:0], value};
   endfunction

@@ -113,7 +113,7 @@ module reservation_tb;
       $display("MISS cycle %0d: %s", cycle, message);
   endfunction
 
-  // queue helpers
+  // build queue rows
   function automatic void queue_row(int record);
     logic [ROW_BITS-1:0] row;
     row = '0;

@@ -90,8 +90,12 @@ recorded in runs/.
   two cycles after the stage loads, and it never loads again while
   `read_valid` holds, and the token slot's extra write puts zero on
   record 0, which the sweep has already cleared, with no update close
-  enough to forward it. `make sim-reservation` checks these premises on
-  every cycle of its run, and runs/019 gives the argument, but the
+  enough to forward it. runs/019 gives the argument, `make
+  sim-reservation` checks the premises on every cycle of its run, and
+  `make prove-premises` proves them from reset on the slice's RTL with
+  free inputs (runs/022). What the macros hold and the mutated ports
+  themselves are left out of the proof, and one step of the write-token
+  case (the control drains one cycle longer) is argued, not proved. The
   mutants still count as survivors.
 - The top's IR drop is 1.95%, within its 2% share but short of the 1.8%
   aimed at. In run 17's sign-off voltage lists the worst node of each
@@ -115,7 +119,8 @@ recorded in runs/.
   saturation simulation (`tests/count_saturation`), the dropped-count
   saturation simulation (`make sim-dropped-saturation`), the latency and
   rate measurements, and the reservation and pipeline premises of the
-  slice (`make sim-reservation`).
+  slice (`make sim-reservation`, proved from reset by `make
+  prove-premises`).
 - The merge's round-robin bound, at most seven groups of other slices
   while a slice's whole group waits, asserted by the top bench under
   contention (`+test=round_robin`).
@@ -153,14 +158,14 @@ The test command, which `.ci/run` calls on every landing, is
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both
 levels, the model self-tests, the four-state, latency and reservation
-simulations, the slice flow through placement with its floorplan check,
-`signoff run --early` on the placed slice and the synthesized top, the
-slice's clock tree and global route for the views that the top is
-synthesized against, and the top's floorplan, power grid and scan swap
-with the top's floorplan check (ports, channels, layers and slice
-orientation against `mk/top.mk`). It took 12.5 minutes at commit
-a6ef4d4, from a new clone with an empty HOME, beside a DRC draw on the
-same cores. Other targets:
+simulations, the proofs of the pipeline premises, the slice flow through
+placement with its floorplan check, `signoff run --early` on the placed
+slice and the synthesized top, the slice's clock tree and global route
+for the views that the top is synthesized against, and the top's
+floorplan, power grid and scan swap with the top's floorplan check
+(ports, channels, layers and slice orientation against `mk/top.mk`). It
+took 12.5 minutes at commit a6ef4d4, from a new clone with an empty
+HOME, beside a DRC draw on the same cores. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -168,6 +173,7 @@ same cores. Other targets:
 | `make model` | Murphi models of the link and the pipeline (needs rumur) |
 | `make sim` | own simulations (latency, rate, four-state, reservation and pipeline premises) |
 | `make sim-dropped-saturation` | dropped-count saturation at 2^32 - 1 |
+| `make prove-premises` | proofs from reset of the slice pipeline premises (SymbiYosys, abc pdr) |
 | `make slice-place`, `slice-grt`, `slice-droute`, `slice-gds`, `slice-abstract` | slice flow stages |
 | `make top-place`, `top-grt`, `top-droute`, `top-eco`, `top-final`, `top-gds` | top flow stages (`top-eco` is the routed repair) |
 | `make scan-shift-slice`, `scan-shift-top` | scan shift through every chain |
