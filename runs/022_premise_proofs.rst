@@ -176,5 +176,9 @@ write that spoils record 0 before the token fails ``sweep_stages_clear``
 or ``sweep_record_cleared`` earlier. How many properties a failing run
 leaves undecided varies from run to run (the token copy once ended with
 ``token_write_unforwarded`` failing too and none undecided), so the cases
-match only the first failing property. The whole ``check-selftest`` was
-not run.
+match only the first failing property.
+
+The whole ``make check-selftest`` (24 cases) then passed at commit
+d5a311b on the release databases, in 25 min beside a DRC draw::
+
+   check selftest: PASS, every check failed on its bad input

@@ -141,9 +141,10 @@ recorded in runs/.
   `shift` at both levels.
 - Flat timing counts port delays from the top's own reference register,
   so its input hold matches the top's sign-off.
-- The own checks each fail on an altered input (runs/016, runs/019 and
-  runs/021). `make check-selftest` repeats all 20 cases and passed on
-  the release databases, and CI checks the top's floorplan.
+- The own checks each fail on an altered input (runs/016, runs/019,
+  runs/021 and runs/022). `make check-selftest` repeats all 24 cases and
+  passed on the release databases at commit d5a311b (25 minutes beside a
+  DRC draw), and CI checks the top's floorplan.
 - The scan shift simulation (`make scan-shift-top`): all sixteen chains
   of the routed top of run 17 (2,849 to 2,851 flops each, through the
   slice netlist) shift a random pattern correctly.
