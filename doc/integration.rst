@@ -369,10 +369,10 @@ the top's run 17, which the figures in this guide name. The top passes
 DRC on the 331 of 1,652 windows that sign-off samples, LVS, setup
 (+0.3 ps at SS) and hold (+5.5 ps at FF) in both modes, the clock checks
 and its 2% share of IR drop (1.95%). Further clean draws of the DRC deck
-cover 1,644 of the top's 1,652 windows and, with the top's windows over
-the slices, every part of the slice's layout (run 20). The other 8
-windows of the top, each wholly over a slice, have not been checked by
-the deck.
+cover 1,651 of the top's 1,652 windows and, with the top's windows over
+the slices, every part of the slice's layout (run 20). The last window
+of the top, wholly over ``u_slice_r0_c3``, has not been checked by the
+deck.
 
 Sign-off does not judge flat timing across the two levels or whether
 the budgets of the levels match. The project's own checks cover these,

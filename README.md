@@ -73,10 +73,10 @@ recorded in runs/.
 
 ### Open
 
-- The top's DRC deck ran clean on sign-off's default sample and on 43
-  more draws (`--seed`), which cover 1,644 of the die's 1,652 windows
-  (99.5%). The other 8 windows, each wholly over a slice, have never
-  been checked by the deck for the top's own M7 wiring and grid there
+- The top's DRC deck ran clean on sign-off's default sample and on 61
+  more draws (`--seed`), which cover 1,651 of the die's 1,652 windows
+  (99.9%). The last window, wholly over `u_slice_r0_c3`, has never been
+  checked by the deck for the top's own M7 wiring and grid there
   (runs/020). The slice's own 17 clean draws cover 129 of its 182
   windows, and the top's windows over its eight places cover the rest
   of its area, so every part of the slice's layout has been under the
@@ -165,7 +165,7 @@ slice and the synthesized top, the slice's clock tree and global route
 for the views that the top is synthesized against, and the top's
 floorplan, power grid and scan swap with the top's floorplan check
 (ports, channels, layers and slice orientation against `mk/top.mk`). It
-took 12.5 minutes at commit a6ef4d4, from a new clone with an empty
+took 15.0 minutes at commit 4fa3307, from a new clone with an empty
 HOME, beside a DRC draw on the same cores. Other targets:
 
 | Target | What it does |
