@@ -8,12 +8,12 @@ the deck again on the released GDS of both levels (run 17's top and run
 14's slice, equal to run 18's but for their date stamps) until most of
 each die has been under it. Every draw was clean::
 
-   signoff run signoff/gsu.toml --only drc --seed N --out build/gsu/drc-seedN              N = 1 to 61, 762 to 1,095 s each
+   signoff run signoff/gsu.toml --only drc --seed N --out build/gsu/drc-seedN              N = 1 to 62, 762 to 1,095 s each
    signoff run signoff/gsu_slice.toml --only drc --seed N --out build/gsu_slice/drc-seedN  N = 1 to 16, 95 to 133 s each
    SIGNOFF PARTIAL gsu (not signed off): 1 passed; not run: ...
 
 Seeds 1 to 12 of the top were drawn before release 1.0 was recorded
-(runs 17 and 18), the rest in this run, seeds 27 to 43 and 44 to 61
+(runs 17 and 18), the rest in this run, seeds 27 to 43 and 44 to 62
 in two later sessions. Seed 35 first stopped when the disk filled
 (``OSError: [Errno 28] No space left on device``). Its folder was
 removed and the draw was run again after the kept draws had their
@@ -32,7 +32,7 @@ the slice's coordinates (row 0 placed N, row 1 FS) and counts the
 slice's area that was under the deck in its own draws or in any of its
 places::
 
-   drc windows: 62 draws cover 1651 of 1652 top windows (99.9%)
+   drc windows: 63 draws cover 1651 of 1652 top windows (99.9%)
    drc windows: 17 draws cover 129 of 182 slice windows (70.9%)
    drc windows: 8 places of gsu_slice; its area under the deck: 70.9% in its own draws, 100.0% in the top's, 100.0% in either
    drc windows: 0 of 182 gsu_slice windows keep area that no draw reached
@@ -67,13 +67,13 @@ places::
    * - 52
      - 1,648
      - 99.8%
-   * - 62
+   * - 63
      - 1,651
      - 99.9%
 
 The draws add new windows slowly now. The fourteenth added 34, the
 28th to 31st 8 to 10 each, the 36th to 44th 0 to 3 each, and the 45th
-to 62nd 0 or 1 each. The last windows lie over slices, where the top
+to 63rd 0 or 1 each. The last windows lie over slices, where the top
 has few signal wires, so the weighted sample seldom picks them.
 
 Not checked

@@ -73,7 +73,7 @@ recorded in runs/.
 
 ### Open
 
-- The top's DRC deck ran clean on sign-off's default sample and on 61
+- The top's DRC deck ran clean on sign-off's default sample and on 62
   more draws (`--seed`), which cover 1,651 of the die's 1,652 windows
   (99.9%). The last window, wholly over `u_slice_r0_c3`, has never been
   checked by the deck for the top's own M7 wiring and grid there
@@ -165,7 +165,7 @@ slice and the synthesized top, the slice's clock tree and global route
 for the views that the top is synthesized against, and the top's
 floorplan, power grid and scan swap with the top's floorplan check
 (ports, channels, layers and slice orientation against `mk/top.mk`). It
-took 15.0 minutes at commit 4fa3307, from a new clone with an empty
+took 10.2 minutes at commit 0e7e6cf, from a new clone with an empty
 HOME, beside a DRC draw on the same cores. Other targets:
 
 | Target | What it does |
