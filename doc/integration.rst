@@ -304,10 +304,13 @@ workload for run 17, of which 276.6 mW is the eight slices at the
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels to ``build/handoff``
-with a manifest of sources and checksums. All 18 were written from run
-17 and run 14. The top's netlist and SPEF stop at the slice boundary, so
-you need the slice's with them to time the block flat.
+``make handoff`` writes the views of both levels to ``build/handoff``,
+checks the SDC files against sign-off and lists every file with its
+source and checksum in ``manifest.txt``. Run 23 ran it on the
+databases of run 17 and run 14, into a trial folder, and wrote and
+checked all 32 files. The top's netlist and
+SPEF stop at the slice boundary, so you need the slice's with them to
+time the block flat.
 
 .. list-table::
    :header-rows: 1
@@ -322,8 +325,8 @@ you need the slice's with them to time the block flat.
      - ``gsu.lef``, ``gsu_slice.lef``
      - abstracts with pins and routing obstructions
    * - Liberty
-     - ``gsu_SS.lib``, ``gsu_TT.lib``, ``gsu_FF.lib`` and the slice's three
-     - timing models in ``func``, one per corner
+     - ``gsu_MODE_CORNER.lib``, ``gsu_slice_MODE_CORNER.lib``
+     - timing models, one for each level, mode and corner (12 files)
    * - Netlist
      - ``gsu.v``, ``gsu_slice.v``
      - Verilog of both levels after routing
@@ -331,8 +334,110 @@ you need the slice's with them to time the block flat.
      - ``gsu.spef``, ``gsu_slice.spef``
      - extracted parasitics of both levels
    * - SDC
-     - ``gsu_func.sdc``, ``gsu_shift.sdc`` and the slice's two
-     - constraints of both modes
+     - ``gsu_MODE_CORNER.sdc``, ``gsu_slice_MODE_CORNER.sdc``
+     - stand-alone constraints, one for each level, mode and corner (12 files)
+
+MODE is ``func`` or ``shift`` and CORNER is ``SS``, ``TT`` or ``FF``.
+Each SPEF equals the one that sign-off extracts for its level at every
+corner, apart from the date in its header.
+
+Hand-off SDC
+~~~~~~~~~~~~
+
+Each SDC holds the constraints that the sign-off session of its level,
+mode and corner works with, as plain commands in ps and fF. It reads no
+other file and no Tcl variable, so you can read it in any timer. Its
+first line names the script that wrote it and the committed constraints
+that it comes from. In the order of those constraints, it holds the
+clock with its period, uncertainty and propagated latency, the 5%
+derates on cells and nets, the 10% SRAM derates, the
+``BUFx4_ASAP7_75t_R`` driving cell on every input and the 5 fF load on
+every output, the case analysis that holds ``scan_en`` at 0 in
+``func``, and the port delays of the budgets above. The reasons written
+in the committed constraints are kept as comments. The top's SDC names
+the SRAM cells in its derates, so you must read the SRAM Liberty with
+the top as well, although only the slice netlist places SRAMs.
+
+The port delays count from the clock at one register clock pin of the
+level, not from the ``clk`` port. In each corner's own session, sign-off
+takes the register whose clock pin lies nearest the mean clock arrival
+at the level's registers, and at both levels that is a different
+register at each corner. The delays are the same numbers at every
+corner, but the pin is not, so each SDC holds for its own corner only.
+You must time each corner in a session of its own with that corner's
+SDC, as sign-off does. With the SS file at FF, for example, the top's
+port delays would count from a pin that the clock reaches 12.4 ps later
+than sign-off's pin at FF.
+
+.. list-table:: Reference pins of the port delays, both modes (run 17 with run 14)
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Pin
+     - Clock arrival from ``clk``
+   * - ``gsu``
+     - SS
+     - ``_81581_/CLK``
+     - 480.7 ps
+   * - ``gsu``
+     - TT
+     - ``_78321_/CLK``
+     - 371.0 ps
+   * - ``gsu``
+     - FF
+     - ``_83307_/CLK``
+     - 307.7 ps
+   * - ``gsu_slice``
+     - SS
+     - ``_29238_/CLK``
+     - 266.7 ps
+   * - ``gsu_slice``
+     - TT
+     - ``_26435_/CLK``
+     - 194.8 ps
+   * - ``gsu_slice``
+     - FF
+     - ``_27534_/CLK``
+     - 154.4 ps
+
+Each arrival is midway between the early and late arrival of the rising
+edge, with the driving cell on ``clk`` and the derates. The slice's
+figures hold for the slice timed alone, from its own ``clk`` pin. A
+rebuilt layout will have other pins, so take them from the SDC files of
+the build that you integrate.
+
+``make handoff-check`` reads each SDC in a bare OpenSTA session
+(``sta``) with nothing but the hand-off netlist and SPEF of its level,
+the platform's cell and SRAM Liberty of its corner and, for the top,
+the slice's hand-off view of the same mode and corner. It fails on an
+SDC that reads a variable or any other file, and compares the
+constraints as the timer holds them, the worst setup and hold slack and
+the clock arrival at the reference pin with sign-off's figures for the
+same mode and corner. A slack or an arrival more than 1 ps from
+sign-off's fails. In run 23 all 12 sessions matched sign-off's
+constraints line for line and gave its slacks and arrivals to within
+0.001 ps, among them +0.3 ps of setup at SS and +5.5 ps of hold at FF for the top and
++6.7 ps and +7.6 ps for the slice.
+
+Timing views
+~~~~~~~~~~~~
+
+Each Liberty view is written by ``write_timing_model`` from the routed
+database and SPEF in a session of its own, with the Liberty of one
+corner only. Loading several corners in one session would give the fast
+views the slow delays. The session reads the mode's committed
+constraints without their driving cells, which ``write_timing_model``
+would fold into every arc. The library is named after the view (for
+example ``gsu_shift_FF``), and the cell is ``gsu`` or ``gsu_slice``.
+
+The top's views are written with the slice's views of the same mode and
+corner. The top's ``shift`` views add setup and hold arcs on
+``scan_en``, which ``func`` holds at 0. The slice's views of both modes
+keep the arcs of ``scan_en``, since the top's ``shift`` mode reads them,
+and they differ from each other by less than 0.001 ps. The slice's
+``func`` views are equal to the views that the top's flow and sign-off
+read, apart from the library name.
 
 Estimates
 ---------

@@ -195,7 +195,7 @@ SELFTEST_SLICE_PLACE ?= build/gsu_slice/3_place.odb
 SELFTEST_CASES := utilization-high utilization-low channels slvt insertion flat-timing top-floorplan \
   slice-floorplan clock-path-slew scan-shift-slice scan-shift-top latency rate xprop \
   reservation-sweep reservation-clear reservation-token flat-reference bumps round-robin \
-  premises-sweep premises-clear premises-token premises-token-clear
+  premises-sweep premises-clear premises-token premises-token-clear handoff-source handoff-variable
 
 .PHONY: check-selftest $(addprefix selftest-,$(SELFTEST_CASES))
 
@@ -442,5 +442,23 @@ selftest-round-robin:
 	$(call selftest_expect,round-robin,slice [0-9]+ passed over for [0-9]+ groups of other slices,\
 	  cd $(SELFTEST_DIR)/round_robin_tree && timeout 600 obj/bench +test=round_robin +period_ns=0.8889 > bench.log 2>&1; \
 	  cat bench.log; ! grep -q 'BENCH FAIL' bench.log && grep -v '^- ' bench.log | tail -n 1 | grep -q '^BENCH PASS')
+
+# Put Tcl back into a copy of the slice's functional hand-off SDC at SS
+# $(1): case, $(2): sed expression, $(3): expected line
+define selftest_handoff_sdc
+	@test -f $(HANDOFF_DIR)/sdc/gsu_slice_func_SS.sdc || { echo "check selftest: FAIL, missing $(HANDOFF_DIR)/sdc/gsu_slice_func_SS.sdc"; exit 1; }
+	@mkdir -p $(SELFTEST_DIR)
+	@sed '$(2)' $(HANDOFF_DIR)/sdc/gsu_slice_func_SS.sdc > $(SELFTEST_DIR)/$(1).sdc
+	@! cmp -s $(HANDOFF_DIR)/sdc/gsu_slice_func_SS.sdc $(SELFTEST_DIR)/$(1).sdc || { echo "check selftest: FAIL, '$(2)' left the SDC as it was"; exit 1; }
+	$(call selftest_expect,$(1),$(3),$(call handoff_check_command,gsu_slice,func,SS,$(SELFTEST_DIR)/$(1).sdc,$(SELFTEST_DIR)/$(1)))
+endef
+
+# Source the sign-off helper again
+selftest-handoff-source:
+	$(call selftest_handoff_sdc,handoff-source,2a source /opt/signoff/sdc.tcl,^handoff_check: ERROR .*line 3 sources a file)
+
+# Take the output load from a variable that nothing sets
+selftest-handoff-variable:
+	$(call selftest_handoff_sdc,handoff-variable,s/^set_load 5 /set_load $$::port_load /,^handoff_check: ERROR .*reads the variable ::port_load)
 
 .DEFAULT_GOAL := $(signoff_goal)

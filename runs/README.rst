@@ -224,5 +224,6 @@ own check on a bad input), `019_survivor_premises.rst` (the pipeline
 premises behind the three surviving mutants), `020_drc_draws.rst`
 (further DRC draws over the released layout of both levels),
 `021_selftest_last_cases.rst` (the last three own-check cases in the
-self-test) and `022_premise_proofs.rst` (proofs from reset of the
-premises of run 19).
+self-test), `022_premise_proofs.rst` (proofs from reset of the
+premises of run 19) and `023_handoff_sdc.rst` (stand-alone hand-off SDC
+files checked against sign-off, and the timing views of both modes).
