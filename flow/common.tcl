@@ -115,10 +115,47 @@ proc apply_dont_use {} {
 }
 
 # Wire parasitics: the platform's layer values, with clock nets estimated on M5
+# A level may scale the signal capacitance per layer (WIRE_CAP_SCALE, pairs of layer and factor,
+# and "signal" for the placement estimate), where its routed nets extract more than the
+# platform's values give. The clock keeps the platform's M5 values.
 proc set_parasitics_model {} {
   global platform_dir
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
+  if {![info exists ::env(WIRE_CAP_SCALE)] || $::env(WIRE_CAP_SCALE) eq ""} {
+    return
+  }
+  set scale $::env(WIRE_CAP_SCALE)
+
+  # Read the platform's values back from its file, line by line
+  set handle [open $platform_dir/setRC.tcl]
+  set lines [split [read $handle] \n]
+  close $handle
+  set layers {}
+  set signal {}
+  foreach line $lines {
+    if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line -> layer r c]} {
+      dict set layers $layer [list $r $c]
+    } elseif {[regexp {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line -> r c]} {
+      set signal [list $r $c]
+    }
+  }
+  dict for {name factor} $scale {
+    if {$name eq "signal"} {
+      if {![llength $signal]} {
+        fail "no set_wire_rc -signal line in $platform_dir/setRC.tcl"
+      }
+      lassign $signal r c
+      set_wire_rc -signal -resistance $r -capacitance [expr {$c * $factor}]
+    } else {
+      if {![dict exists $layers $name]} {
+        fail "WIRE_CAP_SCALE names $name, which $platform_dir/setRC.tcl does not set"
+      }
+      lassign [dict get $layers $name] r c
+      set_layer_rc -layer $name -resistance $r -capacitance [expr {$c * $factor}]
+    }
+  }
+  puts "parasitics: signal capacitance scaled by $scale"
 }
 
 # Repair slew, load and fanout on every net

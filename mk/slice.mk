@@ -64,7 +64,10 @@ $(SLICE_DIR)/%: export SIGNAL_LAYERS := M2-M6
 $(SLICE_DIR)/%: export CLOCK_LAYERS := M4-M6
 $(SLICE_DIR)/%: export PLACE_DENSITY := 0.60
 $(SLICE_DIR)/%: export CELL_PAD := 0
-$(SLICE_DIR)/%: export SETUP_MARGIN := 0
+# Setup is repaired to 10 ps, so that sign-off keeps about that margin on any route. The slice
+# gained 7 ps from global to detailed route in run 14 and 11 ps on another machine's route of the
+# same global route database.
+$(SLICE_DIR)/%: export SETUP_MARGIN := 10
 $(SLICE_DIR)/%: export MAX_UTILIZATION := 60
 
 # Clock tree and repair

@@ -25,7 +25,14 @@ $(TOP_DIR)/%: export EXTRA_LEFS := $(abspath $(SLICE_VIEWS)/gsu_slice.lef)
 $(TOP_DIR)/%: export EXTRA_LIBS := $(abspath $(SLICE_VIEWS))/gsu_slice_%CORNER%.lib
 $(TOP_DIR)/%: export VT_LIST := LVT RVT
 $(TOP_DIR)/%: export SDC_FILE := $(abspath $(TOP_SDC))
-TOP_COMMON := DESIGN MACROS EXTRA_LEFS EXTRA_LIBS VT_LIST PLATFORM_DIR
+
+# Wire capacitance and fanout for repair
+# In run 18 the signal nets of 30 um and more extracted 1.13 times the capacitance that the
+# global route estimate gave them, and 1.15 over 100 um. The factors are a least-squares fit of
+# the extracted capacitance to each net's routed length by layer, against the platform's values
+# (make top-wire-fit). The clock keeps the platform's values.
+$(TOP_DIR)/%: export WIRE_CAP_SCALE := M2 1.21 M3 1.12 M4 1.12 M5 1.12 M6 0.88 M7 1.26 signal 1.13
+TOP_COMMON := DESIGN MACROS EXTRA_LEFS EXTRA_LIBS VT_LIST PLATFORM_DIR WIRE_CAP_SCALE
 TOP_COMMON_FILES := flow/common.tcl $(TOP_SDC) $(TOP_SLICE_FILES)
 
 # Synthesis, the slice a black box from its Liberty
@@ -74,6 +81,14 @@ $(TOP_DIR)/%: export CLOCK_GATE_FANOUT := 20
 $(TOP_DIR)/%: export CHANNEL_BUFFER := BUFx8_ASAP7_75t_L
 $(TOP_DIR)/%: export CHANNEL_BUFFER_STEP := 80
 
+# Fanout trees
+# Each signal net of more than 32 loads gets a buffer for every group of at most 16 nearby loads
+# before slew repair. In run 18 308 nets had more than 32 loads, up to 106, and the slew misses
+# after routing were among them.
+$(TOP_DIR)/%: export FANOUT_TREE_LOADS := 32
+$(TOP_DIR)/%: export FANOUT_TREE_GROUP := 16
+$(TOP_DIR)/%: export FANOUT_TREE_BUFFER := BUFx6f_ASAP7_75t_L
+
 # Placement and global route
 $(TOP_DIR)/%: export SIGNAL_LAYERS := M2-M7
 $(TOP_DIR)/%: export CLOCK_LAYERS := M4-M7
@@ -83,7 +98,9 @@ $(TOP_DIR)/%: export PLACE_DENSITY := 0.62
 # 941k um); earlier runs caught the divergence and went back to that point.
 $(TOP_DIR)/%: export PLACE_OVERFLOW := 0.2
 $(TOP_DIR)/%: export CELL_PAD := 0
-$(TOP_DIR)/%: export SETUP_MARGIN := 0
+# Setup is repaired to 10 ps at every stage, the routed repair included, so that sign-off keeps
+# that margin whichever route the machine gives.
+$(TOP_DIR)/%: export SETUP_MARGIN := 10
 $(TOP_DIR)/%: export MAX_UTILIZATION := 95
 $(TOP_DIR)/%: export LAYER_ADJUSTMENT := 0.25
 $(TOP_DIR)/%: export SLEW_MARGIN := 15
@@ -153,13 +170,13 @@ $(TOP_STAMPS)/scan.stamp: $(TOP_DIR)/2_2_pdn.odb FORCE
 	$(call stamp_recipe,flow/scan_swap.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) SCAN_INPUT SCAN_OUTPUT)
 
 $(TOP_STAMPS)/place.stamp: $(TOP_DIR)/2_3_scan.odb FORCE
-	$(call stamp_recipe,flow/top/place.tcl flow/top/clock_gates.tcl flow/top/channels.tcl flow/top/scan_stitch.tcl flow/scan_enable_tree.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) CLOCK_GATE_CELL CLOCK_GATE_FANOUT STRIP_GAP SCAN_BAND SCAN_TAIL_FLOPS SCAN_OUT_BUFFER SCAN_ENABLE_ROOT_BUFFER SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFERS SCAN_ENABLE_GATE_FANOUT SCAN_ENABLE_GATE_BUFFER SCAN_ENABLE_SPLIT SCAN_ENABLE_SLICE_BUFFER CHANNEL_BUFFER CHANNEL_BUFFER_STEP SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY PLACE_OVERFLOW CELL_PAD SETUP_MARGIN MAX_UTILIZATION)
+	$(call stamp_recipe,flow/top/place.tcl flow/top/clock_gates.tcl flow/top/channels.tcl flow/top/scan_stitch.tcl flow/top/fanout_tree.tcl flow/scan_enable_tree.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) FANOUT_TREE_LOADS FANOUT_TREE_GROUP FANOUT_TREE_BUFFER CLOCK_GATE_CELL CLOCK_GATE_FANOUT STRIP_GAP SCAN_BAND SCAN_TAIL_FLOPS SCAN_OUT_BUFFER SCAN_ENABLE_ROOT_BUFFER SCAN_ENABLE_FANOUT SCAN_ENABLE_BUFFERS SCAN_ENABLE_GATE_FANOUT SCAN_ENABLE_GATE_BUFFER SCAN_ENABLE_SPLIT SCAN_ENABLE_SLICE_BUFFER CHANNEL_BUFFER CHANNEL_BUFFER_STEP SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY PLACE_OVERFLOW CELL_PAD SETUP_MARGIN MAX_UTILIZATION)
 
 $(TOP_STAMPS)/cts.stamp: $(TOP_DIR)/3_place.odb FORCE
 	$(call stamp_recipe,flow/top/cts.tcl flow/top/clock_leaves.tcl flow/top/channels.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) STRIP_GAP SIGNAL_LAYERS CLOCK_LAYERS SLICE_INSERTION_PS SLICE_INSERTION_MAX_PS INSERTION_CAP_PS INSERTION_MARGIN_PS CTS_GATE_CELL CTS_BUFFERS CTS_ROOT_BUFFER CLOCK_TRUNK_STEP CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CLOCK_LEAF_SLEW_PS CLOCK_LEAF_LATE_PS CLOCK_LEAF_ROUNDS CTS_DELAY_CELL CTS_DELAY_CELL_PS CLOCK_WIRE_OHM_PER_UM CLOCK_WIRE_FF_PER_UM SETUP_MARGIN HOLD_MARGIN MAX_UTILIZATION)
 
 $(TOP_STAMPS)/grt.stamp: $(TOP_DIR)/4_cts.odb FORCE
-	$(call stamp_recipe,flow/top/global_route.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT SLEW_MARGIN ROUTE_SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN MAX_UTILIZATION)
+	$(call stamp_recipe,flow/top/global_route.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) FANOUT_TREE_LOADS SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT SLEW_MARGIN ROUTE_SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN MAX_UTILIZATION)
 
 $(TOP_STAMPS)/droute.stamp: $(TOP_DIR)/5_grt.odb FORCE
 	$(call stamp_recipe,flow/top/droute.tcl flow/top/nets.tcl $(TOP_COMMON_FILES) $<,$(TOP_COMMON) SIGNAL_LAYERS CLOCK_LAYERS DECAP_CELLS FILL_CELLS)
@@ -238,6 +255,19 @@ $(TOP_DIR)/top_place.png: $(TOP_DIR)/3_place.odb flow/top/image.tcl flow/top/ima
 $(TOP_DIR)/top_final.png: $(TOP_DIR)/final.def flow/top/final_image.py
 	$(call run_logged,$(TOP_LOGS)/top_final_image.log,klayout -b -r flow/top/final_image.py -rd layout=$< -rd lefs="$(TOP_LEFS)" -rd png=$@)
 	@size=$$(stat -c %s $@); echo "top image: $$size bytes"; test $$size -lt 307200 || { echo "failed: $@ is over 300 KB"; exit 1; }
+
+# Fit the wire capacitance of the routed nets against the global route estimate
+$(TOP_DIR)/5_grt_estimate_SS.spef: $(TOP_DIR)/5_grt.odb ;
+
+$(TOP_DIR)/reports/wire_cap_fit.rpt: $(TOP_DIR)/6_route.odb $(TOP_DIR)/5_grt_estimate_SS.spef scripts/wire_cap_fit.py
+	$(call run_logged,$(TOP_LOGS)/route_def.log,$(TOP_OPENROAD) flow/top/route_def.tcl)
+	$(PYTHON) scripts/wire_cap_fit.py --def $(TOP_DIR)/reports/6_route.def --extracted $(TOP_DIR)/6_route.spef \
+	  --estimate $(TOP_DIR)/5_grt_estimate_SS.spef --platform-rc $(PLATFORM_DIR)/setRC.tcl > $@.tmp
+	mv $@.tmp $@
+	@cat $@
+
+.PHONY: top-wire-fit
+top-wire-fit: $(TOP_DIR)/reports/wire_cap_fit.rpt
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-droute top-eco top-final top-gds top-bumps top-image top-early
 top-synth: $(TOP_DIR)/synth.v

@@ -275,6 +275,13 @@ puts $handle "hold_cells_slowed $slowed"
 puts $handle "slew_drivers_swapped $slew_swaps"
 puts $handle "slew_pins_left [llength $slew_left]"
 close $handle
+
+# Stop on a pin left over the slew limit
+# Sign-off would fail it, so the layout is kept under a name of its own and the flow ends here.
+if {[llength $slew_left]} {
+  save_stage 6_eco_failed
+  fail "[llength $slew_left] pins stay over the slew limit after the routed repair ([lrange $slew_left 0 9])"
+}
 save_stage 6_eco
 
 # Time with the route's parasitics, which the swaps leave as they were

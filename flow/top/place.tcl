@@ -205,6 +205,7 @@ save_stage 3_1_gpl
 # unconstrained endpoints.
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_$first_vt/H
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_$first_vt/L
+source $::env(FLOW_DIR)/top/fanout_tree.tcl
 estimate_parasitics -placement
 repair_design_all_nets
 
