@@ -11,11 +11,14 @@ paths to its neighbours. Port behaviour is in the Sucrose-GSU interface
 specification, and the structure and its derivations are in the
 Sucrose-GSU specification.
 
-Figures name the run that made them. Run 17 is the final top, built to
-GDS and signed off with run 14's slice, both at ``QUEUE_DEPTH`` 12, so
-each slice queue holds 12 rows. The release run 18 rebuilt both from a
-clean checkout to the same databases. Figures of run 11 and run 4, at depth 8,
-are kept beside them where they help.
+Figures name the run that made them. Run 17 is the top of release 1.0,
+built to GDS and signed off with run 14's slice, both at
+``QUEUE_DEPTH`` 12, so each slice queue holds 12 rows. The release run
+18 rebuilt both from a clean checkout to the same databases on the
+machine that built them. Run 24 is the layout of the present flow, and
+the figures of this guide move to it with release 1.0.1 (see Status).
+Figures of run 11 and run 4, at depth 8, are kept beside them where they
+help.
 
 Outline and pins
 ----------------
@@ -467,9 +470,18 @@ abstract.
 Status
 ------
 
-This is release 1.0, commit 0197037. Its release run (run 18) rebuilt
-both levels from a clean checkout and gives SIGNOFF PASS at both levels
-at the release bars. Its databases equal those of the slice's run 14 and
+Release 1.0 is commit 0197037. Its release run (run 18) rebuilt both
+levels from a clean checkout and gives SIGNOFF PASS at both levels at
+the release bars on the machine that built it. A release run of the
+same design on another machine of this kind failed the top's slew
+check, because the detailed route differs between machines and the
+top's flow then leaned on its routed repair. The flow of run 24 closes
+both levels before the detailed route with margin, and release 1.0.1,
+built with it, needs two clean release runs, which are still open.
+Until then the hand-off of release 1.0 stands, and the figures below are
+those of release 1.0.
+
+Release 1.0's databases equal those of the slice's run 14 and
 the top's run 17, which the figures in this guide name. The top passes
 DRC on the 331 of 1,652 windows that sign-off samples, LVS, setup
 (+0.3 ps at SS) and hold (+5.5 ps at FF) in both modes, the clock checks

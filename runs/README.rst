@@ -218,6 +218,39 @@ standard-cell area in um2 without fill. A dash means the stage was not reached.
      - 0 (router), deck clean on 331 windows
      - 8,147
      - `018_release_1_0.rst`
+   * - 24
+     - gsu
+     - 2e37b59 with the run's changes (trials A to C)
+     - detailed route (A), global route (B, C)
+     - -33.1 (A), -403.8 (B), -44.9 (C)
+     - -98 (A), -49,472 (B), -359 (C)
+     - +3.2 (A)
+     - 0
+     - 0 (A, router)
+     - ``-``
+     - `024_route_correlation.rst`
+   * - 24
+     - gsu_slice
+     - 6395dd9
+     - GDS and sign-off (SIGNOFF PASS)
+     - +12.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 3,205
+     - `024_route_correlation.rst`
+   * - 24
+     - gsu
+     - 6395dd9
+     - GDS and sign-off (SIGNOFF PASS after the record was renewed)
+     - +10.4
+     - 0
+     - +6.7
+     - 0
+     - 0 (router), deck clean on 331 windows
+     - 8,818
+     - `024_route_correlation.rst`
 
 Records that ran no flow stage: `016_own_checks_on_bad_inputs.rst` (each
 own check on a bad input), `019_survivor_premises.rst` (the pipeline
@@ -225,5 +258,7 @@ premises behind the three surviving mutants), `020_drc_draws.rst`
 (further DRC draws over the released layout of both levels),
 `021_selftest_last_cases.rst` (the last three own-check cases in the
 self-test), `022_premise_proofs.rst` (proofs from reset of the
-premises of run 19) and `023_handoff_sdc.rst` (stand-alone hand-off SDC
-files checked against sign-off, and the timing views of both modes).
+premises of run 19), `023_handoff_sdc.rst` (stand-alone hand-off SDC
+files checked against sign-off, and the timing views of both modes) and
+`024_route_correlation.rst` (the top's wire estimate, fanout trees and
+setup margin, after a release run on another machine failed).

@@ -12,7 +12,7 @@ owning 512 groups in four SRAM macros.
 
 ![Routed top level: the strip on the west edge and eight slices in two rows](doc/images/gsu_final.png)
 
-The picture is the routed top of run 17, cells in brown and slices in
+The picture is the routed top of run 24, cells in brown and slices in
 blue (`make doc-images`). The specification is [doc/plan.rst](doc/plan.rst),
 the ports and registers are in [doc/interface.rst](doc/interface.rst), the
 lanes and port budgets of each slice are in [doc/bus_plan.rst](doc/bus_plan.rst),
@@ -20,40 +20,57 @@ and hand-off is described in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.0 is commit 0197037. Its release run (run 18) cloned that
-commit into a new folder with `build/` empty and ran `make signoff
-SIGNOFF_RUN_FLAGS=--release` once: both levels were rebuilt from the RTL
-to GDS, both give SIGNOFF PASS at the release bars with nothing pending
-(29 checks for `gsu_slice`, 30 for `gsu`), and every project check
-passes. The rebuilt databases equal those of the incremental runs 14
-(slice) and 17 (top) byte for byte, so the records of those runs
-describe the released layout. The figures below come from run 18, and
-the source column also names the run whose record explains each one.
+Release 1.0 is commit 0197037. Its release run (run 18) rebuilt both
+levels from a clean checkout and gave SIGNOFF PASS at the release bars,
+and on the machine that built it the rebuild equalled the incremental
+runs 14 and 17 byte for byte. A release run of the same design, flow
+and constraints (commit 771d4f2) from a fresh clone on another machine
+of this kind failed the top's `electrical` check, with 27 pins over the
+slew limit after the routed repair. The slice's detailed route was the
+first stage to differ between the machines. On one machine a stage
+repeats exactly at the pinned 8 threads, and between machines the
+detailed route does not. Release 1.0 therefore does not sign off from a
+clean checkout on every machine of this kind.
 
-| Target | Requirement | Measured | Source (run 18 is commit 0197037) |
+Run 24 (runs/024) changed the flow so that closure no longer rests on
+the routed repair. The top's wire estimate is scaled to what its
+routed nets extract, every net of more than 32 loads gets a buffer tree
+before slew repair, setup is repaired with a 10 ps margin at both
+levels, and the routed repair fails on any pin left over the slew
+limit. Its build of commit 6395dd9 lost 20.9 ps of setup from global
+to detailed route (60 ps in run 18) and had no pin over the slew limit
+after the route (36 in run 18). The hand-off SDC files are now written
+from the built database and read no file or variable (runs/023).
+
+Release 1.0.1 needs two clean release runs of one commit, which have
+not been made yet. The figures below come from run 24, a build in new
+folders with `make signoff`, and not from a release run.
+
+| Target | Requirement | Measured | Source (run 24 is commit 6395dd9) |
 |---|---|---|---|
-| Sustained rate, evenly spread groups | 4 rows per cycle (goal 3,960 per 1,000 cycles) | 4,000 per 1,000 cycles, both patterns | run 18: top bench `workload_spread`, `workload_pairs`; `tests/rate` at QUEUE_DEPTH 6 and 12 |
-| Router to slice queue, credit return | at most 4 cycles | C + 1 cycles (1 to 4) in all eight slices | run 18, `make sim-latency` |
-| Slice setup at SS, 888.889 ps | slack >= 0 | +6.7 ps (sign-off, extracted, both modes) | run 18 (run 14) |
-| Slice hold at FF | slack >= 0 | +7.6 ps (sign-off) | run 18 (run 14) |
-| Top setup at SS | slack >= 0 | +0.3 ps (sign-off, extracted, both modes) | run 18 (run 17) |
-| Top hold at FF | slack >= 0 | +5.5 ps (sign-off, every corner passes) | run 18 (run 17) |
-| Clock pin slew at TT | at most 60 ps | 53.5 ps (sign-off) | run 18 (run 17) |
-| Port register skew | 5% of the period (44.4 ps) | 29.8 ps at SS (sign-off) | run 18 (run 17) |
-| Slew limit | 320 ps | pass, both levels (sign-off) | run 18 (runs 14 and 17) |
-| Global route overflow | none | 0 (slice, top) | run 18 (runs 14 and 17) |
-| DRC and LVS | clean | pass, slice and top (sign-off's deck on 37 of the slice's 182 windows and 331 of the top's 1,652; further draws in runs/020) | run 18 (runs 14 and 17) |
-| Die area | slice at most 16,400 um^2, top at most 165,000 um^2 | 16,390 and 163,602 um^2 | run 18 (runs 14 and 17) |
-| Slice utilization | 48% (build window 47% to 48%) | 47.06% | run 18 (run 14), `make slice-utilization` |
-| Plain channels between slices | at most 12 um | 10.422 um, centre 11.836 um | run 18 (run 17), `make channel-widths` |
-| Cells | about 182,000 | 180,027 at synthesis (8 x 16,638 + 46,923) | run 18 (runs 14 and 15) |
-| SLVT share | at most 28% | 1.05% overall, 3.22% of the top's cells, 0.36% of the slice's | run 18 (run 17), `make slvt-share` |
-| Insertion delay, skew | at most 600 ps, under 100 ps | 441.4 to 490.8 ps over every slice flop and SRAM, 49.4 ps of skew (SS, flat, extracted) | run 18 (run 17), `make insertion-skew` |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.54%; top 1.95% (sign-off with bump sources) | run 18 (runs 14 and 17) |
-| Flat timing across both levels | closes | `func` +0.3 ps setup at SS, hold +10.2 ps at SS and +5.5 ps at FF; `shift` passes at SS and FF | run 18 (run 17), `make flat-timing` |
-| Power | none set | 293.1 mW at TT on the sustained workload, 276.6 mW of it in the slices (sign-off) | run 18 (run 17) |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 (slice), 30 of 30 and 19 of 20 (top) | run 18 (runs 14 and 17) |
-| Coverage | 90% lines and branches | 100% and 98.9% (slice), 99.6% and 98.7% (top) | sign-off, run 18 (runs 14 and 17) |
+| Sustained rate, evenly spread groups | 4 rows per cycle (goal 3,960 per 1,000 cycles) | 4,000 per 1,000 cycles, both patterns | run 24: top bench `workload_spread`, `workload_pairs`; `tests/rate` at QUEUE_DEPTH 6 and 12 |
+| Router to slice queue, credit return | at most 4 cycles | C + 1 cycles (1 to 4) in all eight slices | run 24, `make sim-latency` |
+| Slice setup at SS, 888.889 ps | slack >= 0 (aim +10 ps) | +12.6 ps (sign-off, extracted, both modes) | run 24 |
+| Slice hold at FF | slack >= 0 (aim +5 ps) | +8.0 ps (sign-off) | run 24 |
+| Top setup at SS | slack >= 0 (aim +10 ps) | +10.6 ps (sign-off, extracted, both modes) | run 24 |
+| Top hold at FF | slack >= 0 (aim +5 ps) | +6.7 ps (sign-off, every corner passes) | run 24 |
+| Setup lost from global to detailed route, top | aim about 15 ps | 20.9 ps (60 ps in run 18) | run 24, flow's own timer |
+| Clock pin slew at TT | at most 60 ps | 49.1 ps top, 47.3 ps slice (sign-off) | run 24 |
+| Port register skew | 5% of the period (44.4 ps) | 33.8 ps top, 22.7 ps slice (sign-off) | run 24 |
+| Slew limit | 320 ps | pass, both levels (sign-off); no pin over it after the top's detailed route | run 24 |
+| Global route overflow | none | 0 (slice, top) | run 24 |
+| DRC and LVS | clean | pass, slice and top (sign-off's deck on 37 of the slice's 182 windows and 331 of the top's 1,652) | run 24 |
+| Die area | slice at most 16,400 um^2, top at most 165,000 um^2 | 16,390 and 163,602 um^2 | run 24 |
+| Slice utilization | 48% (build window 47% to 48%) | 47.06% | run 24, `make slice-utilization` |
+| Plain channels between slices | at most 12 um | 10.422 um, centre 11.836 um | run 24, `make channel-widths` |
+| Cells | about 182,000 | 180,027 at synthesis (8 x 16,638 + 46,923) | run 24 |
+| SLVT share | at most 28% | 0.47% overall, 0.78% of the top's cells, 0.37% of the slice's | run 24, `make slvt-share` |
+| Insertion delay, skew | at most 600 ps, under 100 ps | 441.5 to 493.0 ps over every slice flop and SRAM, 51.5 ps of skew (SS, flat, extracted) | run 24, `make insertion-skew` |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.54%; top 1.95% (sign-off with bump sources) | run 24 |
+| Flat timing across both levels | closes | `func` +10.6 ps setup at SS, hold +11.4 ps at SS and +6.7 ps at FF; `shift` passes at SS and FF | run 24, `make flat-timing` |
+| Power | none set | 293.9 mW at TT on the sustained workload, 276.7 mW of it in the slices (sign-off) | run 24 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 (slice), 30 of 30 and 19 of 20 (top) | run 24 |
+| Coverage | 90% lines and branches | 100% and 98.9% (slice), 99.6% and 98.7% (top) | run 24 |
 
 The RTL is frozen at commit 60cdfbc, which set `QUEUE_DEPTH` to 12 (the
 accepted value nearest the planned size, as the specification's sizing
@@ -66,21 +83,32 @@ recorded in runs/.
 
 | Item | Evidence |
 |---|---|
-| Slice and top routed to GDS | `build/gsu_slice/final.gds` and `build/gsu/final.gds` of run 18 (equal to runs 14 and 17), each with 0 router violations and a passing DRC and LVS in sign-off |
-| All eight placements use one abstract | run 18's routed database holds eight instances of the one master `gsu_slice`, R0 in row 0 and MX in row 1 (`make top-floorplan-check TOP_FLOORPLAN_DB=build/gsu/final.odb`), its netlist instantiates `gsu_slice` eight times and defines no module but `gsu`, and the hand-off GDS check finds the slice's layout in all eight places |
+| Slice and top routed to GDS | `build/gsu_slice/final.gds` and `build/gsu/final.gds` of run 24, each with 0 router violations and a passing DRC and LVS in sign-off |
+| All eight placements use one abstract | run 24's routed database holds eight instances of the one master `gsu_slice`, R0 in row 0 and MX in row 1 (`make top-floorplan-check TOP_FLOORPLAN_DB=build/gsu/final.odb`), its netlist instantiates `gsu_slice` eight times and defines no module but `gsu`, and the hand-off GDS check finds the slice's layout in all eight places |
 | Both fixed latencies hold in every slice | `make sim-latency`: C + 1 cycles from the router output register to the queue and back for the credit, in all eight slices |
-| Flat timing with extracted parasitics closes across both levels | `make flat-timing` in run 18, both modes at SS and FF |
+| Flat timing with extracted parasitics closes across both levels | `make flat-timing` in run 24, both modes at SS and FF |
 
 ### Open
 
-- The top's DRC deck ran clean on sign-off's default sample and on 62
-  more draws (`--seed`), which cover 1,651 of the die's 1,652 windows
-  (99.9%). The last window, wholly over `u_slice_r0_c3`, has never been
-  checked by the deck for the top's own M7 wiring and grid there
-  (runs/020). The slice's own 17 clean draws cover 129 of its 182
-  windows, and the top's windows over its eight places cover the rest
-  of its area, so every part of the slice's layout has been under the
-  deck in at least one place.
+- Release 1.0.1: two release runs of one commit from fresh clones with
+  `build/` empty (`make signoff SIGNOFF_RUN_FLAGS=--release`, then `make
+  handoff`), in different sessions so that they run on different
+  machines, have not been made. Run 24 was built in new folders of this
+  machine with `make signoff`, outside a checkout, so its sign-off could
+  not compare the lock (not applicable there; CI passes it). Its first
+  top sign-off failed only `record`, because its figures had moved from
+  release 1.0's (cell area 8,147 to 8,484 um^2). A run with `--record`
+  wrote the new figures to `runs/signoff.csv`, and a second top
+  sign-off then gave SIGNOFF PASS (29 passed, lock not applicable).
+- The top's detailed route loses 20.9 ps of setup against its global
+  route in run 24, above the 15 ps aimed at (runs/024). The long nets
+  extract within 3% of the scaled estimate, and the rest was not
+  traced. The detailed route still differs between machines, and the
+  10 ps setup margin at both levels is what makes closure independent of
+  it. That has not been shown on a second machine yet.
+- The DRC deck has seen only sign-off's default sample of run 24's
+  layout (37 of the slice's 182 windows, 331 of the top's 1,652). The 63
+  clean draws of runs/020 were made on release 1.0's layout.
 - Three mutants survive: the slice's `read_sweep` and the top's
   `read_report` (in `u_slice_r0_c2`), each inverted in place, and the
   slice's write-token term stuck at 1. Sign-off's proof, which starts
@@ -102,15 +130,26 @@ recorded in runs/.
   rail is at the supply pins of a slice (VDD 13.7 mV at `u_slice_r1_c1`,
   VSS 13.5 mV at `u_slice_r0_c0`), since each slice draws its 34.6 mW
   through the top's via stacks, and the top's own cells see at most
-  11.7 mV (1.67%). A denser grid over the slices would void the release
-  layout and its DRC draws, so it was not attempted.
+  11.7 mV (1.67%). Run 24 reads the same 1.95% (13.7 mV). A denser grid
+  over the slices was not attempted.
 - signoff/pending is empty.
 
 ### Closed
 
 - Release 1.0 (commit 0197037): one `make signoff` from a clean checkout
   with `build/` empty gives SIGNOFF PASS at both levels at the release
-  bars, and every project check passes (run 18, runs/018).
+  bars, and every project check passes, on the machine that built it
+  (run 18, runs/018). On another machine the top failed its slew check.
+- The top's wire estimate: its signal capacitance is scaled per layer to
+  what its routed nets extract (`make top-wire-fit`), and nets of more
+  than 32 loads get a buffer tree before slew repair, so that no pin is
+  over the slew limit after the detailed route and the routed repair
+  fails on any that is (runs/024).
+- The hand-off SDC of each level, mode and corner is written from the
+  built database, reads no file or variable, and gives sign-off's worst
+  setup and hold in a bare OpenSTA session within 1 ps (`make
+  handoff-check`, runs/023). The Liberty views of both modes are written
+  at every corner.
 - The RTL of both levels at full size, the self-checking benches of both
   levels, the Python reference model with its replay of bench logs, and the
   two Murphi models of the router-to-slice link and the read-add-write
@@ -142,14 +181,17 @@ recorded in runs/.
 - Flat timing counts port delays from the top's own reference register,
   so its input hold matches the top's sign-off.
 - The own checks each fail on an altered input (runs/016, runs/019,
-  runs/021 and runs/022). `make check-selftest` repeats all 24 cases and
-  passed on the release databases at commit d5a311b (25 minutes beside a
-  DRC draw), and CI checks the top's floorplan.
+  runs/021, runs/022 and runs/023). `make check-selftest` repeated its
+  24 cases of then and passed on the release databases at commit d5a311b
+  (25 minutes beside a DRC draw). Its two hand-off cases, added since,
+  each failed as expected when run alone (runs/023), and the whole list
+  of 26 has not been run again. CI checks the top's floorplan.
 - The scan shift simulation (`make scan-shift-top`): all sixteen chains
-  of the routed top of run 17 (2,849 to 2,851 flops each, through the
+  of the routed top of run 24 (2,849 to 2,851 flops each, through the
   slice netlist) shift a random pattern correctly.
-- The hand-off views (`make handoff`), all 18 written from runs 17 and
-  14.
+- The hand-off views (`make handoff`): 32 files, written from run 24's
+  databases, with the hand-off check passing (all 12 sessions within
+  1 ps of sign-off, runs/024).
 
 ## Building and testing
 
@@ -165,8 +207,9 @@ slice and the synthesized top, the slice's clock tree and global route
 for the views that the top is synthesized against, and the top's
 floorplan, power grid and scan swap with the top's floorplan check
 (ports, channels, layers and slice orientation against `mk/top.mk`). It
-took 10.2 minutes at commit 0e7e6cf, from a new clone with an empty
-HOME, beside a DRC draw on the same cores. Other targets:
+took 28.6 minutes at commit 6395dd9, from a new clone with an empty
+HOME, beside two sign-off runs of the top on the same cores (10.2
+minutes at commit 0e7e6cf beside one DRC draw). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -186,7 +229,9 @@ HOME, beside a DRC draw on the same cores. Other targets:
 | `make bump-sources`, `check-bumps` | write the bump sources of `signoff/gsu.toml` from the grid, or fail where they differ |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs and every check above (hours) |
 | `make signoff SIGNOFF_RUN_FLAGS=--release` | the same, with both sign-off runs at the release bars |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff`, then `make handoff-check` |
+| `make handoff-check` | each hand-off SDC in a bare OpenSTA session against sign-off's slack |
+| `make top-wire-fit` | the top's routed nets against its global route estimate, by length and layer |
 
 Every stage saves its database under `build/`, and is redone only when the
 content of its inputs changes.
