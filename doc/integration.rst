@@ -476,10 +476,12 @@ the release bars on the machine that built it. A release run of the
 same design on another machine of this kind failed the top's slew
 check, because the detailed route differs between machines and the
 top's flow then leaned on its routed repair. The flow of run 24 closes
-both levels before the detailed route with margin, and release 1.0.1,
-built with it, needs two clean release runs, which are still open.
-Until then the hand-off of release 1.0 stands, and the figures below are
-those of release 1.0.
+both levels before the detailed route with margin. Release 1.0.1 is to
+be commit e739f42, built with that flow. Its first release run (run 25)
+gives SIGNOFF PASS at both levels from a fresh clone, and its second
+release run, on another machine, is still open. Until it passes, the
+hand-off of release 1.0 stands, and the figures below are those of
+release 1.0.
 
 Release 1.0's databases equal those of the slice's run 14 and
 the top's run 17, which the figures in this guide name. The top passes

@@ -251,6 +251,28 @@ standard-cell area in um2 without fill. A dash means the stage was not reached.
      - 0 (router), deck clean on 331 windows
      - 8,818
      - `024_route_correlation.rst`
+   * - 25
+     - gsu_slice
+     - e739f42
+     - GDS and sign-off, release run (SIGNOFF PASS)
+     - +12.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 3,205
+     - `025_release_1_0_1.rst`
+   * - 25
+     - gsu
+     - e739f42
+     - GDS and sign-off, release run (SIGNOFF PASS)
+     - +10.4
+     - 0
+     - +6.7
+     - 0
+     - 0 (router), deck clean on 331 windows
+     - 8,818
+     - `025_release_1_0_1.rst`
 
 Records that ran no flow stage: `016_own_checks_on_bad_inputs.rst` (each
 own check on a bad input), `019_survivor_premises.rst` (the pipeline

@@ -12,7 +12,7 @@ owning 512 groups in four SRAM macros.
 
 ![Routed top level: the strip on the west edge and eight slices in two rows](doc/images/gsu_final.png)
 
-The picture is the routed top of run 24, cells in brown and slices in
+The picture is the routed top of run 24, whose layout run 25 repeats, cells in brown and slices in
 blue (`make doc-images`). The specification is [doc/plan.rst](doc/plan.rst),
 the ports and registers are in [doc/interface.rst](doc/interface.rst), the
 lanes and port budgets of each slice are in [doc/bus_plan.rst](doc/bus_plan.rst),
@@ -37,40 +37,45 @@ the routed repair. The top's wire estimate is scaled to what its
 routed nets extract, every net of more than 32 loads gets a buffer tree
 before slew repair, setup is repaired with a 10 ps margin at both
 levels, and the routed repair fails on any pin left over the slew
-limit. Its build of commit 6395dd9 lost 20.9 ps of setup from global
-to detailed route (60 ps in run 18) and had no pin over the slew limit
-after the route (36 in run 18). The hand-off SDC files are now written
-from the built database and read no file or variable (runs/023).
+limit. The hand-off SDC files are written from the built database and
+read no file or variable (runs/023).
 
-Release 1.0.1 needs two clean release runs of one commit, which have
-not been made yet. The figures below come from run 24, a build in new
-folders with `make signoff`, and not from a release run.
+Release 1.0.1 is planned as commit e739f42, whose design, flow and
+constraints are those of run 24. Its first release run (run 25,
+runs/025) rebuilt both levels from a fresh clone with `build/` empty
+and gave SIGNOFF PASS at both levels at the release bars, with every
+project check and the hand-off check passing. Every database and view
+of that run equals run 24's byte for byte, on the same machine. The
+second release run, in another session and so on another machine where
+possible, has not been made, so release 1.0.1 is not yet recorded and
+release 1.0 remains the last release. The figures below come from
+run 25.
 
-| Target | Requirement | Measured | Source (run 24 is commit 6395dd9) |
+| Target | Requirement | Measured | Source (run 25 is commit e739f42) |
 |---|---|---|---|
-| Sustained rate, evenly spread groups | 4 rows per cycle (goal 3,960 per 1,000 cycles) | 4,000 per 1,000 cycles, both patterns | run 24: top bench `workload_spread`, `workload_pairs`; `tests/rate` at QUEUE_DEPTH 6 and 12 |
-| Router to slice queue, credit return | at most 4 cycles | C + 1 cycles (1 to 4) in all eight slices | run 24, `make sim-latency` |
-| Slice setup at SS, 888.889 ps | slack >= 0 (aim +10 ps) | +12.6 ps (sign-off, extracted, both modes) | run 24 |
-| Slice hold at FF | slack >= 0 (aim +5 ps) | +8.0 ps (sign-off) | run 24 |
-| Top setup at SS | slack >= 0 (aim +10 ps) | +10.6 ps (sign-off, extracted, both modes) | run 24 |
-| Top hold at FF | slack >= 0 (aim +5 ps) | +6.7 ps (sign-off, every corner passes) | run 24 |
-| Setup lost from global to detailed route, top | aim about 15 ps | 20.9 ps (60 ps in run 18) | run 24, flow's own timer |
-| Clock pin slew at TT | at most 60 ps | 49.1 ps top, 47.3 ps slice (sign-off) | run 24 |
-| Port register skew | 5% of the period (44.4 ps) | 33.8 ps top, 22.7 ps slice (sign-off) | run 24 |
-| Slew limit | 320 ps | pass, both levels (sign-off); no pin over it after the top's detailed route | run 24 |
-| Global route overflow | none | 0 (slice, top) | run 24 |
-| DRC and LVS | clean | pass, slice and top (sign-off's deck on 37 of the slice's 182 windows and 331 of the top's 1,652) | run 24 |
-| Die area | slice at most 16,400 um^2, top at most 165,000 um^2 | 16,390 and 163,602 um^2 | run 24 |
-| Slice utilization | 48% (build window 47% to 48%) | 47.06% | run 24, `make slice-utilization` |
-| Plain channels between slices | at most 12 um | 10.422 um, centre 11.836 um | run 24, `make channel-widths` |
-| Cells | about 182,000 | 180,027 at synthesis (8 x 16,638 + 46,923) | run 24 |
-| SLVT share | at most 28% | 0.47% overall, 0.78% of the top's cells, 0.37% of the slice's | run 24, `make slvt-share` |
-| Insertion delay, skew | at most 600 ps, under 100 ps | 441.5 to 493.0 ps over every slice flop and SRAM, 51.5 ps of skew (SS, flat, extracted) | run 24, `make insertion-skew` |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.54%; top 1.95% (sign-off with bump sources) | run 24 |
-| Flat timing across both levels | closes | `func` +10.6 ps setup at SS, hold +11.4 ps at SS and +6.7 ps at FF; `shift` passes at SS and FF | run 24, `make flat-timing` |
-| Power | none set | 293.9 mW at TT on the sustained workload, 276.7 mW of it in the slices (sign-off) | run 24 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 (slice), 30 of 30 and 19 of 20 (top) | run 24 |
-| Coverage | 90% lines and branches | 100% and 98.9% (slice), 99.6% and 98.7% (top) | run 24 |
+| Sustained rate, evenly spread groups | 4 rows per cycle (goal 3,960 per 1,000 cycles) | 4,000 per 1,000 cycles, both patterns | run 25: top bench `workload_spread`, `workload_pairs`; `tests/rate` at QUEUE_DEPTH 6 and 12 |
+| Router to slice queue, credit return | at most 4 cycles | C + 1 cycles (1 to 4) in all eight slices | run 25, `make sim-latency` |
+| Slice setup at SS, 888.889 ps | slack >= 0 (aim +10 ps) | +12.6 ps (sign-off, extracted, both modes) | run 25 |
+| Slice hold at FF | slack >= 0 (aim +5 ps) | +8.0 ps (sign-off) | run 25 |
+| Top setup at SS | slack >= 0 (aim +10 ps) | +10.6 ps (sign-off, extracted, both modes) | run 25 |
+| Top hold at FF | slack >= 0 (aim +5 ps) | +6.7 ps (sign-off, every corner passes) | run 25 |
+| Setup lost from global to detailed route, top | aim about 15 ps | 20.9 ps (60 ps in run 18); a spread from path to path, not a bias (runs/025) | run 25, flow's own timer |
+| Clock pin slew at TT | at most 60 ps | 49.1 ps top, 47.3 ps slice (sign-off) | run 25 |
+| Port register skew | 5% of the period (44.4 ps) | 33.8 ps top, 22.7 ps slice (sign-off) | run 25 |
+| Slew limit | 320 ps | pass, both levels (sign-off); no pin over it after the top's detailed route | run 25 |
+| Global route overflow | none | 0 (slice, top) | run 25 |
+| DRC and LVS | clean | pass, slice and top (sign-off's deck on 37 of the slice's 182 windows and 331 of the top's 1,652) | run 25 |
+| Die area | slice at most 16,400 um^2, top at most 165,000 um^2 | 16,390 and 163,602 um^2 | run 25 |
+| Slice utilization | 48% (build window 47% to 48%) | 47.06% | run 25, `make slice-utilization` |
+| Plain channels between slices | at most 12 um | 10.422 um, centre 11.836 um | run 25, `make channel-widths` |
+| Cells | about 182,000 | 180,027 at synthesis (8 x 16,638 + 46,923) | run 25 |
+| SLVT share | at most 28% | 0.47% overall, 0.78% of the top's cells, 0.37% of the slice's | run 25, `make slvt-share` |
+| Insertion delay, skew | at most 600 ps, under 100 ps | 441.5 to 493.0 ps over every slice flop and SRAM, 51.5 ps of skew (SS, flat, extracted) | run 25, `make insertion-skew` |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.54%; top 1.95% (sign-off with bump sources) | run 25 |
+| Flat timing across both levels | closes | `func` +10.6 ps setup at SS, hold +11.4 ps at SS and +6.7 ps at FF; `shift` passes at SS and FF | run 25, `make flat-timing` |
+| Power | none set | 293.9 mW at TT on the sustained workload, 276.7 mW of it in the slices (sign-off) | run 25 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 (slice), 30 of 30 and 19 of 20 (top) | run 25 |
+| Coverage | 90% lines and branches | 100% and 98.9% (slice), 99.6% and 98.7% (top) | run 25 |
 
 The RTL is frozen at commit 60cdfbc, which set `QUEUE_DEPTH` to 12 (the
 accepted value nearest the planned size, as the specification's sizing
@@ -83,32 +88,30 @@ recorded in runs/.
 
 | Item | Evidence |
 |---|---|
-| Slice and top routed to GDS | `build/gsu_slice/final.gds` and `build/gsu/final.gds` of run 24, each with 0 router violations and a passing DRC and LVS in sign-off |
-| All eight placements use one abstract | run 24's routed database holds eight instances of the one master `gsu_slice`, R0 in row 0 and MX in row 1 (`make top-floorplan-check TOP_FLOORPLAN_DB=build/gsu/final.odb`), its netlist instantiates `gsu_slice` eight times and defines no module but `gsu`, and the hand-off GDS check finds the slice's layout in all eight places |
+| Slice and top routed to GDS | `build/gsu_slice/final.gds` and `build/gsu/final.gds` of run 25, each with 0 router violations and a passing DRC and LVS in sign-off |
+| All eight placements use one abstract | run 25's routed database holds eight instances of the one master `gsu_slice`, R0 in row 0 and MX in row 1 (`make top-floorplan-check TOP_FLOORPLAN_DB=build/gsu/final.odb`), its netlist instantiates `gsu_slice` eight times and defines no module but `gsu`, and the hand-off GDS check finds the slice's layout in all eight places |
 | Both fixed latencies hold in every slice | `make sim-latency`: C + 1 cycles from the router output register to the queue and back for the credit, in all eight slices |
-| Flat timing with extracted parasitics closes across both levels | `make flat-timing` in run 24, both modes at SS and FF |
+| Flat timing with extracted parasitics closes across both levels | `make flat-timing` in run 25, both modes at SS and FF |
 
 ### Open
 
-- Release 1.0.1: two release runs of one commit from fresh clones with
-  `build/` empty (`make signoff SIGNOFF_RUN_FLAGS=--release`, then `make
-  handoff`), in different sessions so that they run on different
-  machines, have not been made. Run 24 was built in new folders of this
-  machine with `make signoff`, outside a checkout, so its sign-off could
-  not compare the lock (not applicable there; CI passes it). Its first
-  top sign-off failed only `record`, because its figures had moved from
-  release 1.0's (cell area 8,147 to 8,484 um^2). A run with `--record`
-  wrote the new figures to `runs/signoff.csv`, and a second top
-  sign-off then gave SIGNOFF PASS (29 passed, lock not applicable).
+- Release 1.0.1: its second release run of commit e739f42, from a
+  fresh clone with `build/` empty (`make signoff
+  SIGNOFF_RUN_FLAGS=--release`, then `make handoff`), in another session
+  so that it can run on another machine, has not been made. Run 25 was
+  the first, and it repeated run 24 byte for byte on the same machine,
+  so the 10 ps setup margin has not yet been shown to make closure hold
+  on a route from another machine.
 - The top's detailed route loses 20.9 ps of setup against its global
-  route in run 24, above the 15 ps aimed at (runs/024). The long nets
-  extract within 3% of the scaled estimate, and the rest was not
-  traced. The detailed route still differs between machines, and the
-  10 ps setup margin at both levels is what makes closure independent of
-  it. That has not been shown on a second machine yet.
-- The DRC deck has seen only sign-off's default sample of run 24's
-  layout (37 of the slice's 182 windows, 331 of the top's 1,652). The 63
-  clean draws of runs/020 were made on release 1.0's layout.
+  route, above the 15 ps aimed at. Per endpoint the change is +6.3 ps on
+  average with a spread of 16 ps, and the worst after the route comes
+  from the low tail of that spread over the 675 endpoints within 50 ps
+  of the worst (runs/025). No estimate per net in the global router
+  removes it, so the margins carry it.
+- The DRC deck has seen only sign-off's default sample of run 25's
+  layout, which equals run 24's (37 of the slice's 182 windows, 331 of
+  the top's 1,652). The 63 clean draws of runs/020 were made on release
+  1.0's layout.
 - Three mutants survive: the slice's `read_sweep` and the top's
   `read_report` (in `u_slice_r0_c2`), each inverted in place, and the
   slice's write-token term stuck at 1. Sign-off's proof, which starts
@@ -187,11 +190,11 @@ recorded in runs/.
   each failed as expected when run alone (runs/023), and the whole list
   of 26 has not been run again. CI checks the top's floorplan.
 - The scan shift simulation (`make scan-shift-top`): all sixteen chains
-  of the routed top of run 24 (2,849 to 2,851 flops each, through the
+  of the routed top of run 25 (2,849 to 2,851 flops each, through the
   slice netlist) shift a random pattern correctly.
-- The hand-off views (`make handoff`): 32 files, written from run 24's
+- The hand-off views (`make handoff`): 32 files, written from run 25's
   databases, with the hand-off check passing (all 12 sessions within
-  1 ps of sign-off, runs/024).
+  1 ps of sign-off, runs/025).
 
 ## Building and testing
 
