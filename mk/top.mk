@@ -247,6 +247,9 @@ bump-sources: $(TOP_DIR)/bumps.toml
 check-bumps: $(TOP_DIR)/bumps.toml
 	$(PYTHON) scripts/power_sources.py check signoff/gsu.toml $<
 
+# Build the grid's sources for the self-test case, since make signoff does not write them
+selftest-bumps: $(TOP_DIR)/bumps.toml
+
 # Layout pictures
 $(TOP_DIR)/top_place.png: $(TOP_DIR)/3_place.odb flow/top/image.tcl flow/top/image.py
 	$(call run_logged,$(TOP_LOGS)/top_def.log,$(TOP_OPENROAD) flow/top/image.tcl)

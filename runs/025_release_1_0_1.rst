@@ -177,8 +177,33 @@ After the routed repair the two agree (+10.4 ps in the flow, +10.6 ps
 at sign-off), so the difference is not carried into sign-off on this
 layout. The stage reports of the flow keep the two-corner reference.
 
+Self-test of the own checks
+---------------------------
+
+``make check-selftest`` ran in the release clone after the hand-off,
+beside a CI run, in 15 min. Of its 26 cases, 25 failed on their bad
+inputs as expected. The ``bumps`` case did not run::
+
+   check selftest: FAIL, missing build/gsu/bumps.toml
+   check selftest: FAIL
+
+The case compares a changed copy of the sign-off configuration with the
+bump sources that ``flow/top/bumps.tcl`` writes from the grid, and
+``make signoff`` does not write that file. ``selftest-bumps`` now has
+the file as a prerequisite. With that change, in the same build and
+with the file removed first, the case built the sources and failed as
+expected::
+
+   check selftest: bumps failed as expected: failed: the power sources in build/checks/selftest/bumps_gsu.toml differ from build/gsu/bumps.toml (830 committed and 830 generated lines, 1 differing, the first at line 3 of the block): run make bump-sources
+
+``make check-bumps`` on the same build found the committed sources
+equal to the grid's (420 VDD and 405 VSS points).
+
 Not done
 --------
+
+- The whole ``make check-selftest`` has not been run again since the
+  ``bumps`` case was given its prerequisite.
 
 - The second release run of this commit has not been made. Until it
   passes on a route from another machine, release 1.0.1 is not

@@ -184,11 +184,13 @@ recorded in runs/.
 - Flat timing counts port delays from the top's own reference register,
   so its input hold matches the top's sign-off.
 - The own checks each fail on an altered input (runs/016, runs/019,
-  runs/021, runs/022 and runs/023). `make check-selftest` repeated its
-  24 cases of then and passed on the release databases at commit d5a311b
-  (25 minutes beside a DRC draw). Its two hand-off cases, added since,
-  each failed as expected when run alone (runs/023), and the whole list
-  of 26 has not been run again. CI checks the top's floorplan.
+  runs/021, runs/022 and runs/023). `make check-selftest` on run 25's
+  build ran all 26 cases: 25 failed as expected, and the `bumps` case
+  stopped because `make signoff` does not write the grid's bump sources
+  that it compares with, so the list gave FAIL. The case now builds
+  them first, and alone it then failed as expected (runs/025). The
+  whole list has not been run again since that change. CI checks the
+  top's floorplan.
 - The scan shift simulation (`make scan-shift-top`): all sixteen chains
   of the routed top of run 25 (2,849 to 2,851 flops each, through the
   slice netlist) shift a random pattern correctly.
