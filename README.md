@@ -48,8 +48,10 @@ project check and the hand-off check passing. Every database and view
 of that run equals run 24's byte for byte, on the same machine. The
 second release run, in another session and so on another machine where
 possible, has not been made, so release 1.0.1 is not yet recorded and
-release 1.0 remains the last release. The figures below come from
-run 25.
+release 1.0 remains the last release. The commits after e739f42
+change only documents and a prerequisite of one self-test case, so the
+second release run is to be made from e739f42 too. The figures below
+come from run 25.
 
 | Target | Requirement | Measured | Source (run 25 is commit e739f42) |
 |---|---|---|---|
