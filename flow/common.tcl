@@ -168,8 +168,16 @@ proc repair_design_all_nets {args} {
   set_case_analysis 0 $scan_enable
 }
 
+# Read the constraints
+# With the tree built, the SDC counts port delays from the register nearest the mean clock
+# arrival, and it picks that register from the timing of the moment. A stage therefore reads
+# the constraints again each time it has new parasitics, before it repairs or reports, because
+# a pick made on a netlist without wires put the top's input paths 11 ps off sign-off's in run 26.
 proc read_constraints {} {
   source $::env(SDC_FILE)
+  if {[info exists outside] && [set at [lsearch -exact $outside -reference_pin]] >= 0} {
+    puts "constraints: port delays count from [get_full_name [lindex $outside [expr {$at + 1}]]]"
+  }
 }
 
 proc load_stage {odb corners} {
@@ -301,4 +309,5 @@ proc extract_stage_parasitics {name} {
   foreach scene [sta::scenes] {
     read_spef -corner $scene $build_dir/$name.spef
   }
+  read_constraints
 }

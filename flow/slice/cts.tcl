@@ -218,6 +218,7 @@ for {set round 0} {$round < $::env(SRAM_CLOCK_ROUNDS)} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
+read_constraints
 report_clock_latencies 4_cts_before_repair
 
 # Repair setup at the slow corner and hold at both

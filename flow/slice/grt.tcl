@@ -12,6 +12,7 @@ global_route -congestion_report_file $report_dir/5_grt_congestion.rpt -allow_con
 
 # Repair setup and hold with global route parasitics, rerouting what moved
 estimate_parasitics -global_routing
+read_constraints
 report_stage 5_grt_before_repair
 global_route -start_incremental
 
@@ -34,6 +35,7 @@ check_placement -verbose
 
 # Time with global route parasitics
 estimate_parasitics -global_routing
+read_constraints
 report_stage 5_grt
 report_cell_mix 5_grt
 report_clock_latencies 5_grt

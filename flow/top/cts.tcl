@@ -242,6 +242,7 @@ set pins [slice_pin_arrivals]
 set top [register_mean]
 puts [format "cts: %d delay buffers for the %s, slice pins %.1f to %.1f ps, slice registers near %.1f ps, strip registers %.1f ps mean" \
   $stages $early [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] [expr {[mean $pins] + $slice_insertion}] $top]
+read_constraints
 report_clock_latencies 4_cts_before_repair
 
 # Repair setup at the slow corner and hold at both

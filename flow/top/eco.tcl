@@ -22,6 +22,7 @@ set block [ord::get_db_block]
 foreach scene [sta::scenes] {
   read_spef -corner $scene $build_dir/6_route.spef
 }
+read_constraints
 report_stage 6_eco_before_repair
 
 # Note each cell's master

@@ -14,6 +14,7 @@ global_route -congestion_report_file $report_dir/5_grt_congestion.rpt -allow_con
 # The incremental router stopped inside setup repair with GRT-0229 (an edge usage of 65535 on a
 # 3400 limit) on this design, so the whole design is routed again after the repair instead.
 estimate_parasitics -global_routing
+read_constraints
 report_stage 5_grt_before_repair
 
 # Repair slew on the routed wires
@@ -33,6 +34,7 @@ global_route -congestion_report_file $report_dir/5_grt_congestion.rpt -allow_con
 # In run 15, extraction after the detailed route read up to 36% more slew than this estimate on
 # the nets that ended over the 320 ps limit.
 estimate_parasitics -global_routing
+read_constraints
 repair_design_all_nets -slew_margin $::env(ROUTE_SLEW_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
   -max_utilization $::env(MAX_UTILIZATION)
@@ -50,6 +52,7 @@ global_route -congestion_report_file $report_dir/5_grt_congestion.rpt -allow_con
 
 # Time with global route parasitics
 estimate_parasitics -global_routing
+read_constraints
 report_stage 5_grt
 
 # Count the pins over the slew limit on this estimate, and the signal nets of many loads
