@@ -15,8 +15,8 @@ Figures name the run that made them. Run 17 is the top of release 1.0,
 built to GDS and signed off with run 14's slice, both at
 ``QUEUE_DEPTH`` 12, so each slice queue holds 12 rows. The release run
 18 rebuilt both from a clean checkout to the same databases on the
-machine that built them. Run 24 is the layout of the present flow, and
-the figures of this guide move to it with release 1.0.1 (see Status).
+machine that built them. The figures of this guide move to the layout
+of release 1.0.1 once it is recorded (see Status).
 Figures of run 11 and run 4, at depth 8, are kept beside them where they
 help.
 
@@ -476,12 +476,16 @@ the release bars on the machine that built it. A release run of the
 same design on another machine of this kind failed the top's slew
 check, because the detailed route differs between machines and the
 top's flow then leaned on its routed repair. The flow of run 24 closes
-both levels before the detailed route with margin. Release 1.0.1 is to
-be commit e739f42, built with that flow. Its first release run (run 25)
-gives SIGNOFF PASS at both levels from a fresh clone, and its second
-release run, on another machine, is still open. Until it passes, the
-hand-off of release 1.0 stands, and the figures below are those of
-release 1.0.
+both levels before the detailed route with margin. Release 1.0.1 was
+planned as commit e739f42, built with that flow. Its first release run
+(run 25) gives SIGNOFF PASS at both levels from a fresh clone. Its
+second release run (run 26) built another layout, and the top failed
+hold at FF by 0.6 ps on one scan input path, because the flow had
+picked the register that port delays count from before reading its
+parasitics. The flow now reads the constraints again once each stage
+has its parasitics, and release 1.0.1 waits for two release runs of
+that flow. Until then the hand-off of release 1.0 stands, and the
+figures below are those of release 1.0.
 
 Release 1.0's databases equal those of the slice's run 14 and
 the top's run 17, which the figures in this guide name. The top passes

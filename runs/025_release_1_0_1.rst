@@ -79,8 +79,8 @@ which is what the second release run is for.
 Figures
 -------
 
-The figures equal run 24's. The second release run's column is empty
-until it is made.
+The figures equal run 24's. The second release run is run 26, whose
+figures stand beside these in runs/026.
 
 .. list-table:: Release runs of commit e739f42
    :header-rows: 1
@@ -88,55 +88,55 @@ until it is made.
    * - Figure
      - gsu_slice, run 25
      - gsu, run 25
-     - second release run
+     - run 26
    * - Setup slack, SS (both modes)
      - +12.6 ps
      - +10.6 ps
-     - not made
+     - see runs/026
    * - Hold slack, FF
      - +8.0 ps
      - +6.7 ps
-     - not made
+     - see runs/026
    * - Top setup at global route, detailed route, routed repair (flow)
      -
      - -5.0, -25.9, +10.4 ps
-     - not made
+     - see runs/026
    * - Clock pin slew at TT (limit 60 ps)
      - 47.3 ps
      - 49.1 ps
-     - not made
+     - see runs/026
    * - Port register skew, SS (limit 44.4 ps)
      - 22.7 ps
      - 33.8 ps
-     - not made
+     - see runs/026
    * - Static IR drop (share)
      - 0.54% (1%)
      - 1.95% (2%)
-     - not made
+     - see runs/026
    * - Power at TT, sustained workload
      - 34.59 mW
      - 293.89 mW
-     - not made
+     - see runs/026
    * - Standard-cell area
      - 3,205.3 um^2
      - 8,484.2 um^2
-     - not made
+     - see runs/026
    * - Wire length
      - 219,600 um
      - 637,900 um
-     - not made
+     - see runs/026
    * - SLVT share of the level's cells
      - 0.37%
      - 0.78%
-     - not made
+     - see runs/026
    * - Flat timing, ``func``
      -
      - SS setup +10.6 ps, hold +11.4 ps; FF hold +6.7 ps
-     - not made
+     - see runs/026
    * - Insertion and skew over every slice flop and SRAM, SS
      -
      - 441.5 to 493.0 ps, 51.5 ps
-     - not made
+     - see runs/026
 
 Setup lost in the detailed route
 --------------------------------
@@ -176,6 +176,10 @@ corner at a time and picks the register nearest that corner's mean.
 After the routed repair the two agree (+10.4 ps in the flow, +10.6 ps
 at sign-off), so the difference is not carried into sign-off on this
 layout. The stage reports of the flow keep the two-corner reference.
+Run 26 found that the flow's stages also made the pick before reading
+their parasitics, which there put the input paths 11 ps off sign-off's
+(runs/026). Which of the two causes gave the 9 to 12 ps here was not
+read on these databases.
 
 Self-test of the own checks
 ---------------------------
@@ -205,9 +209,9 @@ Not done
 - The whole ``make check-selftest`` has not been run again since the
   ``bumps`` case was given its prerequisite.
 
-- The second release run of this commit has not been made. Until it
-  passes on a route from another machine, release 1.0.1 is not
-  recorded.
+- The second release run of this commit, run 26, failed the top's hold
+  at FF by 0.6 ps (runs/026), so release 1.0.1 is not recorded at this
+  commit.
 - The DRC deck ran on sign-off's default sample only (37 of the slice's
   182 windows, 331 of the top's 1,652). The further draws that were
   started over run 24's layout beside the first attempt were stopped

@@ -273,6 +273,28 @@ standard-cell area in um2 without fill. A dash means the stage was not reached.
      - 0 (router), deck clean on 331 windows
      - 8,818
      - `025_release_1_0_1.rst`
+   * - 26
+     - gsu_slice
+     - e739f42
+     - GDS and sign-off, release run (SIGNOFF PASS)
+     - +14.4
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 3,205
+     - `026_release_1_0_1_second.rst`
+   * - 26
+     - gsu
+     - e739f42
+     - GDS and sign-off, release run (SIGNOFF FAIL, hold -0.6 ps at FF)
+     - +10.5
+     - 0
+     - +5.4
+     - 0
+     - 0 (router), deck clean on 331 windows
+     - 8,814
+     - `026_release_1_0_1_second.rst`
 
 Records that ran no flow stage: `016_own_checks_on_bad_inputs.rst` (each
 own check on a bad input), `019_survivor_premises.rst` (the pipeline

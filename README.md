@@ -26,11 +26,8 @@ and on the machine that built it the rebuild equalled the incremental
 runs 14 and 17 byte for byte. A release run of the same design, flow
 and constraints (commit 771d4f2) from a fresh clone on another machine
 of this kind failed the top's `electrical` check, with 27 pins over the
-slew limit after the routed repair. The slice's detailed route was the
-first stage to differ between the machines. On one machine a stage
-repeats exactly at the pinned 8 threads, and between machines the
-detailed route does not. Release 1.0 therefore does not sign off from a
-clean checkout on every machine of this kind.
+slew limit after the routed repair. Release 1.0 therefore does not sign
+off from a clean checkout on every machine of this kind.
 
 Run 24 (runs/024) changed the flow so that closure no longer rests on
 the routed repair. The top's wire estimate is scaled to what its
@@ -40,18 +37,21 @@ levels, and the routed repair fails on any pin left over the slew
 limit. The hand-off SDC files are written from the built database and
 read no file or variable (runs/023).
 
-Release 1.0.1 is planned as commit e739f42, whose design, flow and
+Release 1.0.1 was planned as commit e739f42, whose design, flow and
 constraints are those of run 24. Its first release run (run 25,
-runs/025) rebuilt both levels from a fresh clone with `build/` empty
-and gave SIGNOFF PASS at both levels at the release bars, with every
-project check and the hand-off check passing. Every database and view
-of that run equals run 24's byte for byte, on the same machine. The
-second release run, in another session and so on another machine where
-possible, has not been made, so release 1.0.1 is not yet recorded and
-release 1.0 remains the last release. The commits after e739f42
-change only documents and a prerequisite of one self-test case, so the
-second release run is to be made from e739f42 too. The figures below
-come from run 25.
+runs/025) gave SIGNOFF PASS at both levels with every project check
+passing. Its second release run (run 26, runs/026), from another fresh
+clone in a later session on the same machine, built a different layout
+from the slice's placement on, and the top failed one hold path at FF
+by 0.6 ps (`scan_in[8]` to the scan input of `_78957_`), in sign-off and
+in flat timing. The flow's stages had picked the register that port
+delays count from before reading their parasitics, so the flow read the
+top's input paths 11 ps better for hold than sign-off. Commit 62d9eb9
+makes each stage read the constraints again once it has its
+parasitics. Release 1.0.1 is therefore not recorded, and release 1.0
+remains the last release. Release 1.0.1 now needs two release runs of
+a commit with that fix. The figures below come from run 25, with run
+26's where it failed.
 
 | Target | Requirement | Measured | Source (run 25 is commit e739f42) |
 |---|---|---|---|
@@ -60,11 +60,11 @@ come from run 25.
 | Slice setup at SS, 888.889 ps | slack >= 0 (aim +10 ps) | +12.6 ps (sign-off, extracted, both modes) | run 25 |
 | Slice hold at FF | slack >= 0 (aim +5 ps) | +8.0 ps (sign-off) | run 25 |
 | Top setup at SS | slack >= 0 (aim +10 ps) | +10.6 ps (sign-off, extracted, both modes) | run 25 |
-| Top hold at FF | slack >= 0 (aim +5 ps) | +6.7 ps (sign-off, every corner passes) | run 25 |
+| Top hold at FF | slack >= 0 (aim +5 ps) | +6.7 ps (sign-off, every corner passes); run 26 of the same commit -0.6 ps, fails | runs 25 and 26 |
 | Setup lost from global to detailed route, top | aim about 15 ps | 20.9 ps (60 ps in run 18); a spread from path to path, not a bias (runs/025) | run 25, flow's own timer |
 | Clock pin slew at TT | at most 60 ps | 49.1 ps top, 47.3 ps slice (sign-off) | run 25 |
 | Port register skew | 5% of the period (44.4 ps) | 33.8 ps top, 22.7 ps slice (sign-off) | run 25 |
-| Slew limit | 320 ps | pass, both levels (sign-off); no pin over it after the top's detailed route | run 25 |
+| Slew limit | 320 ps | pass, both levels (sign-off); no pin over it after the top's detailed route; the slice's worst 318.1 ps in run 26 | runs 25 and 26 |
 | Global route overflow | none | 0 (slice, top) | run 25 |
 | DRC and LVS | clean | pass, slice and top (sign-off's deck on 37 of the slice's 182 windows and 331 of the top's 1,652) | run 25 |
 | Die area | slice at most 16,400 um^2, top at most 165,000 um^2 | 16,390 and 163,602 um^2 | run 25 |
@@ -74,7 +74,7 @@ come from run 25.
 | SLVT share | at most 28% | 0.47% overall, 0.78% of the top's cells, 0.37% of the slice's | run 25, `make slvt-share` |
 | Insertion delay, skew | at most 600 ps, under 100 ps | 441.5 to 493.0 ps over every slice flop and SRAM, 51.5 ps of skew (SS, flat, extracted) | run 25, `make insertion-skew` |
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.54%; top 1.95% (sign-off with bump sources) | run 25 |
-| Flat timing across both levels | closes | `func` +10.6 ps setup at SS, hold +11.4 ps at SS and +6.7 ps at FF; `shift` passes at SS and FF | run 25, `make flat-timing` |
+| Flat timing across both levels | closes | `func` +10.6 ps setup at SS, hold +11.4 ps at SS and +6.7 ps at FF; `shift` passes at SS and FF; run 26 of the same commit fails hold at FF by 0.6 ps | runs 25 and 26, `make flat-timing` |
 | Power | none set | 293.9 mW at TT on the sustained workload, 276.7 mW of it in the slices (sign-off) | run 25 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 (slice), 30 of 30 and 19 of 20 (top) | run 25 |
 | Coverage | 90% lines and branches | 100% and 98.9% (slice), 99.6% and 98.7% (top) | run 25 |
@@ -93,17 +93,28 @@ recorded in runs/.
 | Slice and top routed to GDS | `build/gsu_slice/final.gds` and `build/gsu/final.gds` of run 25, each with 0 router violations and a passing DRC and LVS in sign-off |
 | All eight placements use one abstract | run 25's routed database holds eight instances of the one master `gsu_slice`, R0 in row 0 and MX in row 1 (`make top-floorplan-check TOP_FLOORPLAN_DB=build/gsu/final.odb`), its netlist instantiates `gsu_slice` eight times and defines no module but `gsu`, and the hand-off GDS check finds the slice's layout in all eight places |
 | Both fixed latencies hold in every slice | `make sim-latency`: C + 1 cycles from the router output register to the queue and back for the credit, in all eight slices |
-| Flat timing with extracted parasitics closes across both levels | `make flat-timing` in run 25, both modes at SS and FF |
+| Flat timing with extracted parasitics closes across both levels | `make flat-timing` in run 25, both modes at SS and FF (run 26 of the same commit failed hold at FF by 0.6 ps) |
 
 ### Open
 
-- Release 1.0.1: its second release run of commit e739f42, from a
-  fresh clone with `build/` empty (`make signoff
-  SIGNOFF_RUN_FLAGS=--release`, then `make handoff`), in another session
-  so that it can run on another machine, has not been made. Run 25 was
-  the first, and it repeated run 24 byte for byte on the same machine,
-  so the 10 ps setup margin has not yet been shown to make closure hold
-  on a route from another machine.
+- Release 1.0.1: the second release run of e739f42 (run 26) failed the
+  top's hold at FF by 0.6 ps, and the fix of 62d9eb9 has not yet been
+  through a release run. Two release runs of a commit with the fix, from
+  fresh clones with `build/` empty (`make signoff
+  SIGNOFF_RUN_FLAGS=--release`, then `make handoff`), are needed. The
+  fix was tried on run 26's databases at the top's global route and
+  routed repair, where the flow now reads the input paths as sign-off
+  does, and through the slice's sign-off (runs/026).
+- Runs 24 and 25 gave equal databases, and run 26 of the same commit on
+  the same machine did not: the slice's detailed placement ended 0.3 um
+  of wire length apart, and every later database differs. The place
+  stage repeats within a session. Why it gave another result in a later
+  session has not been found, so a layout is not expected to repeat
+  between sessions.
+- The slice's worst slew in run 26 is 318.1 ps at FF against the 320 ps
+  limit, on a placement buffer driving 55 loads (302 ps in run 25). The
+  slice has no fanout tree and no slew check after its detailed route,
+  unlike the top.
 - The top's detailed route loses 20.9 ps of setup against its global
   route, above the 15 ps aimed at. Per endpoint the change is +6.3 ps on
   average with a spread of 16 ps, and the worst after the route comes
