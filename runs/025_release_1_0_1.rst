@@ -206,9 +206,8 @@ equal to the grid's (420 VDD and 405 VSS points).
 Not done
 --------
 
-- The whole ``make check-selftest`` has not been run again since the
-  ``bumps`` case was given its prerequisite.
-
+- The whole ``make check-selftest`` was run again after the ``bumps``
+  case was given its prerequisite, in run 26's session (runs/026).
 - The second release run of this commit, run 26, failed the top's hold
   at FF by 0.6 ps (runs/026), so release 1.0.1 is not recorded at this
   commit.

@@ -165,6 +165,14 @@ its repair, after each global route estimate, after the routed repair
 reads the route's parasitics, and after each extraction. Each read
 prints the register that the port delays count from.
 
+On run 26's final layout, a session that reads the constraints, then
+the parasitics, then the constraints again, as the stages now do, reads
+the failing path as the session with the parasitics read first does,
+and the top's setup at SS as sign-off does::
+
+   scan_in[8] to _78957_/SI at FF: input external delay at 287.92 ps, slack -1.04 ps
+   worst setup at SS: _78948_ to _78268_/D, slack +13.61 ps (sign-off: +13.613 ps)
+
 Two trials on run 26's databases, each stage run alone in a copy of the
 build with the changed scripts:
 
@@ -194,6 +202,16 @@ input path (the input buffer is already RVT), so the layout of run 26
 cannot be saved by that stage. The global route with the fix sees the
 input paths and repairs them with its buffers. Neither trial was carried
 to sign-off.
+
+Self-test of the own checks
+---------------------------
+
+``make check-selftest`` ran again in run 25's release clone, with the
+``bumps`` prerequisite of commit 46683d7 in ``mk/top.mk``, in 13 min,
+beside the trials of this run. Every case failed on its bad input::
+
+   check selftest: bumps failed as expected: failed: the power sources in build/checks/selftest/bumps_gsu.toml differ from build/gsu/bumps.toml (830 committed and 830 generated lines, 1 differing, the first at line 3 of the block): run make bump-sources
+   check selftest: PASS, every check failed on its bad input
 
 Not done
 --------

@@ -201,9 +201,10 @@ recorded in runs/.
   build ran all 26 cases: 25 failed as expected, and the `bumps` case
   stopped because `make signoff` does not write the grid's bump sources
   that it compares with, so the list gave FAIL. The case now builds
-  them first, and alone it then failed as expected (runs/025). The
-  whole list has not been run again since that change. CI checks the
-  top's floorplan.
+  them first, and alone it then failed as expected (runs/025). Run again
+  on run 25's build with that change (runs/026), the whole list gave
+  PASS, with all 26 cases failing as expected. CI checks the top's
+  floorplan.
 - The scan shift simulation (`make scan-shift-top`): all sixteen chains
   of the routed top of run 25 (2,849 to 2,851 flops each, through the
   slice netlist) shift a random pattern correctly.
