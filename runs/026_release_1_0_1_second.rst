@@ -43,13 +43,14 @@ placement::
    run 25: [INFO DPL-0022] HPWL after           192328.1 u
    run 26: [INFO DPL-0022] HPWL after           192328.4 u
 
-From there every database of both levels differs. The place stage was
-run again in this session from the same ``2_4_scan.odb`` and gave run
-26's ``3_place.odb`` byte for byte. So the stage repeats within a
-session, and between these two sessions on one machine it did not. The
-cause has not been found. Runs 24 and 25 had repeated each other, so the
-statement that a stage repeats exactly on one machine does not hold in
-general.
+From there every database of both levels differs. The place stage ran
+twice more in this session from the same ``2_4_scan.odb``. The first
+time it gave run 26's ``3_place.odb`` byte for byte, and the second
+time (in the slice trial below) run 25's. So the mirror step ends in
+one of at least two results from the same input on the same machine,
+and the flow does not repeat exactly even there. Runs 24 and 25 had
+happened to take the same one. The cause inside the tool has not been
+found.
 
 .. list-table:: Release runs of commit e739f42
    :header-rows: 1
@@ -194,6 +195,20 @@ build with the changed scripts:
    * - Routed repair: setup at SS, hold at FF after repair
      - +10.5, +5.4 ps
      - +13.6, -1.2 ps
+
+The slice was built once more with the fix from a fresh clone of
+62d9eb9 (``make slice-place slice-gds slice-abstract``, then its
+sign-off run without the release bars). Its placement came out equal
+to run 25's, so the fix alone separates it from run 25 from the clock
+tree on. It signs off::
+
+   SIGNOFF PASS gsu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... setup_slack_ns=0.018113 hold_slack_ns=0.007366 ...
+
+Setup at SS is +18.1 ps (run 25: +12.6 ps) and hold at FF +7.4 ps (run
+25: +8.0 ps), and the worst slew is 296.6 ps at SS. The flow's own
+report after the detailed route (+18.1 ps, +7.5 ps) agrees with
+sign-off within 0.2 ps.
 
 The routed repair with the fix reads run 26's layout as sign-off does:
 +13.6 ps of setup, where sign-off found +13.6 ps on the old repair's

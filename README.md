@@ -106,11 +106,12 @@ recorded in runs/.
   routed repair, where the flow now reads the input paths as sign-off
   does, and through the slice's sign-off (runs/026).
 - Runs 24 and 25 gave equal databases, and run 26 of the same commit on
-  the same machine did not: the slice's detailed placement ended 0.3 um
-  of wire length apart, and every later database differs. The place
-  stage repeats within a session. Why it gave another result in a later
-  session has not been found, so a layout is not expected to repeat
-  between sessions.
+  the same machine did not: the mirror step at the end of the slice's
+  detailed placement ended 0.3 um of wire length apart, and every later
+  database differs. Run again from the same input, the step gave run
+  26's result once and run 25's once (runs/026). A layout is therefore
+  not expected to repeat even on one machine, and the cause inside the
+  tool has not been found.
 - The slice's worst slew in run 26 is 318.1 ps at FF against the 320 ps
   limit, on a placement buffer driving 55 loads (302 ps in run 25). The
   slice has no fanout tree and no slew check after its detailed route,
