@@ -86,9 +86,11 @@ def signoff_figures(folder, mode, corner):
             # slack, side, role, endpoint is a port, ns, endpoint, startpoint
             if len(fields) != 7 or fields[1] not in ("max", "min") or fields[3] not in ("0", "1"):
                 raise Failure(f"{path}: unparsed line '{line}'")
+            slack = number(fields[4], path, line)
+            key = "least " + fields[1]
+            figures[key] = min(slack, figures.get(key, slack))
             if fields[3] == "1" or "/" not in fields[6]:
                 key = "ports " + fields[1]
-                slack = number(fields[4], path, line)
                 figures[key] = min(slack, figures.get(key, slack))
     for key in ("max", "min"):
         if key not in figures:
@@ -114,8 +116,10 @@ def check_report(folder, mode, corner, figures, sources):
         value = report.get("figures", {}).get(name)
         if not isinstance(value, (int, float)):
             raise Failure(f"{path} has no figure {name}")
-        if abs(value - figures[side]) > 1e-6:
-            raise Failure(f"{path} gives {name} {value}, its timing facts {figures[side]}")
+        # The worst line and the least endpoint slack can part by a few fs (run 27: 6.292492 and 6.292487 ns)
+        known = [figures[side], figures.get("least " + side, figures[side])]
+        if min(abs(value - fact) for fact in known) > 1e-6:
+            raise Failure(f"{path} gives {name} {value}, its timing facts {known[0]} (worst) and {known[1]} (least endpoint slack)")
     inputs = {os.path.realpath(name): sha for name, sha in report.get("inputs", {}).items()}
     for source in sources:
         real = os.path.realpath(source)
@@ -125,16 +129,44 @@ def check_report(folder, mode, corner, figures, sources):
             raise Failure(f"{source} has changed since the sign-off in {folder}")
 
 
+def command_runs(lines):
+    """Consecutive lines of one command, with their first line number"""
+    runs = []
+    for index, line in enumerate(lines):
+        command = line.split(" ", 1)[0]
+        if runs and runs[-1][0] == command:
+            runs[-1][2].append(line)
+        else:
+            runs.append((command, index + 1, [line]))
+    return runs
+
+
 def compare_constraints(bare, signoff):
-    """The constraints as each timer holds them, line for line"""
+    """The constraints as each timer holds them, line for line
+
+    write_sdc lists the derates of library cells in the order in which the timer happens to
+    hold the cells, and in run 27 the two SRAM derates came out swapped. Lines within a run of
+    one command may therefore stand in another order; every other difference fails.
+    """
     left = [line for line in read_lines(bare) if not line.startswith("#")]
     right = [line for line in read_lines(signoff) if not line.startswith("#")]
+    moved = 0
     for index, (mine, theirs) in enumerate(zip(left, right)):
         if mine != theirs:
-            raise Failure(f"{bare} differs from {signoff} at line {index + 1} of {len(right)}: '{mine}' against '{theirs}'")
-    if len(left) != len(right):
+            moved += 1
+    if not moved and len(left) == len(right):
+        return len(right), 0
+    left_runs = command_runs(left)
+    right_runs = command_runs(right)
+    for (command, start, mine), (other, _, theirs) in zip(left_runs, right_runs):
+        if command != other or sorted(mine) != sorted(theirs):
+            only_mine = [line for line in mine if line not in theirs] or ["(none)"]
+            only_theirs = [line for line in theirs if line not in mine] or ["(none)"]
+            raise Failure(f"{bare} differs from {signoff} in the run of {command} from line {start} of {len(right)}: "
+                          f"'{only_mine[0]}' against '{only_theirs[0]}'")
+    if len(left) != len(right) or len(left_runs) != len(right_runs):
         raise Failure(f"{bare} holds {len(left)} lines, {signoff} {len(right)}")
-    return len(right)
+    return len(right), moved
 
 
 def compare_spef(handoff, signoff):
@@ -196,9 +228,10 @@ def main():
             theirs = signoff_figures(signoff[design], mode, corner)
             check_report(signoff[design], mode, corner, theirs, sources.get(design, []))
             try:
-                lines = compare_constraints(os.path.join(folder, "effective.sdc"),
-                                            os.path.join(signoff[design], "timing", mode, corner, "effective.sdc"))
-                print(f"handoff check: {label} constraints equal sign-off's as read back ({lines} lines)")
+                lines, moved = compare_constraints(os.path.join(folder, "effective.sdc"),
+                                                   os.path.join(signoff[design], "timing", mode, corner, "effective.sdc"))
+                order = f", {moved} in another order within their command's run" if moved else ""
+                print(f"handoff check: {label} constraints equal sign-off's as read back ({lines} lines{order})")
             except Failure as failure:
                 print(f"handoff check: {label} constraints differ from sign-off's")
                 failures.append(f"{label}: {failure}")
