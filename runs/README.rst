@@ -295,6 +295,28 @@ standard-cell area in um2 without fill. A dash means the stage was not reached.
      - 0 (router), deck clean on 331 windows
      - 8,814
      - `026_release_1_0_1_second.rst`
+   * - 27
+     - gsu_slice
+     - 07788a8
+     - GDS and sign-off, release run (SIGNOFF PASS)
+     - +18.1
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 3,205
+     - `027_release_fixed_flow.rst`
+   * - 27
+     - gsu
+     - 07788a8
+     - GDS and sign-off, release run (SIGNOFF PASS; hand-off check failed, passed with f4e4d8c's check)
+     - +10.6
+     - 0
+     - +7.3
+     - 0
+     - 0 (router), deck clean on 331 windows
+     - 8,804
+     - `027_release_fixed_flow.rst`
 
 Records that ran no flow stage: `016_own_checks_on_bad_inputs.rst` (each
 own check on a bad input), `019_survivor_premises.rst` (the pipeline
