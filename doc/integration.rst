@@ -476,16 +476,16 @@ the release bars on the machine that built it. A release run of the
 same design on another machine of this kind failed the top's slew
 check, because the detailed route differs between machines and the
 top's flow then leaned on its routed repair. The flow of run 24 closes
-both levels before the detailed route with margin. Release 1.0.1 was
-planned as commit e739f42, built with that flow. Its first release run
-(run 25) gives SIGNOFF PASS at both levels from a fresh clone. Its
-second release run (run 26) built another layout, and the top failed
-hold at FF by 0.6 ps on one scan input path, because the flow had
-picked the register that port delays count from before reading its
-parasitics. The flow now reads the constraints again once each stage
-has its parasitics, and release 1.0.1 waits for two release runs of
-that flow. Until then the hand-off of release 1.0 stands, and the
-figures below are those of release 1.0.
+both levels before the detailed route with margin, and each stage now
+reads the constraints again once it has its parasitics, so that the
+flow sees the port delays as sign-off does. Release 1.0.1 is planned as
+commit f4e4d8c, with that flow. Its first release run (run 28) gives
+SIGNOFF PASS at both levels from a fresh clone, with every project check
+and the hand-off check passing: setup +10.1 ps at SS and hold +7.3 ps
+at FF in the top, and +18.1 ps and +7.4 ps in the slice. Its second
+release run is to be made on another machine. Until it is recorded the
+hand-off of release 1.0 stands, and the figures below are those of
+release 1.0.
 
 Release 1.0's databases equal those of the slice's run 14 and
 the top's run 17, which the figures in this guide name. The top passes

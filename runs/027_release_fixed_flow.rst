@@ -153,7 +153,8 @@ Not done
 --------
 
 - The hand-off of this run passed only with the check of the next
-  commit. Run 28 repeats the release run on f4e4d8c.
+  commit. Run 28 repeated the release run on f4e4d8c and passed, with
+  the same layout (runs/028).
 - This run and run 28 were made on one machine in one session.
 - The DRC deck saw only sign-off's default sample (37 of the slice's
   182 windows, 331 of the top's 1,652).

@@ -317,6 +317,28 @@ standard-cell area in um2 without fill. A dash means the stage was not reached.
      - 0 (router), deck clean on 331 windows
      - 8,804
      - `027_release_fixed_flow.rst`
+   * - 28
+     - gsu_slice
+     - f4e4d8c
+     - GDS and sign-off, release run (SIGNOFF PASS), equal to run 27
+     - +18.1
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 3,205
+     - `028_release_1_0_1_first.rst`
+   * - 28
+     - gsu
+     - f4e4d8c
+     - GDS and sign-off, release run (SIGNOFF PASS, hand-off check passes), equal to run 27
+     - +10.6
+     - 0
+     - +7.3
+     - 0
+     - 0 (router), deck clean on 331 windows
+     - 8,804
+     - `028_release_1_0_1_first.rst`
 
 Records that ran no flow stage: `016_own_checks_on_bad_inputs.rst` (each
 own check on a bad input), `019_survivor_premises.rst` (the pipeline

@@ -37,47 +37,51 @@ levels, and the routed repair fails on any pin left over the slew
 limit. The hand-off SDC files are written from the built database and
 read no file or variable (runs/023).
 
-Release 1.0.1 was planned as commit e739f42, whose design, flow and
-constraints are those of run 24. Its first release run (run 25,
-runs/025) gave SIGNOFF PASS at both levels with every project check
-passing. Its second release run (run 26, runs/026), from another fresh
-clone in a later session on the same machine, built a different layout
-from the slice's placement on, and the top failed one hold path at FF
-by 0.6 ps (`scan_in[8]` to the scan input of `_78957_`), in sign-off and
-in flat timing. The flow's stages had picked the register that port
-delays count from before reading their parasitics, so the flow read the
-top's input paths 11 ps better for hold than sign-off. Commit 62d9eb9
-makes each stage read the constraints again once it has its
-parasitics. Release 1.0.1 is therefore not recorded, and release 1.0
-remains the last release. Release 1.0.1 now needs two release runs of
-a commit with that fix. The figures below come from run 25, with run
-26's where it failed.
+Release 1.0.1 was first planned as commit e739f42. Its first release
+run (run 25) passed, and its second (run 26) built another layout from
+the slice's placement on and failed the top's hold at FF by 0.6 ps,
+because the flow's stages had picked the register that port delays
+count from before reading their parasitics. Commit 62d9eb9 makes each
+stage read the constraints again once it has its parasitics.
 
-| Target | Requirement | Measured | Source (run 25 is commit e739f42) |
+Run 27 (runs/027), a release run of 07788a8 with that fix on another
+machine, gave SIGNOFF PASS at both levels with every project check
+passing, and the top's flow now reads sign-off's slack to 0.5 ps. Its
+hand-off check failed on two over-strict comparisons (two SRAM derate
+lines in another order, and a 5 fs gap between two of sign-off's own
+figures), which commit f4e4d8c relaxes. Run 28 (runs/028), a release
+run of f4e4d8c in the same session on the same machine, passed
+sign-off, every project check and the hand-off, and repeated run 27's
+layout byte for byte. Release 1.0.1 is planned as f4e4d8c and waits for
+its second release run in a later session on another machine. Until it
+is recorded, release 1.0 remains the last release. The figures below
+come from run 28.
+
+| Target | Requirement | Measured | Source (run 28 is commit f4e4d8c) |
 |---|---|---|---|
-| Sustained rate, evenly spread groups | 4 rows per cycle (goal 3,960 per 1,000 cycles) | 4,000 per 1,000 cycles, both patterns | run 25: top bench `workload_spread`, `workload_pairs`; `tests/rate` at QUEUE_DEPTH 6 and 12 |
-| Router to slice queue, credit return | at most 4 cycles | C + 1 cycles (1 to 4) in all eight slices | run 25, `make sim-latency` |
-| Slice setup at SS, 888.889 ps | slack >= 0 (aim +10 ps) | +12.6 ps (sign-off, extracted, both modes) | run 25 |
-| Slice hold at FF | slack >= 0 (aim +5 ps) | +8.0 ps (sign-off) | run 25 |
-| Top setup at SS | slack >= 0 (aim +10 ps) | +10.6 ps (sign-off, extracted, both modes) | run 25 |
-| Top hold at FF | slack >= 0 (aim +5 ps) | +6.7 ps (sign-off, every corner passes); run 26 of the same commit -0.6 ps, fails | runs 25 and 26 |
-| Setup lost from global to detailed route, top | aim about 15 ps | 20.9 ps (60 ps in run 18); a spread from path to path, not a bias (runs/025) | run 25, flow's own timer |
-| Clock pin slew at TT | at most 60 ps | 49.1 ps top, 47.3 ps slice (sign-off) | run 25 |
-| Port register skew | 5% of the period (44.4 ps) | 33.8 ps top, 22.7 ps slice (sign-off) | run 25 |
-| Slew limit | 320 ps | pass, both levels (sign-off); no pin over it after the top's detailed route; the slice's worst 318.1 ps in run 26 | runs 25 and 26 |
-| Global route overflow | none | 0 (slice, top) | run 25 |
-| DRC and LVS | clean | pass, slice and top (sign-off's deck on 37 of the slice's 182 windows and 331 of the top's 1,652) | run 25 |
-| Die area | slice at most 16,400 um^2, top at most 165,000 um^2 | 16,390 and 163,602 um^2 | run 25 |
-| Slice utilization | 48% (build window 47% to 48%) | 47.06% | run 25, `make slice-utilization` |
-| Plain channels between slices | at most 12 um | 10.422 um, centre 11.836 um | run 25, `make channel-widths` |
-| Cells | about 182,000 | 180,027 at synthesis (8 x 16,638 + 46,923) | run 25 |
-| SLVT share | at most 28% | 0.47% overall, 0.78% of the top's cells, 0.37% of the slice's | run 25, `make slvt-share` |
-| Insertion delay, skew | at most 600 ps, under 100 ps | 441.5 to 493.0 ps over every slice flop and SRAM, 51.5 ps of skew (SS, flat, extracted) | run 25, `make insertion-skew` |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.54%; top 1.95% (sign-off with bump sources) | run 25 |
-| Flat timing across both levels | closes | `func` +10.6 ps setup at SS, hold +11.4 ps at SS and +6.7 ps at FF; `shift` passes at SS and FF; run 26 of the same commit fails hold at FF by 0.6 ps | runs 25 and 26, `make flat-timing` |
-| Power | none set | 293.9 mW at TT on the sustained workload, 276.7 mW of it in the slices (sign-off) | run 25 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 (slice), 30 of 30 and 19 of 20 (top) | run 25 |
-| Coverage | 90% lines and branches | 100% and 98.9% (slice), 99.6% and 98.7% (top) | run 25 |
+| Sustained rate, evenly spread groups | 4 rows per cycle (goal 3,960 per 1,000 cycles) | 4,000 per 1,000 cycles, both patterns | run 28: top bench `workload_spread`, `workload_pairs`; `tests/rate` at QUEUE_DEPTH 6 and 12 |
+| Router to slice queue, credit return | at most 4 cycles | C + 1 cycles (1 to 4) in all eight slices | run 28, `make sim-latency` |
+| Slice setup at SS, 888.889 ps | slack >= 0 (aim +10 ps) | +18.1 ps (sign-off, extracted, both modes) | run 28 |
+| Slice hold at FF | slack >= 0 (aim +5 ps) | +7.4 ps (sign-off) | run 28 |
+| Top setup at SS | slack >= 0 (aim +10 ps) | +10.1 ps (sign-off, extracted, both modes) | run 28 |
+| Top hold at FF | slack >= 0 (aim +5 ps) | +7.3 ps (sign-off, every corner passes) | run 28 |
+| Setup lost from global to detailed route, top | aim about 15 ps | 15.5 ps (20.9 ps in run 25, 26.0 ps in run 26) | run 28, flow's own timer |
+| Clock pin slew at TT | at most 60 ps | 40.9 ps top, 46.9 ps slice (sign-off) | run 28 |
+| Port register skew | 5% of the period (44.4 ps) | 41.0 ps top, 22.8 ps slice (sign-off) | run 28 |
+| Slew limit | 320 ps | pass, both levels (sign-off); worst 315.6 ps top, 296.6 ps slice; the slice's worst 318.1 ps in run 26 | runs 26 and 28 |
+| Global route overflow | none | 0 (slice, top) | run 28 |
+| DRC and LVS | clean | pass, slice and top (sign-off's deck on 37 of the slice's 182 windows and 331 of the top's 1,652) | run 28 |
+| Die area | slice at most 16,400 um^2, top at most 165,000 um^2 | 16,390 and 163,602 um^2 | run 28 |
+| Slice utilization | 48% (build window 47% to 48%) | 47.06% | run 28, `make slice-utilization` |
+| Plain channels between slices | at most 12 um | widest 11.836 um (centre) | run 28, `make channel-widths` |
+| Cells | about 182,000 | 180,027 at synthesis (8 x 16,638 + 46,923) | run 28 |
+| SLVT share | at most 28% | 0.41% overall, 0.48% of the top's cells, 0.39% of the slice's | run 28, `make slvt-share` |
+| Insertion delay, skew | at most 600 ps, under 100 ps | 431.5 to 492.1 ps over every slice flop and SRAM, 60.6 ps of skew (SS, flat, extracted) | run 28, `make insertion-skew` |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.54%; top 1.95% (sign-off with bump sources) | run 28 |
+| Flat timing across both levels | closes | `func` +10.1 ps setup at SS, hold +16.8 ps at SS and +7.3 ps at FF; `shift` passes at SS and FF | run 28, `make flat-timing` |
+| Power | none set | 293.8 mW at TT on the sustained workload, 276.6 mW of it in the slices (sign-off) | run 28 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 (slice), 30 of 30 and 19 of 20 (top) | run 28 |
+| Coverage | 90% lines and branches | 100% and 98.9% (slice), 99.6% and 98.7% (top) | run 28 |
 
 The RTL is frozen at commit 60cdfbc, which set `QUEUE_DEPTH` to 12 (the
 accepted value nearest the planned size, as the specification's sizing
@@ -90,42 +94,43 @@ recorded in runs/.
 
 | Item | Evidence |
 |---|---|
-| Slice and top routed to GDS | `build/gsu_slice/final.gds` and `build/gsu/final.gds` of run 25, each with 0 router violations and a passing DRC and LVS in sign-off |
-| All eight placements use one abstract | run 25's routed database holds eight instances of the one master `gsu_slice`, R0 in row 0 and MX in row 1 (`make top-floorplan-check TOP_FLOORPLAN_DB=build/gsu/final.odb`), its netlist instantiates `gsu_slice` eight times and defines no module but `gsu`, and the hand-off GDS check finds the slice's layout in all eight places |
+| Slice and top routed to GDS | `build/gsu_slice/final.gds` and `build/gsu/final.gds` of run 28, each with 0 router violations and a passing DRC and LVS in sign-off |
+| All eight placements use one abstract | run 28's routed database holds eight instances of the one master `gsu_slice`, R0 in row 0 and MX in row 1 (`make top-floorplan-check TOP_FLOORPLAN_DB=build/gsu/final.odb`), its netlist instantiates `gsu_slice` eight times and defines no module but `gsu`, and the hand-off GDS check finds the slice's layout in all eight places |
 | Both fixed latencies hold in every slice | `make sim-latency`: C + 1 cycles from the router output register to the queue and back for the credit, in all eight slices |
-| Flat timing with extracted parasitics closes across both levels | `make flat-timing` in run 25, both modes at SS and FF (run 26 of the same commit failed hold at FF by 0.6 ps) |
+| Flat timing with extracted parasitics closes across both levels | `make flat-timing` in run 28, both modes at SS and FF (run 26, before the fix of 62d9eb9, failed hold at FF by 0.6 ps) |
 
 ### Open
 
-- Release 1.0.1: the second release run of e739f42 (run 26) failed the
-  top's hold at FF by 0.6 ps, and the fix of 62d9eb9 has not yet been
-  through a release run. Two release runs of a commit with the fix, from
-  fresh clones with `build/` empty (`make signoff
-  SIGNOFF_RUN_FLAGS=--release`, then `make handoff`), are needed. The
-  fix was tried on run 26's databases at the top's global route and
-  routed repair, where the flow now reads the input paths as sign-off
-  does, and through the slice's sign-off (runs/026).
+- Release 1.0.1: its first release run (run 28, commit f4e4d8c) passed
+  at both levels with the hand-off. The second, from a fresh clone with
+  `build/` empty (`make signoff SIGNOFF_RUN_FLAGS=--release`, then
+  `make handoff`), is to run in a later session on another machine, so
+  that the release is not shown on one machine only. Runs 27 and 28 ran
+  on one machine and gave one layout.
 - Runs 24 and 25 gave equal databases, and run 26 of the same commit on
   the same machine did not: the mirror step at the end of the slice's
   detailed placement ended 0.3 um of wire length apart, and every later
   database differs. Run again from the same input, the step gave run
-  26's result once and run 25's once (runs/026). A layout is therefore
-  not expected to repeat even on one machine, and the cause inside the
-  tool has not been found.
-- The slice's worst slew in run 26 is 318.1 ps at FF against the 320 ps
-  limit, on a placement buffer driving 55 loads (302 ps in run 25). The
-  slice has no fanout tree and no slew check after its detailed route,
-  unlike the top.
-- The top's detailed route loses 20.9 ps of setup against its global
-  route, above the 15 ps aimed at. Per endpoint the change is +6.3 ps on
-  average with a spread of 16 ps, and the worst after the route comes
-  from the low tail of that spread over the 675 endpoints within 50 ps
-  of the worst (runs/025). No estimate per net in the global router
+  26's result once and run 25's once (runs/026). Runs 27 and 28 both
+  took run 25's result. A layout is therefore not expected to repeat
+  even on one machine, and the cause inside the tool has not been found.
+- Slew margins: the slice's worst slew was 318.1 ps at FF in run 26
+  against the 320 ps limit, on a placement buffer driving 55 loads
+  (296.6 ps in run 28). The slice has no fanout tree and no slew check
+  after its detailed route, unlike the top. The top's worst in run 28 is
+  315.6 ps at SS on `_67553_/A1`, whose net `net2869` is driven by a
+  placement buffer (BUFx5) with 33 loads, just above the 32 at which the
+  top's fanout tree starts.
+- The top's port register skew is 41.0 ps in run 28 against its limit
+  of 44.4 ps (33.8 ps in run 25).
+- The top's detailed route lost 15.5 ps of setup against its global
+  route in run 28, at the 15 ps aimed at, but 20.9 ps in run 25 and
+  26.0 ps in run 26. Per endpoint the change is +6.3 ps on average with
+  a spread of 16 ps (runs/025). No estimate per net in the global router
   removes it, so the margins carry it.
-- The DRC deck has seen only sign-off's default sample of run 25's
-  layout, which equals run 24's (37 of the slice's 182 windows, 331 of
-  the top's 1,652). The 63 clean draws of runs/020 were made on release
-  1.0's layout.
+- The DRC deck has seen only sign-off's default sample of run 28's
+  layout (37 of the slice's 182 windows, 331 of the top's 1,652). The
+  63 clean draws of runs/020 were made on release 1.0's layout.
 - Three mutants survive: the slice's `read_sweep` and the top's
   `read_report` (in `u_slice_r0_c2`), each inverted in place, and the
   slice's write-token term stuck at 1. Sign-off's proof, which starts
@@ -207,11 +212,15 @@ recorded in runs/.
   PASS, with all 26 cases failing as expected. CI checks the top's
   floorplan.
 - The scan shift simulation (`make scan-shift-top`): all sixteen chains
-  of the routed top of run 25 (2,849 to 2,851 flops each, through the
+  of the routed top of run 28 (2,849 to 2,851 flops each, through the
   slice netlist) shift a random pattern correctly.
-- The hand-off views (`make handoff`): 32 files, written from run 25's
+- The hand-off views (`make handoff`): 32 files, written from run 28's
   databases, with the hand-off check passing (all 12 sessions within
-  1 ps of sign-off, runs/025).
+  1 ps of sign-off, runs/028). The check allows lines of one command to
+  stand in another order in the constraints read back (runs/027).
+- Route correlation: the top's flow reads sign-off's setup to 0.5 ps
+  and its hold at FF to 0.0 ps in run 28, since each stage reads the
+  constraints again once it has its parasitics (62d9eb9).
 
 ## Building and testing
 
