@@ -48,4 +48,11 @@ Not done
 
 - The second release run of release 1.0.1 waits for a later session,
   so that it runs on another machine.
-- The DRC deck saw only sign-off's default sample of this layout.
+- The DRC deck saw sign-off's default sample of this layout and six
+  further draws, each of which passed::
+
+     signoff run signoff/gsu_slice.toml --only drc --seed N --out build/gsu_slice/drc-seedN   N = 1 to 4, 156 to 324 s, 37 of 182 windows each
+     signoff run signoff/gsu.toml --only drc --seed N --out build/gsu/drc-seedN               N = 1 and 2, 1,673 and 1,677 s, 331 of 1,652 windows each
+
+  How many windows the draws cover together was not counted, and most
+  of the top's windows have not been checked on this layout.

@@ -70,7 +70,7 @@ come from run 28.
 | Port register skew | 5% of the period (44.4 ps) | 41.0 ps top, 22.8 ps slice (sign-off) | run 28 |
 | Slew limit | 320 ps | pass, both levels (sign-off); worst 315.6 ps top, 296.6 ps slice; the slice's worst 318.1 ps in run 26 | runs 26 and 28 |
 | Global route overflow | none | 0 (slice, top) | run 28 |
-| DRC and LVS | clean | pass, slice and top (sign-off's deck on 37 of the slice's 182 windows and 331 of the top's 1,652) | run 28 |
+| DRC and LVS | clean | pass, slice and top (sign-off's deck on 37 of the slice's 182 windows and 331 of the top's 1,652, and six further clean draws) | run 28 |
 | Die area | slice at most 16,400 um^2, top at most 165,000 um^2 | 16,390 and 163,602 um^2 | run 28 |
 | Slice utilization | 48% (build window 47% to 48%) | 47.06% | run 28, `make slice-utilization` |
 | Plain channels between slices | at most 12 um | widest 11.836 um (centre) | run 28, `make channel-widths` |
@@ -128,9 +128,11 @@ recorded in runs/.
   26.0 ps in run 26. Per endpoint the change is +6.3 ps on average with
   a spread of 16 ps (runs/025). No estimate per net in the global router
   removes it, so the margins carry it.
-- The DRC deck has seen only sign-off's default sample of run 28's
-  layout (37 of the slice's 182 windows, 331 of the top's 1,652). The
-  63 clean draws of runs/020 were made on release 1.0's layout.
+- The DRC deck has seen sign-off's default sample of run 28's layout
+  and six further draws (seeds 1 to 4 on the slice, 1 and 2 on the
+  top), all clean, but most of the top's windows have not been checked
+  on this layout (runs/028). The 63 clean draws of runs/020 were made
+  on release 1.0's layout.
 - Three mutants survive: the slice's `read_sweep` and the top's
   `read_report` (in `u_slice_r0_c2`), each inverted in place, and the
   slice's write-token term stuck at 1. Sign-off's proof, which starts
@@ -236,9 +238,9 @@ slice and the synthesized top, the slice's clock tree and global route
 for the views that the top is synthesized against, and the top's
 floorplan, power grid and scan swap with the top's floorplan check
 (ports, channels, layers and slice orientation against `mk/top.mk`). It
-took 28.6 minutes at commit 6395dd9, from a new clone with an empty
-HOME, beside two sign-off runs of the top on the same cores (10.2
-minutes at commit 0e7e6cf beside one DRC draw). Other targets:
+took 10.9 minutes at commit 0454592, from a new clone with an empty
+HOME, beside three DRC draws on the same cores (28.6 minutes at commit
+6395dd9 beside two sign-off runs of the top). Other targets:
 
 | Target | What it does |
 |---|---|
