@@ -119,8 +119,8 @@ recorded in runs/.
   (296.6 ps in run 28). The slice has no fanout tree and no slew check
   after its detailed route, unlike the top. The top's worst in run 28 is
   315.6 ps at SS on `_67553_/A1`, whose net `net2869` is driven by a
-  placement buffer (BUFx5) with 33 loads, just above the 32 at which the
-  top's fanout tree starts.
+  placement buffer (BUFx5) with 32 loads, the most that the top leaves
+  without a fanout tree.
 - The top's port register skew is 41.0 ps in run 28 against its limit
   of 44.4 ps (33.8 ps in run 25).
 - The top's detailed route lost 15.5 ps of setup against its global
