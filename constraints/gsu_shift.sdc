@@ -20,6 +20,8 @@ foreach macro {fakeram_256x128 fakeram_256x64} {
   if {[llength $views]} {
     set_timing_derate -early 0.90 -cell_delay $views
     set_timing_derate -late 1.10 -cell_delay $views
+    set_timing_derate -early 1.10 -cell_check $views
+    set_timing_derate -late 1.10 -cell_check $views
   }
 }
 

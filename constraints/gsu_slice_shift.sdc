@@ -17,6 +17,7 @@ set_timing_derate -late 1.05 -net_delay
 # The SRAM views are typical only, so their arcs and checks take 10%.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x*]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x*]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x*]
 
 # Port groups

@@ -75,10 +75,11 @@ $(SLICE_DIR)/%: export CTS_BUFFERS := BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4
 $(SLICE_DIR)/%: export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 # Hold is repaired on estimated wires. Routed, the flops' and scan inputs' hold
 # read up to 4 ps worse than at global route and the SRAM inputs' up to 16.5 ps,
-# and flat timing takes 4 to 6 ps more inside the slice. The SRAMs' flat 50 ps
-# hold check is therefore derated in repair, so their inputs get 12 ps more.
+# and flat timing takes 4 to 6 ps more inside the slice. The SRAMs' hold check,
+# 55 ps with the constraints' 10%, is therefore taken at 67 ps in repair (1.34 on
+# the Liberty's 50 ps), so their inputs get 12 ps more.
 $(SLICE_DIR)/%: export HOLD_MARGIN := 14
-$(SLICE_DIR)/%: export SRAM_HOLD_DERATE := 1.24
+$(SLICE_DIR)/%: export SRAM_HOLD_DERATE := 1.34
 $(SLICE_DIR)/%: export CLOCK_WIRE_OHM_PER_UM := 19.3
 $(SLICE_DIR)/%: export CLOCK_WIRE_FF_PER_UM := 0.172
 $(SLICE_DIR)/%: export SRAM_CLOCK_BUFFER := BUFx4_ASAP7_75t_L

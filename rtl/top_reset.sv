@@ -18,8 +18,9 @@ module top_reset (
 
   // Hold the top in reset until the slices leave theirs
   // The slices register slice_reset_n once more, so this third stage releases on the
-  // same edge as theirs. It also asserts one edge earlier so that no port transfer
-  // lands on logic that is about to be cleared.
+  // same edge as theirs and asserts one edge earlier. The ingress loads s_axis_tready
+  // from the same AND, so s_axis_tready falls one edge after the first stage captures
+  // the reset, and no beat is accepted once the top's state is in reset.
   assign port_enable = pin_stage_n & slice_reset_n;
 
   always_ff @(posedge clk) begin

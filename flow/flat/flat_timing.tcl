@@ -154,13 +154,13 @@ set ::clock_tree_built 1
 source $::env(FLAT_SDC)
 
 # Derate the slices' SRAMs as the slice's own constraints do
-# The top's constraints hold no SRAM, so they set no derate for one.
 set srams [get_lib_cells -quiet */fakeram_256x*]
 if {![llength $srams]} {
   fail_now "no SRAM cells in the libraries read"
 }
 set_timing_derate -early 0.90 -cell_delay $srams
 set_timing_derate -late 1.10 -cell_delay $srams
+set_timing_derate -early 1.10 -cell_check $srams
 set_timing_derate -late 1.10 -cell_check $srams
 
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, or whose ENA is

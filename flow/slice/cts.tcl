@@ -224,13 +224,13 @@ report_clock_latencies 4_cts_before_repair
 # Repair setup at the slow corner and hold at both
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
 # Check the SRAM inputs' hold with more margin than the rest, because their
-# long wires come out faster routed than estimated. The derate is dropped
-# again after repair, so that the reports read as sign-off does.
+# long wires come out faster routed than estimated. The constraints' 10% is
+# restored after repair, so that the reports read as sign-off does.
 set srams [get_lib_cells */fakeram_256x*]
 set_timing_derate -early -cell_check $::env(SRAM_HOLD_DERATE) $srams
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
   -max_utilization $::env(MAX_UTILIZATION)
-set_timing_derate -early -cell_check 1.0 $srams
+set_timing_derate -early -cell_check 1.10 $srams
 
 # Legalize the repair
 detailed_placement

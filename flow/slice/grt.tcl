@@ -22,13 +22,13 @@ global_route -start_incremental
 repair_design_all_nets -slew_margin $::env(SLEW_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
 # Check the SRAM inputs' hold with more margin than the rest, because their
-# long wires come out faster routed than estimated. The derate is dropped
-# again after repair, so that the reports read as sign-off does.
+# long wires come out faster routed than estimated. The constraints' 10% is
+# restored after repair, so that the reports read as sign-off does.
 set srams [get_lib_cells */fakeram_256x*]
 set_timing_derate -early -cell_check $::env(SRAM_HOLD_DERATE) $srams
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
   -max_utilization $::env(MAX_UTILIZATION)
-set_timing_derate -early -cell_check 1.0 $srams
+set_timing_derate -early -cell_check 1.10 $srams
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_grt_congestion.rpt
 check_placement -verbose
