@@ -27,7 +27,7 @@ which rebuilt the slice of run 14 and the top of run 17.
    * - 1
      - A beat held the router until all its rows had left. With groups {0,8,1,9}, {2,10,3,11}, {4,12,5,13}, {6,14,7,15} repeated, each slice gets one row every two cycles, but every beat takes two cycles, so the unit runs at two rows per cycle.
      - serious
-     - Three holding entries in front of each router output register (four slots). A beat retires in one cycle when each of its rows finds a slot.
+     - Three holding entries in front of each router output register. A beat retires in one cycle when each of its rows finds a slot.
      - ``gsu_tb`` ``workload_spread`` and ``workload_pairs`` (4,000 rows per 1,000 cycles each), tests/rate at ``QUEUE_DEPTH`` 6 and 12 (4,000 in all four runs)
      - run
    * - 2

@@ -192,7 +192,7 @@ input of every slice, and every part of the block leaves reset on the
 same edge, three edges after the first edge at which ``rst_n`` is
 sampled high.
 
-One rising edge with ``rst_n`` low is enough, and a longer reset only
+Hold ``rst_n`` low for at least three rising edges. A longer reset only
 delays the release. ``s_axis_tready`` falls one edge after ``rst_n`` is
 first sampled low and rises three edges after it is first sampled high.
 ``m_axis_tvalid`` falls two edges after ``rst_n`` is first sampled low,
@@ -202,9 +202,9 @@ flight and ends an open query or close without a trailer.
 Reset does not clear the SRAMs. Each slice then sweeps its 512 records
 to zero, which takes about 1,030 cycles. Rows that you send meanwhile
 wait in the slice queues, and the stream stalls only once one slice
-holds 16 rows, its 12 queue entries at ``QUEUE_DEPTH`` 12 and the
-router's four slots. The timeline at the ports is in the Sucrose-GSU
-interface specification, section Reset.
+holds 15 rows, its 12 queue entries at ``QUEUE_DEPTH`` 12 and the
+router's three holding entries. The timeline at the ports is in the
+Sucrose-GSU interface specification, section Reset.
 
 Scan
 ----

@@ -295,7 +295,9 @@ stable while ``s_axis_tvalid`` is high and the beat has not been
 accepted. ``s_axis_tready`` is driven from a register and does not
 depend on ``s_axis_tvalid`` in the same cycle. It is low in reset, and
 whenever the ingress register slice is full, which can happen during a
-close and while the router has no slot for a waiting beat.
+close and while the router has no slot for a waiting beat. A beat that
+waits for router slots holds the decoder's router register, and the
+ingress behind it still takes two beats.
 
 On ``m_axis`` the unit keeps ``m_axis_tvalid`` high, with
 ``m_axis_tdata`` and ``m_axis_tlast`` unchanged, until the beat is
@@ -347,10 +349,11 @@ edge after it at which ``rst_n`` is sampled high.
 edge after ``rst_n`` rises. ``m_axis_tvalid`` stays low from E + 2
 until the first result beat of a close after reset.
 
-The minimum reset is ``rst_n`` low at one rising edge (F = E + 1).
-Every stage is a plain register and passes a one-cycle pulse on, and
-the top's reset register then holds for two edges (E + 2 and E + 3).
-A longer reset only moves F.
+The minimum reset is ``rst_n`` low at three rising edges (F = E + 3),
+so that both streams are idle when ``rst_n`` rises. Every stage is a
+plain register, so at that length the top's state takes its reset
+values at E + 2 to E + 5 and the slices' state at E + 3 to E + 5. A
+longer reset only moves F.
 
 A reset discards every row accepted before it, including the beats
 accepted at E and E + 1, every result not yet taken, and the rows and
@@ -514,7 +517,9 @@ has passed record 511. Its last beat follows every group of the sweep.
 A close that emits no group, with ``m_axis_tready`` held high, must
 give its trailer within 1,100 cycles of the clock edge that accepts the
 closing beat, or of the second edge after the previous trailer if that
-is later. The top testbench checks this bound.
+is later. A close accepted before edge F + 1,100 after a reset waits
+for the sweep after reset, so its bound counts from F + 1,100. The top
+testbench checks this bound.
 
 Every lane that passes through a slice has one register station, so
 each slice adds exactly one cycle. Data outputs (``east_row_data``,
@@ -543,7 +548,7 @@ Slice reset
 
 The slice registers ``rst_n`` once. Let e be the first edge at which
 the slice samples ``rst_n`` low and f the first edge after it at which
-it samples ``rst_n`` high. Inside ``gsu`` these are E + 1 and F + 1.
+it samples ``rst_n`` high. Inside ``gsu`` these are E + 2 and F + 2.
 
 .. list-table:: Slice reset timeline
    :header-rows: 1
@@ -606,7 +611,9 @@ Update
 A row's addend is its value sign-extended to 144 bits and multiplied by
 10^code, as a 144-bit two's-complement number A, cut into chunks
 a\ :sub:`i` = A[16i+15:16i]. The update uses the stored carries of the
-record, and each chunk adds the stored carry of the chunk below it::
+record, and each chunk adds the stored carry of the chunk below it.
+Below, c_(i-1) and c_7 on the right-hand side are the carries as stored
+before this update::
 
     for i = 0 to 7:
         t = chunk_i + a_i + c_(i-1)            17-bit unsigned, c_(-1) = 0

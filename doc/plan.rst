@@ -67,7 +67,7 @@ Router
 
 The router sends every accepted row to slice ``group[2:0]``. For each
 slice it keeps three holding entries in front of an output register,
-four slots in all, and a credit counter that starts at ``QUEUE_DEPTH``.
+and a credit counter that starts at ``QUEUE_DEPTH``.
 A beat retires in one cycle when every row that it holds finds a free
 slot for its slice, and otherwise waits whole. The output register sends
 at most one row per cycle and only with a credit. A flush command uses a
@@ -78,6 +78,8 @@ credit pins stay out of the beat decision. A credit that arrives in a
 cycle can still be spent in that cycle by a row that is already held.
 A row of the beat being retired goes straight to the output register
 only when the holding entries are empty and the count is above zero.
+The output register loads a row only on the edge at which it sends it,
+so it is a fourth slot only while the count is above zero.
 
 Lanes and slices
 ~~~~~~~~~~~~~~~~
@@ -152,6 +154,11 @@ meanwhile. A close of AVG over all 4,096 groups therefore takes about
 ``m_axis``. After the last beat of every slice and every group, the
 merge sends the trailer.
 
+The sweep, divider and close times above are typical figures, not
+limits. Of the latency of a close, the unit guarantees only the bound
+for a close that emits no group, given in the Sucrose-GSU interface
+specification, section Handshakes and latencies.
+
 Throughput
 ----------
 
@@ -189,32 +196,34 @@ sustained rate of one slice is min(1/2, D / L) rows per cycle.
      - D / L
      - Rows per cycle per slice
      - Rows per cycle for the unit
-     - Rows held before the stream stalls (D + 4)
+     - Rows held before the stream stalls (D + 3)
    * - 6
      - 0.6
      - 0.5
      - 4
-     - 10
+     - 9
    * - 12
      - 1.2
      - 0.5
      - 4
-     - 16
+     - 15
 
 Every accepted depth from 6 to 12 holds the full rate, with one spare
 credit at depth 6. Depth 6 still holds it if a slice takes up to two
 more cycles between the queue write and the credit pulse (L = 12). The
-depth sets how long a burst to one slice can be (D + 4 rows with the
-router's four slots) before the stream stalls.
+depth sets how long a burst to one slice can be (D + 3 rows with the
+router's three holding entries) before the stream stalls.
 
 Holding entries
 ~~~~~~~~~~~~~~~
 
 A beat can carry four rows for one slice. Three holding entries in
-front of the output register give four slots, so that a beat of four
-rows for one slice can always retire once its slots drain, and the
-all-or-nothing rule never deadlocks. Two evenly spread patterns set the
-sustained rate.
+front of the output register give four slots while the count is above
+zero, so that a beat of four rows for one slice can always retire once
+its slots drain and a credit has returned, and the all-or-nothing rule
+never deadlocks. Groups are evenly spread when every slice gets two of
+the sixteen rows in each aligned run of four beats, in any beat and
+lane. Two such patterns set the sustained rate.
 
 .. list-table:: Sustained rate with evenly spread groups
    :header-rows: 1
@@ -239,8 +248,8 @@ In the second pattern the first row of a pair leaves on the edge it
 arrives and the second from a holding entry one cycle later, so at most
 two slots are in use. If a pair had to wait for credits returning at
 one every two cycles, one row would still be waiting when the next pair
-arrives four cycles later. That uses three slots, one under the four
-available, and the rate holds. Without a holding entry a beat of this
+arrives four cycles later. That uses the three holding entries, which
+take rows without a credit, and the rate holds. Without a holding entry a beat of this
 pattern takes two cycles and the unit gives two rows per cycle.
 
 .. list-table:: Measured rate (rows per 1,000 cycles, goal at least 3,960)
@@ -685,8 +694,10 @@ register is loaded with the AND of the first two stages, so it asserts
 one edge before the slices' third stage and releases on the same edge
 as theirs. Every part of the unit therefore leaves reset on the same
 edge, three edges after the first edge at which ``rst_n`` is sampled
-high. The ingress loads ``s_axis_tready`` from the same AND, so no beat
-is accepted into logic that is about to be cleared. The timeline at the
+high. The ingress loads ``s_axis_tready`` from the same AND, so
+``s_axis_tready`` falls one edge after the first stage captures the
+reset, and no beat is accepted once the top's state is in reset. The
+timeline at the
 ports and the minimum reset length are given in the Sucrose-GSU
 interface specification, section Reset.
 
@@ -892,5 +903,5 @@ depth (a generic synthesis gives 12,713 cells at depth 6 and 15,457 at
 depth 12), and the largest depth comes closest to it. The depth sizes
 only the slice queues and the router's credit counters, so it neither
 pads the unit with logic that does nothing nor cuts any function. The
-rate holds at every depth, and depth 12 lets a burst of 16 rows reach
+rate holds at every depth, and depth 12 lets a burst of 15 rows reach
 one slice before the stream stalls.

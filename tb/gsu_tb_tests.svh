@@ -644,7 +644,7 @@ task automatic run_reset();
 
   // apply minimum-length resets from states reached by traffic
   for (int round = 0; round < 3; round++) begin
-    reset_during_traffic(1, 3);
+    reset_during_traffic(3, 3);
     check_after_reset(18'(stimulus_random()));
   end
 

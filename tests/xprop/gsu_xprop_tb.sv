@@ -104,7 +104,7 @@ module gsu_xprop_tb;
     trailers = 0;
     check_from = 1 << 30;
     if (!$value$plusargs("reset_cycles=%d", reset_cycles))
-      reset_cycles = 1;
+      reset_cycles = 3;
     if (!$value$plusargs("run_cycles=%d", run_cycles))
       run_cycles = 3000;
     s_axis_tvalid = 1'b0;

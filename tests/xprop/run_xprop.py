@@ -26,7 +26,7 @@ def sources():
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--reset-cycles", type=int, default=1, help="rising edges with rst_n low (default: the minimum)")
+    parser.add_argument("--reset-cycles", type=int, default=3, help="rising edges with rst_n low (default: the minimum)")
     parser.add_argument("--run-cycles", type=int, default=3000)
     arguments = parser.parse_args()
 
