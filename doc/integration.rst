@@ -11,14 +11,12 @@ paths to its neighbours. Port behaviour is in the Sucrose-GSU interface
 specification, and the structure and its derivations are in the
 Sucrose-GSU specification.
 
-Figures name the run that made them. Run 17 is the top of release 1.0,
-built to GDS and signed off with run 14's slice, both at
-``QUEUE_DEPTH`` 12, so each slice queue holds 12 rows. The release run
-18 rebuilt both from a clean checkout to the same databases on the
-machine that built them. The figures of this guide move to the layout
-of release 1.0.1 once it is recorded (see Status).
-Figures of run 11 and run 4, at depth 8, are kept beside them where they
-help.
+Figures name the run that made them. The timing, clock, power and
+IR-drop figures come from run 29 (commit 8fb8a19), the latest sign-off
+of both levels, at ``QUEUE_DEPTH`` 12, so each slice queue holds 12
+rows. The outline, pins, scan chains and grid of run 29 are those of
+run 17, the top of release 1.0, which those tables name. Figures of run
+11 and run 4, at depth 8, are kept beside them where they help.
 
 Outline and pins
 ----------------
@@ -104,7 +102,7 @@ runs along it to the eight slice clock pins and west into the top strip.
 The top's own registers are balanced to the slice registers, not to the
 slice clock pins.
 
-.. list-table:: Clock insertion from the ``clk`` pin (run 17 with run 14, flat, extracted, ``make insertion-skew``)
+.. list-table:: Clock insertion from the ``clk`` pin (run 29, flat, extracted, ``make insertion-skew``)
    :header-rows: 1
 
    * - Sinks
@@ -112,12 +110,12 @@ slice clock pins.
      - FF
      - Limit
    * - Every flop and SRAM of every slice (36,200)
-     - 441.4 to 490.8 ps, skew 49.4 ps
-     - 279.0 to 310.1 ps, skew 31.1 ps
+     - 429.7 to 488.7 ps, skew 59.0 ps
+     - 269.3 to 309.9 ps, skew 40.6 ps
      - at most 600 ps, skew under 100 ps
    * - The top's own registers (9,435)
-     - 452.9 to 525.6 ps, skew 72.7 ps
-     - 289.8 to 335.6 ps, skew 45.8 ps
+     - 445.9 to 513.4 ps, skew 67.5 ps
+     - 286.0 to 330.3 ps, skew 44.3 ps
      -
 
 Port budgets count from the mean clock arrival at the top's own
@@ -132,19 +130,19 @@ a port to stand at most 44.4 ps from it.
 
    * - Corner
      - Run 11
-     - Run 17 with run 14
+     - Run 29
    * - SS
      - 502.6 ps
-     - 480.7 ps
+     - 478.3 ps
    * - TT
      - 388.5 ps
-     - 371.0 ps
+     - 369.2 ps
    * - FF
      - 322.4 ps
-     - 307.7 ps
+     - 306.4 ps
 
-In run 17 the port register furthest from the mean is 29.8 ps away at
-SS, 21.7 ps at TT and 17.9 ps at FF, and none of the 1,392 port
+In run 29 the port register furthest from the mean is 31.0 ps away at
+SS, 23.1 ps at TT and 18.9 ps at FF, and none of the 1,391 port
 registers is over.
 
 Port budgets
@@ -216,7 +214,7 @@ head of 588 or 589 of the top's flops, then through chain k mod 2 of
 slice k / 2 (integer division), and ends on one top flop placed next
 to the ``scan_out[k]`` pin. Slice s is ``u_slice_r{s/4}_c{s mod 4}``.
 
-.. list-table:: Scan chains (run 17 with run 14)
+.. list-table:: Scan chains (run 17, and the same in run 29)
    :header-rows: 1
 
    * - Chains
@@ -261,7 +259,7 @@ case analysis, and only the ``shift`` mode times it, at 10 ns.
 
 ``make scan-shift-top`` shifts a random pattern through all sixteen
 chains of the top netlist with the slice netlist in each of its eight
-copies. It passed on the routed top of run 17. The simulation has no
+copies. It passed on the routed top of run 29. The simulation has no
 delays, so it checks the order and length of the chains, and the
 ``shift`` mode of sign-off checks their timing.
 
@@ -292,25 +290,24 @@ the chip's.
      - Measured
    * - Top
      - 2%
-     - 1.95% (13.7 mV) on VDD and 1.92% (13.5 mV) on VSS (run 17)
+     - 1.95% (13.7 mV) on VDD and 1.92% (13.5 mV) on VSS (run 29)
    * - Slice
      - 1%
-     - 0.54% (3.79 mV) on VSS (run 14)
+     - 0.54% (3.79 mV) on VSS (run 29)
 
 For the power and IR-drop analyses each ``fakeram_256x128`` is taken to
 draw 4 mW and each ``fakeram_256x64`` 2.5 mW, which is 13 mW per slice
 and 104 mW for the 32 macros. These figures are assumed, so power and
-IR drop are estimates. Sign-off gives 293.1 mW at TT on the sustained
-workload for run 17, of which 276.6 mW is the eight slices at the
-34.58 mW of run 14 each.
+IR drop are estimates. Sign-off gives 293.8 mW at TT on the sustained
+workload for run 29, of which 276.6 mW is the eight slices at the
+34.58 mW of the slice's own sign-off each.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels to ``build/handoff``,
 checks the SDC files against sign-off and lists every file with its
-source and checksum in ``manifest.txt``. Run 23 ran it on the
-databases of run 17 and run 14, into a trial folder, and wrote and
+source and checksum in ``manifest.txt``. In run 29 it wrote and
 checked all 32 files. The top's netlist and
 SPEF stop at the slice boundary, so you need the slice's with them to
 time the block flat.
@@ -353,7 +350,8 @@ other file and no Tcl variable, so you can read it in any timer. Its
 first line names the script that wrote it and the committed constraints
 that it comes from. In the order of those constraints, it holds the
 clock with its period, uncertainty and propagated latency, the 5%
-derates on cells and nets, the 10% SRAM derates, the
+derates on cells and nets, the 10% SRAM derates on delays and on setup
+and hold checks, the
 ``BUFx4_ASAP7_75t_R`` driving cell on every input and the 5 fF load on
 every output, the case analysis that holds ``scan_en`` at 0 in
 ``func``, and the port delays of the budgets above. The reasons written
@@ -369,10 +367,10 @@ register at each corner. The delays are the same numbers at every
 corner, but the pin is not, so each SDC holds for its own corner only.
 You must time each corner in a session of its own with that corner's
 SDC, as sign-off does. With the SS file at FF, for example, the top's
-port delays would count from a pin that the clock reaches 12.4 ps later
-than sign-off's pin at FF.
+port delays would count from ``_81054_/CLK`` and not from sign-off's
+pin at FF.
 
-.. list-table:: Reference pins of the port delays, both modes (run 17 with run 14)
+.. list-table:: Reference pins of the port delays, both modes (run 29)
    :header-rows: 1
 
    * - Level
@@ -381,28 +379,28 @@ than sign-off's pin at FF.
      - Clock arrival from ``clk``
    * - ``gsu``
      - SS
-     - ``_81581_/CLK``
-     - 480.7 ps
+     - ``_81054_/CLK``
+     - 478.3 ps
    * - ``gsu``
      - TT
-     - ``_78321_/CLK``
-     - 371.0 ps
+     - ``_85854_/CLK``
+     - 369.2 ps
    * - ``gsu``
      - FF
-     - ``_83307_/CLK``
-     - 307.7 ps
+     - ``_80107_/CLK``
+     - 306.4 ps
    * - ``gsu_slice``
      - SS
-     - ``_29238_/CLK``
-     - 266.7 ps
+     - ``_26789_/CLK``
+     - 265.0 ps
    * - ``gsu_slice``
      - TT
-     - ``_26435_/CLK``
-     - 194.8 ps
+     - ``_29246_/CLK``
+     - 193.4 ps
    * - ``gsu_slice``
      - FF
-     - ``_27534_/CLK``
-     - 154.4 ps
+     - ``_29973_/CLK``
+     - 153.1 ps
 
 Each arrival is midway between the early and late arrival of the rising
 edge, with the driving cell on ``clk`` and the derates. The slice's
@@ -418,10 +416,11 @@ SDC that reads a variable or any other file, and compares the
 constraints as the timer holds them, the worst setup and hold slack and
 the clock arrival at the reference pin with sign-off's figures for the
 same mode and corner. A slack or an arrival more than 1 ps from
-sign-off's fails. In run 23 all 12 sessions matched sign-off's
-constraints line for line and gave its slacks and arrivals to within
-0.001 ps, among them +0.3 ps of setup at SS and +5.5 ps of hold at FF for the top and
-+6.7 ps and +7.6 ps for the slice.
+sign-off's fails. In run 29 all 12 sessions matched sign-off's
+constraints line for line, some lines of one command in another order,
+and gave its slacks and arrivals to within 0.001 ps, among them
++10.4 ps of setup at SS and +0.6 ps of hold at FF for the top and
++16.1 ps and +8.1 ps for the slice.
 
 Timing views
 ~~~~~~~~~~~~
@@ -470,40 +469,25 @@ abstract.
 Status
 ------
 
-Release 1.0 is commit 0197037. Its release run (run 18) rebuilt both
-levels from a clean checkout and gives SIGNOFF PASS at both levels at
-the release bars on the machine that built it. A release run of the
-same design on another machine of this kind failed the top's slew
-check, because the detailed route differs between machines and the
-top's flow then leaned on its routed repair. The flow of run 24 closes
-both levels before the detailed route with margin, and each stage now
-reads the constraints again once it has its parasitics, so that the
-flow sees the port delays as sign-off does. Release 1.0.1 is planned as
-commit f4e4d8c, with that flow. Its first release run (run 28) gives
-SIGNOFF PASS at both levels from a fresh clone, with every project check
-and the hand-off check passing: setup +10.1 ps at SS and hold +7.3 ps
-at FF in the top, and +18.1 ps and +7.4 ps in the slice. Its second
-release run is to be made on another machine. Until it is recorded the
-hand-off of release 1.0 stands, and the figures below are those of
-release 1.0.
-
-Release 1.0's databases equal those of the slice's run 14 and
-the top's run 17, which the figures in this guide name. The top passes
-DRC on the 331 of 1,652 windows that sign-off samples, LVS, setup
-(+0.3 ps at SS) and hold (+5.5 ps at FF) in both modes, the clock checks
-and its 2% share of IR drop (1.95%). Further clean draws of the DRC deck
-cover 1,651 of the top's 1,652 windows and, with the top's windows over
-the slices, every part of the slice's layout (run 20). The last window
-of the top, wholly over ``u_slice_r0_c3``, has not been checked by the
-deck.
+Commit 8fb8a19 is signed off by run 29, a release run from a fresh
+clone that gives SIGNOFF PASS at both levels, with every project check
+and the hand-off check passing. The top holds +10.4 ps of setup at SS
+and +0.6 ps of hold at FF, and the slice +16.1 ps and +8.1 ps. The
+SRAM inputs are timed against their 55 ps derated hold check and hold
+at least +17.0 ps at FF. Both levels pass DRC on the windows that
+sign-off samples (37 of the slice's 182 and 331 of the top's 1,652),
+LVS, the clock checks and their shares of IR drop. No release has been
+named since release 1.0 (commit 0197037), whose constraints timed the
+SRAM input hold checks at 50 ps. A release takes a second clean release
+run of the same commit on another machine.
 
 Sign-off does not judge flat timing across the two levels or whether
 the budgets of the levels match. The project's own checks cover these,
 together with insertion delay and skew to every slice register, the
 fixed lane latencies, scan shift through every chain, a four-state
 simulation after reset, utilization, channel widths and the SLVT
-share. In run 18 every one of them passes. Flat timing gives
-+0.3 ps of setup and +10.2 ps of hold at SS in ``func``, +5.5 ps of hold
-at FF, and passes ``shift`` at both corners. The lanes between the top
-and the slices are given in the Sucrose-GSU bus plan. The status table
-of the README gives every figure with its run.
+share. In run 29 every one of them passes. Flat timing gives
++10.4 ps of setup and +11.0 ps of hold at SS in ``func``, +0.6 ps of
+hold at FF, and passes ``shift`` at both corners. The lanes between the
+top and the slices are given in the Sucrose-GSU bus plan. The status
+table of the README gives every figure with its run.

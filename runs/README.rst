@@ -339,6 +339,28 @@ standard-cell area in um2 without fill. A dash means the stage was not reached.
      - 0 (router), deck clean on 331 windows
      - 8,804
      - `028_release_1_0_1_first.rst`
+   * - 29
+     - gsu_slice
+     - 8fb8a19
+     - GDS and sign-off, release run (SIGNOFF PASS), SRAM hold checks at 55 ps
+     - +16.1
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 3,205
+     - `029_sram_hold_derate.rst`
+   * - 29
+     - gsu
+     - 8fb8a19
+     - GDS and sign-off, release run (SIGNOFF PASS, hand-off check passes)
+     - +10.4
+     - 0
+     - +0.6
+     - 0
+     - 0 (router), deck clean on 331 windows
+     - 8,808
+     - `029_sram_hold_derate.rst`
 
 Records that ran no flow stage: `016_own_checks_on_bad_inputs.rst` (each
 own check on a bad input), `019_survivor_premises.rst` (the pipeline

@@ -20,73 +20,55 @@ and hand-off is described in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.0 is commit 0197037. Its release run (run 18) rebuilt both
-levels from a clean checkout and gave SIGNOFF PASS at the release bars,
-and on the machine that built it the rebuild equalled the incremental
-runs 14 and 17 byte for byte. A release run of the same design, flow
-and constraints (commit 771d4f2) from a fresh clone on another machine
-of this kind failed the top's `electrical` check, with 27 pins over the
-slew limit after the routed repair. Release 1.0 therefore does not sign
-off from a clean checkout on every machine of this kind.
+Commit 8fb8a19 is signed off. Its release run (run 29, runs/029)
+rebuilt both levels from a fresh clone with `build/` empty and gave
+SIGNOFF PASS at `gsu_slice` and `gsu` at the release bars, with every
+project check and the hand-off check passing. The SRAM input hold checks
+are timed at 55 ps, the Liberty's 50 ps with the 10% derate of the
+SRAMs' typical-only view, in sign-off, the flow's stage reports, flat
+timing and the hand-off SDC. The figures below come from run 29. Later
+commits change documents, and the length of the top bench's
+minimum-length resets and of the four-state simulation's reset from one
+edge to three. CI ran both tests at cfa0d67.
 
-Run 24 (runs/024) changed the flow so that closure no longer rests on
-the routed repair. The top's wire estimate is scaled to what its
-routed nets extract, every net of more than 32 loads gets a buffer tree
-before slew repair, setup is repaired with a 10 ps margin at both
-levels, and the routed repair fails on any pin left over the slew
-limit. The hand-off SDC files are written from the built database and
-read no file or variable (runs/023).
+Release 1.0 (commit 0197037, run 18) is the last release. It timed the
+SRAM input hold checks at 50 ps, and a rebuild of it on another machine
+failed the top's slew check (runs/024). A release takes two clean
+release runs of one commit on different machines. Run 29 is one such
+run of 8fb8a19, whose design, constraints and flow are those of the
+current commit.
 
-Release 1.0.1 was first planned as commit e739f42. Its first release
-run (run 25) passed, and its second (run 26) built another layout from
-the slice's placement on and failed the top's hold at FF by 0.6 ps,
-because the flow's stages had picked the register that port delays
-count from before reading their parasitics. Commit 62d9eb9 makes each
-stage read the constraints again once it has its parasitics.
-
-Run 27 (runs/027), a release run of 07788a8 with that fix on another
-machine, gave SIGNOFF PASS at both levels with every project check
-passing, and the top's flow now reads sign-off's slack to 0.5 ps. Its
-hand-off check failed on two over-strict comparisons (two SRAM derate
-lines in another order, and a 5 fs gap between two of sign-off's own
-figures), which commit f4e4d8c relaxes. Run 28 (runs/028), a release
-run of f4e4d8c in the same session on the same machine, passed
-sign-off, every project check and the hand-off, and repeated run 27's
-layout byte for byte. Release 1.0.1 is planned as f4e4d8c and waits for
-its second release run in a later session on another machine. Until it
-is recorded, release 1.0 remains the last release. The figures below
-come from run 28.
-
-| Target | Requirement | Measured | Source (run 28 is commit f4e4d8c) |
+| Target | Requirement | Measured | Source (run 29 is commit 8fb8a19) |
 |---|---|---|---|
-| Sustained rate, evenly spread groups | 4 rows per cycle (goal 3,960 per 1,000 cycles) | 4,000 per 1,000 cycles, both patterns | run 28: top bench `workload_spread`, `workload_pairs`; `tests/rate` at QUEUE_DEPTH 6 and 12 |
-| Router to slice queue, credit return | at most 4 cycles | C + 1 cycles (1 to 4) in all eight slices | run 28, `make sim-latency` |
-| Slice setup at SS, 888.889 ps | slack >= 0 (aim +10 ps) | +18.1 ps (sign-off, extracted, both modes) | run 28 |
-| Slice hold at FF | slack >= 0 (aim +5 ps) | +7.4 ps (sign-off) | run 28 |
-| Top setup at SS | slack >= 0 (aim +10 ps) | +10.1 ps (sign-off, extracted, both modes) | run 28 |
-| Top hold at FF | slack >= 0 (aim +5 ps) | +7.3 ps (sign-off, every corner passes) | run 28 |
-| Setup lost from global to detailed route, top | aim about 15 ps | 15.5 ps (20.9 ps in run 25, 26.0 ps in run 26) | run 28, flow's own timer |
-| Clock pin slew at TT | at most 60 ps | 40.9 ps top, 46.9 ps slice (sign-off) | run 28 |
-| Port register skew | 5% of the period (44.4 ps) | 41.0 ps top, 22.8 ps slice (sign-off) | run 28 |
-| Slew limit | 320 ps | pass, both levels (sign-off); worst 315.6 ps top, 296.6 ps slice; the slice's worst 318.1 ps in run 26 | runs 26 and 28 |
-| Global route overflow | none | 0 (slice, top) | run 28 |
-| DRC and LVS | clean | pass, slice and top (sign-off's deck on 37 of the slice's 182 windows and 331 of the top's 1,652, and six further clean draws) | run 28 |
-| Die area | slice at most 16,400 um^2, top at most 165,000 um^2 | 16,390 and 163,602 um^2 | run 28 |
-| Slice utilization | 48% (build window 47% to 48%) | 47.06% | run 28, `make slice-utilization` |
-| Plain channels between slices | at most 12 um | widest 11.836 um (centre) | run 28, `make channel-widths` |
-| Cells | about 182,000 | 180,027 at synthesis (8 x 16,638 + 46,923) | run 28 |
-| SLVT share | at most 28% | 0.41% overall, 0.48% of the top's cells, 0.39% of the slice's | run 28, `make slvt-share` |
-| Insertion delay, skew | at most 600 ps, under 100 ps | 431.5 to 492.1 ps over every slice flop and SRAM, 60.6 ps of skew (SS, flat, extracted) | run 28, `make insertion-skew` |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.54%; top 1.95% (sign-off with bump sources) | run 28 |
-| Flat timing across both levels | closes | `func` +10.1 ps setup at SS, hold +16.8 ps at SS and +7.3 ps at FF; `shift` passes at SS and FF | run 28, `make flat-timing` |
-| Power | none set | 293.8 mW at TT on the sustained workload, 276.6 mW of it in the slices (sign-off) | run 28 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 (slice), 30 of 30 and 19 of 20 (top) | run 28 |
-| Coverage | 90% lines and branches | 100% and 98.9% (slice), 99.6% and 98.7% (top) | run 28 |
+| Sustained rate, evenly spread groups | 4 rows per cycle (goal 3,960 per 1,000 cycles) | 4,000 per 1,000 cycles, both patterns | run 29: top bench `workload_spread`, `workload_pairs`; `tests/rate` at QUEUE_DEPTH 6 and 12 |
+| Router to slice queue, credit return | at most 4 cycles | C + 1 cycles (1 to 4) in all eight slices | run 29, `make sim-latency` |
+| Slice setup at SS, 888.889 ps | slack >= 0 (aim +10 ps) | +16.1 ps (sign-off, extracted, both modes) | run 29 |
+| Slice hold at FF | slack >= 0 (aim +5 ps) | +8.1 ps (sign-off); SRAM inputs +17.0 ps against their 55 ps check | run 29 |
+| Top setup at SS | slack >= 0 (aim +10 ps) | +10.4 ps (sign-off, extracted, both modes) | run 29 |
+| Top hold at FF | slack >= 0 (aim +5 ps) | +0.6 ps (sign-off, every corner passes); the aim is missed by 4.4 ps | run 29 |
+| Setup lost from global to detailed route, top | aim about 15 ps | 27.6 ps (15.5 ps in run 28, 26.0 ps in run 26) | run 29, flow's own timer |
+| Clock pin slew at TT | at most 60 ps | 44.2 ps top, 50.3 ps slice (sign-off) | run 29 |
+| Port register skew | 5% of the period (44.4 ps) | 31.0 ps top, 18.6 ps slice (sign-off) | run 29 |
+| Slew limit | 320 ps | pass, both levels (sign-off); worst 318.1 ps top, 293.5 ps slice; the slice's worst 318.1 ps in run 26 | runs 26 and 29 |
+| Global route overflow | none | 0 (slice, top) | run 29 |
+| DRC and LVS | clean | pass, slice and top (sign-off's deck on 37 of the slice's 182 windows and 331 of the top's 1,652) | run 29 |
+| Die area | slice at most 16,400 um^2, top at most 165,000 um^2 | 16,390 and 163,602 um^2 | run 29 |
+| Slice utilization | 48% (build window 47% to 48%) | 47.06% | run 29, `make slice-utilization` |
+| Plain channels between slices | at most 12 um | widest 11.836 um (centre) | run 29, `make channel-widths` |
+| Cells | about 182,000 | 180,027 at synthesis (8 x 16,638 + 46,923) | run 29 |
+| SLVT share | at most 28% | 0.45% overall, 0.64% of the top's cells, 0.39% of the slice's | run 29, `make slvt-share` |
+| Insertion delay, skew | at most 600 ps, under 100 ps | 429.7 to 488.7 ps over every slice flop and SRAM, 59.0 ps of skew (SS, flat, extracted) | run 29, `make insertion-skew` |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.54%; top 1.95% (sign-off with bump sources) | run 29 |
+| Flat timing across both levels | closes | `func` +10.4 ps setup at SS, hold +11.0 ps at SS and +0.6 ps at FF; `shift` passes at SS and FF | run 29, `make flat-timing` |
+| Power | none set | 293.8 mW at TT on the sustained workload, 276.6 mW of it in the slices (sign-off) | run 29 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 19 of 20 (slice), 30 of 30 and 19 of 20 (top) | run 29 |
+| Coverage | 90% lines and branches | 100% and 98.9% (slice), 99.6% and 98.7% (top) | run 29 |
 
 The RTL is frozen at commit 60cdfbc, which set `QUEUE_DEPTH` to 12 (the
 accepted value nearest the planned size, as the specification's sizing
 rule asks) and dropped three terms of the slice's reservation count that
-never counted. runs/014 gives the reason. A later change of the RTL
+never counted. runs/014 gives the reason. Since then only a comment in
+`rtl/top_reset.sv` has changed (8fb8a19). A later change of the RTL
 needs a reason from a report, a review finding or a failing test,
 recorded in runs/.
 
@@ -94,45 +76,47 @@ recorded in runs/.
 
 | Item | Evidence |
 |---|---|
-| Slice and top routed to GDS | `build/gsu_slice/final.gds` and `build/gsu/final.gds` of run 28, each with 0 router violations and a passing DRC and LVS in sign-off |
-| All eight placements use one abstract | run 28's routed database holds eight instances of the one master `gsu_slice`, R0 in row 0 and MX in row 1 (`make top-floorplan-check TOP_FLOORPLAN_DB=build/gsu/final.odb`), its netlist instantiates `gsu_slice` eight times and defines no module but `gsu`, and the hand-off GDS check finds the slice's layout in all eight places |
+| Slice and top routed to GDS | `build/gsu_slice/final.gds` and `build/gsu/final.gds` of run 29, each with 0 router violations and a passing DRC and LVS in sign-off |
+| All eight placements use one abstract | run 29's routed database holds eight instances of the one master `gsu_slice`, R0 in row 0 and MX in row 1 (`make top-floorplan-check TOP_FLOORPLAN_DB=build/gsu/final.odb`), its netlist instantiates `gsu_slice` eight times and defines no module but `gsu`, and the hand-off GDS check finds the slice's layout in all eight places |
 | Both fixed latencies hold in every slice | `make sim-latency`: C + 1 cycles from the router output register to the queue and back for the credit, in all eight slices |
-| Flat timing with extracted parasitics closes across both levels | `make flat-timing` in run 28, both modes at SS and FF (run 26, before the fix of 62d9eb9, failed hold at FF by 0.6 ps) |
+| Flat timing with extracted parasitics closes across both levels | `make flat-timing` in run 29, both modes at SS and FF |
 
 ### Open
 
-- Release 1.0.1: its first release run (run 28, commit f4e4d8c) passed
-  at both levels with the hand-off. The second, from a fresh clone with
-  `build/` empty (`make signoff SIGNOFF_RUN_FLAGS=--release`, then
-  `make handoff`), is to run in a later session on another machine, so
-  that the release is not shown on one machine only. Runs 27 and 28 ran
-  on one machine and gave one layout.
-- Runs 24 and 25 gave equal databases, and run 26 of the same commit on
-  the same machine did not: the mirror step at the end of the slice's
-  detailed placement ended 0.3 um of wire length apart, and every later
-  database differs. Run again from the same input, the step gave run
-  26's result once and run 25's once (runs/026). Runs 27 and 28 both
-  took run 25's result. A layout is therefore not expected to repeat
-  even on one machine, and the cause inside the tool has not been found.
-- Slew margins: the slice's worst slew was 318.1 ps at FF in run 26
-  against the 320 ps limit, on a placement buffer driving 55 loads
-  (296.6 ps in run 28). The slice has no fanout tree and no slew check
-  after its detailed route, unlike the top. The top's worst in run 28 is
-  315.6 ps at SS on `_67553_/A1`, whose net `net2869` is driven by a
-  placement buffer (BUFx5) with 32 loads, the most that the top leaves
-  without a fanout tree.
-- The top's port register skew is 41.0 ps in run 28 against its limit
-  of 44.4 ps (33.8 ps in run 25).
-- The top's detailed route lost 15.5 ps of setup against its global
-  route in run 28, at the 15 ps aimed at, but 20.9 ps in run 25 and
-  26.0 ps in run 26. Per endpoint the change is +6.3 ps on average with
-  a spread of 16 ps (runs/025). No estimate per net in the global router
-  removes it, so the margins carry it.
-- The DRC deck has seen sign-off's default sample of run 28's layout
-  and six further draws (seeds 1 to 4 on the slice, 1 and 2 on the
-  top), all clean, but most of the top's windows have not been checked
-  on this layout (runs/028). The 63 clean draws of runs/020 were made
-  on release 1.0's layout.
+- Release: run 29 is the first clean release run of 8fb8a19. A second,
+  from a fresh clone with `build/` empty (`make signoff
+  SIGNOFF_RUN_FLAGS=--release`, then `make handoff`), is to run in a
+  later session on another machine before a release is named.
+- The top's hold at FF is +0.6 ps, 4.4 ps short of the +5 ps aimed at.
+  The worst path is a scan hop between two of the top's flops
+  (`_78949_/QN` to `_83257_/SI`), whose capture flop is clocked through
+  a clock gate copy later than the launch. Detailed routing took the
+  top's FF hold from +9.5 to +0.6 ps, and the routed repair, which only
+  changes threshold flavours, found nothing left to slow on that path
+  (runs/029). Run 28's layout held +7.3 ps.
+- The mirror step at the end of the slice's detailed placement gives
+  one of two results, 0.3 um of wire length apart, and every later
+  database follows it. Runs 24, 25, 27 and 28 gave 192,328.1 um, and
+  run 26 and run 29 gave 192,328.4 um, as did a slice build of db1d60f
+  on run 29's machine (runs/026, runs/029). A layout is therefore not
+  expected to repeat even on one machine, and the cause inside the tool
+  has not been found.
+- Slew margins: the top's worst slew is 318.1 ps at SS on
+  `_49460_/A1`, whose net `net2545` has 23 loads on a BUFx8 placement
+  buffer, 1.9 ps under the 320 ps limit. The slice's worst was 318.1 ps
+  at FF in run 26, on a placement buffer driving 55 loads (293.5 ps in
+  run 29). The slice has no fanout tree and no slew check after its
+  detailed route, unlike the top.
+- The top's port register skew is 31.0 ps in run 29 and was 41.0 ps in
+  run 28, against its limit of 44.4 ps.
+- The top's detailed route lost 27.6 ps of setup against its global
+  route in run 29, against the 15 ps aimed at (15.5 ps in run 28, 26.0
+  ps in run 26). Per endpoint the change is +6.3 ps on average with a
+  spread of 16 ps (runs/025). No estimate per net in the global router
+  removes it, so the margins and the routed repair carry it.
+- The DRC deck has seen sign-off's default sample of run 29's layout,
+  but most of the top's windows have not been checked on this layout.
+  The 63 clean draws of runs/020 were made on release 1.0's layout.
 - Three mutants survive: the slice's `read_sweep` and the top's
   `read_report` (in `u_slice_r0_c2`), each inverted in place, and the
   slice's write-token term stuck at 1. Sign-off's proof, which starts
@@ -150,12 +134,10 @@ recorded in runs/.
   case (the control drains one cycle longer) is argued, not proved. The
   mutants still count as survivors.
 - The top's IR drop is 1.95%, within its 2% share but short of the 1.8%
-  aimed at. In run 17's sign-off voltage lists the worst node of each
-  rail is at the supply pins of a slice (VDD 13.7 mV at `u_slice_r1_c1`,
-  VSS 13.5 mV at `u_slice_r0_c0`), since each slice draws its 34.6 mW
-  through the top's via stacks, and the top's own cells see at most
-  11.7 mV (1.67%). Run 24 reads the same 1.95% (13.7 mV). A denser grid
-  over the slices was not attempted.
+  aimed at. In run 29's sign-off the worst node of each rail is at the
+  supply pins of a slice (VDD 13.7 mV at `u_slice_r1_c1`, VSS 13.5 mV
+  at `u_slice_r0_c0`), since each slice draws its 34.6 mW through the
+  top's via stacks. A denser grid over the slices was not attempted.
 - signoff/pending is empty.
 
 ### Closed
@@ -164,6 +146,10 @@ recorded in runs/.
   with `build/` empty gives SIGNOFF PASS at both levels at the release
   bars, and every project check passes, on the machine that built it
   (run 18, runs/018). On another machine the top failed its slew check.
+- The SRAM input hold checks take the 10% derate of the typical-only
+  SRAM view (55 ps) in both modes at every corner, in sign-off, flat
+  timing, the flow's reports and the hand-off SDC, and the slice's hold
+  repair works to 67 ps at those inputs (runs/029).
 - The top's wire estimate: its signal capacitance is scaled per layer to
   what its routed nets extract (`make top-wire-fit`), and nets of more
   than 32 loads get a buffer tree before slew repair, so that no pin is
@@ -214,15 +200,15 @@ recorded in runs/.
   PASS, with all 26 cases failing as expected. CI checks the top's
   floorplan.
 - The scan shift simulation (`make scan-shift-top`): all sixteen chains
-  of the routed top of run 28 (2,849 to 2,851 flops each, through the
+  of the routed top of run 29 (2,849 to 2,851 flops each, through the
   slice netlist) shift a random pattern correctly.
-- The hand-off views (`make handoff`): 32 files, written from run 28's
+- The hand-off views (`make handoff`): 32 files, written from run 29's
   databases, with the hand-off check passing (all 12 sessions within
-  1 ps of sign-off, runs/028). The check allows lines of one command to
+  1 ps of sign-off, runs/029). The check allows lines of one command to
   stand in another order in the constraints read back (runs/027).
-- Route correlation: the top's flow reads sign-off's setup to 0.5 ps
-  and its hold at FF to 0.0 ps in run 28, since each stage reads the
-  constraints again once it has its parasitics (62d9eb9).
+- Route correlation: the top's flow reads sign-off's setup and its hold
+  at FF to 0.1 ps in run 29, since each stage reads the constraints
+  again once it has its parasitics (62d9eb9).
 
 ## Building and testing
 
@@ -238,9 +224,8 @@ slice and the synthesized top, the slice's clock tree and global route
 for the views that the top is synthesized against, and the top's
 floorplan, power grid and scan swap with the top's floorplan check
 (ports, channels, layers and slice orientation against `mk/top.mk`). It
-took 10.9 minutes at commit 0454592, from a new clone with an empty
-HOME, beside three DRC draws on the same cores (28.6 minutes at commit
-6395dd9 beside two sign-off runs of the top). Other targets:
+took 13.3 minutes at commit cfa0d67, from a new clone with an empty
+HOME, beside the top's build of run 29 on the same cores. Other targets:
 
 | Target | What it does |
 |---|---|
