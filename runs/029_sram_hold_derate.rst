@@ -232,5 +232,11 @@ Not done
 - The top's hold at FF misses the +5 ps aim by 4.4 ps, and its setup
   lost 27.6 ps in detailed routing. Neither was worked on.
 - The DRC deck saw sign-off's default sample (37 of the slice's 182
-  windows, 331 of the top's 1,652) and the extra draws listed in the
-  README.
+  windows, 331 of the top's 1,652) and six further draws, each of which
+  passed::
+
+     signoff run signoff/gsu_slice.toml --only drc --seed N --out build/gsu_slice/drc-seedN   N = 1 to 4, 133 to 428 s, 37 of 182 windows each
+     signoff run signoff/gsu.toml --only drc --seed N --out build/gsu/drc-seedN               N = 1 and 2, 2,065 and 2,045 s, 331 of 1,652 windows each
+
+  How many windows the draws cover together was not counted, and most
+  of the top's windows have not been checked on this layout.

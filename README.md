@@ -51,7 +51,7 @@ current commit.
 | Port register skew | 5% of the period (44.4 ps) | 31.0 ps top, 18.6 ps slice (sign-off) | run 29 |
 | Slew limit | 320 ps | pass, both levels (sign-off); worst 318.1 ps top, 293.5 ps slice; the slice's worst 318.1 ps in run 26 | runs 26 and 29 |
 | Global route overflow | none | 0 (slice, top) | run 29 |
-| DRC and LVS | clean | pass, slice and top (sign-off's deck on 37 of the slice's 182 windows and 331 of the top's 1,652) | run 29 |
+| DRC and LVS | clean | pass, slice and top (sign-off's deck on 37 of the slice's 182 windows and 331 of the top's 1,652, and six further clean draws) | run 29 |
 | Die area | slice at most 16,400 um^2, top at most 165,000 um^2 | 16,390 and 163,602 um^2 | run 29 |
 | Slice utilization | 48% (build window 47% to 48%) | 47.06% | run 29, `make slice-utilization` |
 | Plain channels between slices | at most 12 um | widest 11.836 um (centre) | run 29, `make channel-widths` |
@@ -114,8 +114,10 @@ recorded in runs/.
   ps in run 26). Per endpoint the change is +6.3 ps on average with a
   spread of 16 ps (runs/025). No estimate per net in the global router
   removes it, so the margins and the routed repair carry it.
-- The DRC deck has seen sign-off's default sample of run 29's layout,
-  but most of the top's windows have not been checked on this layout.
+- The DRC deck has seen sign-off's default sample of run 29's layout
+  and six further draws (seeds 1 to 4 on the slice, 1 and 2 on the
+  top), all clean, but most of the top's windows have not been checked
+  on this layout (runs/029).
   The 63 clean draws of runs/020 were made on release 1.0's layout.
 - Three mutants survive: the slice's `read_sweep` and the top's
   `read_report` (in `u_slice_r0_c2`), each inverted in place, and the
