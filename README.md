@@ -91,8 +91,8 @@ recorded in runs/.
   The worst path is a scan hop between two of the top's flops
   (`_78949_/QN` to `_83257_/SI`), whose capture flop is clocked through
   a clock gate copy later than the launch. Detailed routing took the
-  top's FF hold from +9.5 to +0.6 ps, and the routed repair, which only
-  changes threshold flavours, found nothing left to slow on that path
+  top's FF hold from +9.5 to +0.6 ps. The routed repair only changes
+  threshold flavours, and the buffer on that path is RVT already
   (runs/029). Run 28's layout held +7.3 ps.
 - The mirror step at the end of the slice's detailed placement gives
   one of two results, 0.3 um of wire length apart, and every later
